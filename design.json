@@ -65,7 +65,8 @@
       "+test=modes",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=readback"
+      "+test=readback",
+      "+test=test_reset"
     ]
   },
   "spec": "doc/spec.rst",

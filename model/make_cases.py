@@ -1489,6 +1489,83 @@ def build_apb_reset(units):
     return case
 
 
+
+def read_reset_values(case):
+    """Read every register after a core reset and expect its reset value."""
+    case.read(m.CTRL)
+    case.read(m.CONFIG)
+    case.read(m.INFO)
+    for name in m.COUNTERS:
+        case.read(name)
+    for bit in range(64):
+        case.read(m.reduce_address(bit))
+    case.read(m.STATUS, status=1, mask=0xF)
+
+
+def build_test_reset(units):
+    """Core resets released in mid-cycle with test_mode = 1, then a functional release.
+
+    With test_mode = 1 the reset synchronizers are bypassed and the core leaves
+    reset at the instant that core_rst_n rises, between two edges. No register
+    may change then: every register reads its reset value afterwards, whatever
+    the last APB write held. The last write before each reset is chosen to
+    differ from every reset value, once a CTRL write of the run bit and once a
+    REDUCE write. The run ends in functional mode with accesses right after the
+    release and events decided on the tables loaded before the resets.
+    """
+    menu = 2
+    case = Case("test_reset", units, 1)
+    rng = case.rng
+    tables = lean_tables(rng, units, menu)
+    reduce = random_reduce(rng, units)
+    streams = [random_words(rng, 8) for _ in range(6)]
+    full = (1 << units) - 1
+
+    # Load and configure in functional mode; the last write sets the run bit
+    case.prepare(tables, reduce, menu, (1, 1), streams)
+    case.configure(5, (0, 1))
+    for bit in range(64):
+        case.write(m.reduce_address(bit), full | (1 << 31))
+    case.write(m.CTRL, 1)
+
+    # Release in the high phase of the clock with test_mode = 1
+    case.line("both_resets 1 300")
+    case.registers.core_reset()
+    read_reset_values(case)
+
+    # Still in test mode: configure, end with a REDUCE write, release in the low phase
+    case.configure(3, (1, 0))
+    for bit in (0, 31, 63):
+        case.write(m.reduce_address(bit), full | (1 << 31))
+    case.line("both_resets 1 700")
+    case.registers.core_reset()
+    read_reset_values(case)
+
+    # A CTRL write again as the last access, released just after the falling edge
+    case.write(m.reduce_address(17), full)
+    case.write(m.CTRL, 1)
+    case.line("both_resets 1 550")
+    case.registers.core_reset()
+    read_reset_values(case)
+
+    # Back to functional mode: the first accesses after the release, then events
+    case.write(m.CTRL, 1)
+    case.line("both_resets 0 400")
+    case.registers.core_reset()
+    case.read_either(m.INFO, units | (m.VERSION << 8))
+    case.write_either(m.CTRL, 1)
+    case.line("read_outcome %04x %s %s %s" % (m.CTRL, hex32(1), hex32(0), hex32(0xFFFFFFFF)))
+    case.write(m.CTRL, 0)
+    case.wait_stopped()
+    read_reset_values(case)
+    case.prepare(tables, reduce, menu, (1, 1), streams)
+    case.write(m.CTRL, 1)
+    segment = case.start_segment()
+    stream_events(case, segment, 4, len(streams), 32, words=streams)
+    finish(case, segment)
+    return case
+
+
 # Registers and tables read back
 
 UNMAPPED = (0x0020, 0x0024, 0x00FC, 0x0200, 0x0FFC, 0x1800, 0x1FFC, 0x3000, 0x4000, 0x7FFC, 0xFFFC)
@@ -1641,6 +1718,7 @@ RUNS = (
     ("core_reset", build_core_reset),
     ("apb_reset", build_apb_reset),
     ("readback", build_readback),
+    ("test_reset", build_test_reset),
 )
 
 
@@ -1703,6 +1781,8 @@ def replay(units, texts):
             if core_reset_pending:
                 registers.core_reset()
             core_reset_pending = False
+        elif command == "both_resets":
+            registers.core_reset()
         elif command == "core_reset_on_decision":
             registers.core_reset()
             snapshot(int(fields[4]))

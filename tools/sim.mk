@@ -53,3 +53,23 @@ sim-all:
 	done < <($(PYTHON) scripts/design_json.py plusargs); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Every bench run again with the clock gate enable checker bound into each cluster
+# The checker reaches inside the design, so it stays out of the bench that sign-off also runs on the netlists.
+GATE_CHECK_FILES := tb/gate_enable_check.sv
+$(SIM_DIR)/files_gates.f: $(SIM_DIR)/files.f
+	@cat $< > $@
+	@printf '%s\n' $(GATE_CHECK_FILES) >> $@
+
+sim-gates: $(SIM_DIR)/files_gates.f
+	@passed=0; failed=0; \
+	while read -r run; do \
+	    name=gates_$$(echo "$$run" | tr -d '+' | tr ' ' '_'); \
+	    if $(SIM_CMD) -f $(SIM_DIR)/files_gates.f --top $(BENCH_TOP) --seed $(SEED) $$run +period_ns=$(BENCH_PERIOD_NS) \
+	        > $(SIM_DIR)/$$name.log 2>&1 && $(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$$name.log; then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "make: FAILED $$run with the gate checker"; fi; \
+	done < <($(PYTHON) scripts/design_json.py plusargs); \
+	echo "gate checker: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: sim-gates

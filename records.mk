@@ -1,0 +1,39 @@
+# Figures for the run records
+
+RECORDS_DIR ?= $(BUILD)/records
+RUN_NAME ?= $(notdir $(abspath $(BUILD)))
+OVERVIEW_WIDTH ?= 1000
+OVERVIEW_DEF ?= $(BUILD)/final/final.def
+
+# These targets read a finished run as it stands. They name no flow target as a prerequisite, because make would
+# otherwise redo the stages whose scripts or sources changed since the run, and the figures would no longer be the run's.
+define need_file
+	@test -s $(1) || { echo "make: $(1) not found"; exit 1; }
+endef
+
+# Overview picture of the final layout: macros, cell density and ports by interface
+overview:
+	$(call need_file,$(OVERVIEW_DEF))
+	@echo "make: overview picture of $(OVERVIEW_DEF)"
+	@mkdir -p $(RECORDS_DIR)
+	$(KLAYOUT_PYTHON) scripts/picture_overview.py $(OVERVIEW_DEF) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) \
+	    --out $(RECORDS_DIR)/overview.png --width $(OVERVIEW_WIDTH) --name $(RUN_NAME)
+
+# Timing figures of the whole sign-off run
+timing-record:
+	$(call need_file,$(BUILD)/signoff/full/report.json)
+	@echo "make: timing figures of $(BUILD)/signoff/full"
+	@mkdir -p $(RECORDS_DIR)
+	env OPENROAD=$(OPENROAD) $(PYTHON) scripts/timing_record.py $(BUILD)/signoff/full --name $(RUN_NAME) \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --threads $(THREADS) --rst $(RECORDS_DIR)/timing.rst
+
+# Cells of the final layout by the step that added them
+cell-breakdown:
+	$(call need_file,$(BUILD)/final/final.def)
+	@echo "make: cells of $(BUILD)/final/final.def"
+	@mkdir -p $(RECORDS_DIR)
+	$(PYTHON) scripts/cell_breakdown.py $(BUILD) --name $(RUN_NAME) --rst $(RECORDS_DIR)/cells.rst
+
+records: overview timing-record cell-breakdown
+
+.PHONY: overview timing-record cell-breakdown records

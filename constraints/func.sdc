@@ -26,6 +26,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Hold scan enable low, so that clock gates follow their enables and flops load functional data.
 set_case_analysis 0 [get_ports scan_en]
 
+# Transition limits of the specification's timing budget: 0.75 ns on data and static nets, a tenth of the
+# core period and inside the cells' characterized tables, and 0.30 ns on clock nets.
+set_max_transition 0.75 [current_design]
+set_max_transition 0.30 -clock_path [all_clocks]
+
 # Drive every input from a neighbour's buffer
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 

@@ -9,7 +9,16 @@ file mkdir $reports
 # Placement is timing-driven. The kit's own flow turns that off with scan, because of its scan commands, which
 # this flow doesn't use. With the swap and stitch here it runs clean, and on the first full netlist it took
 # the worst slack at the slow corner from -3.6 ns to -1.1 ns and the total from -25 ns to -2.3 ns.
-set placement_density 0.60
+# The target density is 0.85. The logic gathers round the notch's corner whatever the target, and a denser
+# placement keeps its wires short: in trials on one netlist and floorplan, 0.80 used 4.5% less wire than 0.65 and
+# overflowed on 25% fewer tracks, while 0.90 overflowed on 43% more than 0.80 (runs/route_congestion.rst).
+set placement_density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" ? $::env(PLACE_DENSITY) : 0.85}]
+
+# Give each tied input its own tie cell, so that no tie net runs far: flops without a reset have their reset pin
+# tied high, and shared tie cells drove up to 1.7 ns of transition into them at the slow corner. The separation
+# keeps repair from merging the ties again.
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
 
 # Spread the cells for timing, wire length and routing room
 global_placement -timing_driven -routability_driven -density $placement_density
@@ -20,13 +29,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -routability_driven -density $placement_density
 puts "place: incremental global placement done"
 
-# Repair slew, load and fanout, scan enable included
-# Case analysis holds scan_en low in the functional constraints, and repair leaves such nets alone, so it is
-# lifted for the repair to build the enable's buffer tree, then set again as the constraints have it.
-unset_case_analysis [get_ports scan_en]
+# Repair slew, load and fanout to the constraints' transition limit, the static nets included, which builds the
+# buffer trees of scan_en, test_mode and the resets
+free_static_ports
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+hold_static_ports
 
 # Join the new buffers to the supplies, then make the placement legal
 global_connect

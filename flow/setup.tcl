@@ -79,3 +79,83 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
     set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $signal_bottom_layer-$signal_top_layer
 }
+
+# Static ports: the functional constraints hold scan_en and test_mode low by case analysis, and repair leaves a net
+# with a constant alone. Repair lifts the case analysis around its work, so that the enable and test-mode nets get
+# buffer trees within the transition limit, then sets it again as the constraints have it.
+set static_ports {scan_en test_mode}
+proc free_static_ports {} {
+    foreach port $::static_ports {
+        unset_case_analysis [get_ports $port]
+    }
+}
+proc hold_static_ports {} {
+    foreach port $::static_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
+}
+
+# Extraction as sign-off times the layout
+# The kit's setRC.tcl, sourced above for the estimates, sets every via to a few milliohms. Extraction takes the
+# technology LEF's resistances instead: 22 ohms a contact, 20 a signal via, 4 and 2.2 the top vias. The LEF leaves
+# Via3's value out, and it takes the 20 ohms of the other signal vias. The kit serves one extraction rule set, for
+# nominal wires; the slow corner takes 12% more wire capacitance and the fast corner 12% less, as sign-off's
+# corner parasitics do, by the capacitance unit of the SPEF.
+set corner_capacitance {slow 1.12 fast 0.88}
+proc restore_lef_resistances {} {
+    set channel [open $::env(TECH_LEF)]
+    set lef_text [read $channel]
+    close $channel
+    set tech [ord::get_db_tech]
+    set layer_name ""
+    set restored {}
+    foreach line [split $lef_text "\n"] {
+        set line [string trim [lindex [split $line "#"] 0]]
+        if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+            set layer_name $name
+        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+            set layer_name ""
+        } elseif {$layer_name ne "" && [regexp {^RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer_name] setResistance $ohms
+            lappend restored $layer_name
+        }
+    }
+    if {[llength $restored] == 0} {
+        error "setup: $::env(TECH_LEF) gives no layer resistance"
+    }
+    if {"Via3" ni $restored} {
+        [$tech findLayer Via3] setResistance 20.0
+    }
+}
+
+# Extract the routes and annotate each corner with its own parasitics; the nominal SPEF stays in the folder given
+proc extract_corner_parasitics {folder tag} {
+    restore_lef_resistances
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    set nominal [file join $folder ${tag}.spef]
+    write_spef $nominal
+    dict for {scene_name factor} $::corner_capacitance {
+        set scaled [file join $folder ${tag}_${scene_name}.spef]
+        set input [open $nominal]
+        set output [open $scaled w]
+        set found 0
+        while {!$found && [gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $factor}] $unit"
+                set found 1
+            }
+            puts $output $line
+        }
+        fcopy $input $output
+        close $input
+        close $output
+        if {!$found} {
+            error "setup: $nominal has no capacitance unit"
+        }
+        read_spef -corner $scene_name $scaled
+        file delete $scaled
+    }
+    # Read the constraints again, so that the port budgets count from the mean clock arrival on these parasitics,
+    # as sign-off reads them; their reference register is picked when they are read
+    read_sdc $::env(SDC_FUNC)
+}

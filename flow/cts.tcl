@@ -212,6 +212,13 @@ foreach branch $memory_branches {
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$tree_options
 report_cts -out_file [file join $reports cts.txt]
+
+# Buffer the longest clock wires, such as the 800 um star from a memory tap to the first buffers of its tree, which
+# reached 0.39 ns of transition at the slow corner against the clock limit. The tree builder's own length rule left
+# it alone. A bound of 600 um buffers such stars; 400 um buffered 38 nets of the balanced trees as well, and the
+# placement that made room for them raised global routing's overflow by two thirds.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 600
 foreach clock [get_clocks {branch_* memory_*}] {
     delete_clock $clock
 }

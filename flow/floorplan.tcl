@@ -165,11 +165,19 @@ set narrow_width [expr {double([$narrow_master getWidth]) / $dbu}]
 set sram_height [expr {double([$wide_master getHeight]) / $dbu}]
 
 # Macro spacing in microns
+# The unit channels between facing parameter SRAMs carry every DIN, BM and DOUT wire of both SRAMs and the operand
+# buses, and all of them enter at the channel's mouth on the corner side. With 100 um channels, 40 um between SRAM
+# backs and 20 um at the arms' far ends, global routing at the kit's usual adjustment overflowed on 7,251 tracks at
+# those mouths and beside the SRAMs' far ends. 148 um channels, taken from the backs (12 um, which leaves each
+# back its 6 um halo), and 58 um at the far ends, the widest gap that stays free of cells, cut that to 1,591 with
+# the placement of flow/place.tcl (runs/route_congestion.rst). Each setting may be overridden from make's command
+# line for trials.
 set macro_halo 6.0
-set back_gap 40.0
+set back_gap [expr {[info exists ::env(BACK_GAP)] && $::env(BACK_GAP) ne "" ? $::env(BACK_GAP) : 12.0}]
 set lookup_gap 40.0
-set unit_channel 100.0
+set unit_channel [expr {[info exists ::env(UNIT_CHANNEL)] && $::env(UNIT_CHANNEL) ne "" ? $::env(UNIT_CHANNEL) : 148.0}]
 set far_margin 20.0
+set end_margin [expr {[info exists ::env(END_MARGIN)] && $::env(END_MARGIN) ne "" ? $::env(END_MARGIN) : 58.0}]
 set register_file_band 300.0
 set narrow_channel 60.0
 
@@ -229,7 +237,7 @@ proc place_in_arm {arm_name inst p0 q0 width height pins_toward_corner} {
 # that band. The parameter SRAMs follow in facing pairs around a channel that holds the units they feed.
 # Their near ends leave a free column along the corner side, through which operands and mass reach the channels.
 proc place_cluster {arm_name cluster_path} {
-    global wide_width narrow_width sram_height back_gap lookup_gap unit_channel far_margin arm
+    global wide_width narrow_width sram_height back_gap lookup_gap unit_channel far_margin end_margin arm
     set lookups [find_macros RM_IHPSG13_1P_256x16_c2_bm_bist "^${cluster_path}\[./\]"]
     set parameters [find_macros RM_IHPSG13_1P_256x64_c2_bm_bist "^${cluster_path}\[./\]"]
     set pairs [expr {([llength $parameters] + 1) / 2}]
@@ -239,8 +247,8 @@ proc place_cluster {arm_name cluster_path} {
         error "floorplan: $cluster_path needs [format %.0f $stack] um of its arm, which leaves no logic band"
     }
     puts [format "floorplan: %s in the %s arm, logic band %.0f um, free column %.0f um" \
-        $cluster_path $arm_name $band [expr {$arm - $far_margin - $wide_width}]]
-    set near_end [expr {$arm - $far_margin - $wide_width}]
+        $cluster_path $arm_name $band [expr {$arm - $end_margin - $wide_width}]]
+    set near_end [expr {$arm - $end_margin - $wide_width}]
     set p $near_end
     foreach inst $lookups {
         place_in_arm $arm_name $inst $p $band $narrow_width $sram_height 1

@@ -7,12 +7,23 @@ set reports [file join $::env(BUILD_DIR) reports]
 file mkdir $reports
 
 # Routing settings
-# Global routing gets every track of Metal2 to Metal5. The kit's usual cuts (0.65 on Metal2, 0.5 on Metal3, 0.15
-# above) only speed up detailed routing, which takes under two minutes here without them, and with them 9,100
-# tracks overflowed in the SRAM channels and beside the SRAMs' ends.
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    set_global_routing_layer_adjustment $layer 0.0
+# Global routing keeps back the kit's usual share of each layer's tracks for detailed routing and for later ECOs:
+# 0.65 of Metal2, whose tracks also reach the cells' pins, 0.5 of Metal3 and 0.15 above. Detailed routing starts
+# when no gcell edge wants more tracks than it has. Edges over the kept-back share but with free tracks, which
+# the global router reports apart, are allowed up to a bound of 4,000 tracks, a fifth of a percent of the tracks
+# that global routing may use. With this floorplan and placement they came to 1,591 to 2,987 tracks as the
+# netlist and the tree changed, at the corner-side mouths of the east arm's unit channels, where the channels'
+# SRAM pins and the operand buses meet, and in the densest logic by the notch's corner; the floorplan of run
+# signoff-3 gave 7,251 (runs/route_congestion.rst).
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+if {[info exists ::env(GRT_ADJUSTMENTS)] && $::env(GRT_ADJUSTMENTS) ne ""} {
+    set layer_adjustments $::env(GRT_ADJUSTMENTS)
 }
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+puts "route: global routing layer adjustments $layer_adjustments"
+set kept_back_overflow_bound 4000
 
 # Diodes and fill
 set diode_cell sg13g2_antennanp
@@ -49,62 +60,43 @@ proc worst_slack {scene_name check} {
     return [expr {[sta::worst_slack_scene [sta::find_scene $scene_name] $check] * 1e9}]
 }
 
-# SRAM outlines in microns
-set dbu [$block getDbUnitsPerMicron]
-set sram_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend sram_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+# Route globally and judge the overflow that the global router reports
+# It reports the gcell edges over the capacity left after the kept-back share, and whether all of them still have
+# free tracks. An edge short of tracks, a report that can't be read, or more overflow than the bound stops the stage.
+proc route_globally {label args} {
+    global kept_back_overflow_bound
+    with_output_to_variable text {
+        global_route {*}$args
     }
+    puts -nonewline $text
+    set verdicts [lsearch -all -inline [split $text "\n"] {*GRT-9010*}]
+    if {[llength $verdicts] == 0} {
+        if {[regexp {Overflow:\s*[1-9]} $text]} {
+            error "route: $label: global routing reported overflow without its verdict"
+        }
+        puts "route: $label: no gcell edge over its capacity"
+        return 0
+    }
+    set verdict [lindex $verdicts end]
+    if {![regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} $verdict -> edges tracks]} {
+        error "route: $label: global routing left edges short of tracks, so detailed routing is not started: $verdict"
+    }
+    if {$tracks > $kept_back_overflow_bound} {
+        error "route: $label: $tracks tracks over the kept-back share on $edges gcell edges, above the bound of $kept_back_overflow_bound"
+    }
+    puts "route: $label: $tracks tracks over the kept-back share on $edges gcell edges, all with free tracks"
+    return $tracks
 }
 
-# Sum the overflow in a congestion report, which lists each gcell edge over its capacity
-# An edge without capacity in a gcell that overlaps an SRAM lies on the SRAM's blockage: the global router has led
-# a route across the SRAM's edge there, as it does beside the pins of two facing SRAMs when the channel between
-# them is full near its edges, and detailed routing has to find that wire another way. Such edges are counted
-# apart and printed. Every other overflow stops the stage.
-proc report_overflow {file_name} {
-    global sram_boxes
-    set counts [dict create other 0 sram_edge 0]
-    if {![file exists $file_name]} {
-        return $counts
-    }
-    set channel [open $file_name]
-    set text [read $channel]
-    close $channel
-    set pattern {capacity:([0-9]+) usage:[0-9]+ congestion:([0-9]+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
-    foreach {match capacity amount x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
-        set on_sram 0
-        foreach box $sram_boxes {
-            lassign $box sx0 sy0 sx1 sy1
-            if {$x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
-                set on_sram 1
-            }
-        }
-        if {$capacity == 0 && $on_sram} {
-            dict incr counts sram_edge $amount
-            puts [format "route: overflow %d across an SRAM edge at (%.1f %.1f) to (%.1f %.1f)" $amount $x0 $y0 $x1 $y1]
-        } else {
-            dict incr counts other $amount
-        }
-    }
-    set entries [llength [regexp -all -inline {violation type:} $text]]
-    if {$entries != [llength [regexp -all -inline $pattern $text]] / 7} {
-        error "route: $file_name has $entries entries, of which not all could be read"
-    }
-    return $counts
-}
-
-# Route globally, and stop on any overflow
 set congestion_file [file join $reports congestion.rpt]
 file delete -force $congestion_file
-global_route -allow_congestion -verbose -congestion_report_file $congestion_file
-set overflow [report_overflow $congestion_file]
-if {[dict get $overflow other] > 0} {
-    error "route: global routing left [dict get $overflow other] tracks of overflow ($congestion_file), so detailed routing is not started"
+route_globally "global routing" -allow_congestion -verbose -congestion_report_file $congestion_file
+write_def [file join $reports global_route.def]
+if {[file exists $congestion_file]} {
+    exec python3 [file join [file dirname [info script]] .. scripts congestion_map.py] $congestion_file \
+        --def [file join $reports global_route.def] {*}[concat {*}[lmap lef $::env(MACRO_LEFS) {list --lef $lef}]] \
+        --png [file join $reports congestion.png] > [file join $reports congestion_summary.txt]
 }
-puts "route: global routing without overflow, [dict get $overflow sram_edge] tracks across SRAM edges"
 
 # Judge timing on the global routes
 estimate_parasitics -global_routing
@@ -113,14 +105,16 @@ report_corner_slack "route global"
 # Repair slew, load and fanout, then setup and hold, on the global routes, and route the new cells' nets
 global_route -start_incremental
 set cells_before_repair [llength [$block getInsts]]
+free_static_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+hold_static_ports
 repair_timing -setup -setup_margin 0.0
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $route_hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 global_connect
 detailed_placement
-global_route -end_incremental
+route_globally "global routing after repair" -end_incremental
 estimate_parasitics -global_routing
 puts "route: repair on global routes added [expr {$cells_before_hold - $cells_before_repair}] cells for setup, slew and load, $hold_buffers for hold"
 report_corner_slack "route global after repair"
@@ -132,11 +126,6 @@ foreach scene_name {slow fast} {
         error [format "route: hold at %s still misses by %.3f ns after repair" $scene_name [worst_slack $scene_name min]]
     }
 }
-set overflow [report_overflow $congestion_file]
-if {[dict get $overflow other] > 0} {
-    error "route: the repair left [dict get $overflow other] tracks of overflow ($congestion_file)"
-}
-puts "route: global routing after repair without overflow, [dict get $overflow sram_edge] tracks across SRAM edges"
 
 # Repair antennas with diodes on the global routes
 repair_antennas $diode_cell -ratio_margin $antenna_margin
@@ -166,10 +155,7 @@ write_def [file join $::env(BUILD_DIR) route.def]
 puts "route: written to $::env(BUILD_DIR)"
 
 # Report timing on the extracted routes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set parasitics_file [file join $reports route.spef]
-write_spef $parasitics_file
-read_spef $parasitics_file
+extract_corner_parasitics $reports route
 report_corner_slack "route extracted"
 set timing_file [file join $reports route_timing.txt]
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} \

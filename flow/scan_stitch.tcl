@@ -129,11 +129,54 @@ proc stitch_chain {index flops} {
 # Split the core clock's flops into equal stretches, the first ones one longer where the count doesn't divide
 set core_flops [scan_flops_in_order core_clk]
 set core_count [llength $core_flops]
+set core_chains {}
 set start 0
 for {set chain 0} {$chain < $core_chain_count} {incr chain} {
     set length [expr {$core_count / $core_chain_count + ($chain < $core_count % $core_chain_count ? 1 : 0)}]
-    stitch_chain $chain [lrange $core_flops $start [expr {$start + $length - 1}]]
+    lappend core_chains [lrange $core_flops $start [expr {$start + $length - 1}]]
     incr start $length
+}
+
+# A stretch of flops that all lack a reset (such as the object register file's storage) takes the nearest flop with
+# a reset from the stretch after it, or else before it, in exchange for its own last flop, so that every chain can
+# end on a flop with a reset
+proc first_reset_index {flops from step} {
+    for {set index $from} {$index >= 0 && $index < [llength $flops]} {incr index $step} {
+        if {[has_reset [lindex $flops $index]]} {
+            return $index
+        }
+    }
+    return -1
+}
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
+    set flops [lindex $core_chains $chain]
+    if {[first_reset_index $flops 0 1] >= 0} {
+        continue
+    }
+    set donor -1
+    foreach {other from step} [list [expr {$chain + 1}] 0 1 [expr {$chain - 1}] end -1] {
+        if {$other < 0 || $other >= $core_chain_count} {
+            continue
+        }
+        set other_flops [lindex $core_chains $other]
+        set start_index [expr {$from eq "end" ? [llength $other_flops] - 1 : 0}]
+        set found [first_reset_index $other_flops $start_index $step]
+        if {$found >= 0} {
+            set donor $other
+            break
+        }
+    }
+    if {$donor < 0} {
+        error "scan stitch: no flop with a reset near chain $chain"
+    }
+    set given [lindex $other_flops $found]
+    set taken [lindex $flops end]
+    lset core_chains $chain [concat [lrange $flops 0 end-1] [list $given]]
+    lset core_chains $donor [lreplace $other_flops $found $found $taken]
+    puts "scan stitch: chain $chain has no flop with a reset, and takes [$given getName] from chain $donor"
+}
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
+    stitch_chain $chain [lindex $core_chains $chain]
 }
 
 # Put the APB clock's flops on the last chain

@@ -87,11 +87,12 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 # the database of the stage before it (empty for the floorplan, which reads NETLIST), and writes
 # STAGE.odb and STAGE.def into BUILD_DIR. A stage is redone when the content of its input, its scripts,
 # flow/setup.tcl, the constraints or the settings changes, not their dates.
-STAGES := floorplan place cts route final
+STAGES := floorplan place cts route eco final
 floorplan_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
 place_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 cts_SCRIPTS := flow/cts.tcl
 route_SCRIPTS := flow/route.tcl
+eco_SCRIPTS := flow/eco.tcl
 final_SCRIPTS := flow/final.tcl
 
 # Environment of every layout session
@@ -103,7 +104,7 @@ LAYOUT_ENV = DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM
     CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
 
 # Settings that reach the scripts from make's command line, such as CORE_SIDE=area, and decide a stage
-LAYOUT_KNOBS := CORE_SIDE
+LAYOUT_KNOBS := CORE_SIDE END_MARGIN UNIT_CHANNEL BACK_GAP PLACE_DENSITY GRT_ADJUSTMENTS
 LAYOUT_SETTINGS = $(foreach knob,$(LAYOUT_KNOBS),$(knob)=$($(knob))) $(PNR_CTS_OPTIONS)
 
 # One stage: $(1) stage, $(2) the database it starts from, empty for the netlist
@@ -211,30 +212,20 @@ signoff: final
 	$(MAKE) check-scan check-reset CHECK_STAGE=final
 	$(MAKE) check-power check-ir POWER_STAGE=final
 
-# Hand-off views: GDS, LEF, Liberty and parasitics per corner, netlist and constraints per mode
-# Each corner and mode is written in a session of its own, since a timing model written with several corners
-# loaded takes the slow corner's clock-to-output. The step is redone when its inputs' content changes.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) _func.sdc _shift.sdc)
+include handoff.mk
+include records.mk
 
-$(HANDOFF_DIR)/inputs.md5: $(BUILD)/final/final.odb $(FINAL_GDS) FORCE
-	@$(STAMP) $@ $(BUILD)/final/final.odb $(FINAL_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-	    --settings "$(PNR_VERSION) $(KIT_VIEWS) $(HANDOFF_CORNERS)"
+# Congestion of the clock-tree database at a layer adjustment, routed globally alone and drawn over the floorplan
+# GRT_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" sets the adjustment; the default is the routing stage's.
+CONGESTION_DIR = $(BUILD)/congestion$(if $(GRT_ADJUSTMENTS),_$(subst $(space),_,$(strip $(GRT_ADJUSTMENTS))))
 
-$(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.md5
-	@echo "make: hand-off views"
-	@rm -f $(HANDOFF_VIEWS)
-	@for corner in $(HANDOFF_CORNERS); do \
-	    env $(LAYOUT_ENV) STAGE=handoff HANDOFF_CORNER=$$corner HANDOFF_MODE=func BUILD_DIR=$(abspath $(HANDOFF_DIR)) \
-	        INPUT_DB=$(abspath $(BUILD)/final/final.odb) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_$$corner.log; \
-	done
-	@env $(LAYOUT_ENV) STAGE=handoff HANDOFF_CORNER=typ HANDOFF_MODE=shift BUILD_DIR=$(abspath $(HANDOFF_DIR)) \
-	    INPUT_DB=$(abspath $(BUILD)/final/final.odb) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_shift.log
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "make: hand-off view $$view is missing"; exit 1; }; done
-
-handoff: $(HANDOFF_VIEWS)
+congestion: $(BUILD)/cts/cts.odb
+	@echo "make: congestion of $<"
+	@mkdir -p $(CONGESTION_DIR)
+	@env $(LAYOUT_ENV) STAGE=congestion BUILD_DIR=$(abspath $(CONGESTION_DIR)) INPUT_DB=$(abspath $<) \
+	    GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" $(PNR) flow/congestion.tcl > $(CONGESTION_DIR)/congestion.log 2>&1
+	$(PYTHON) scripts/congestion_map.py $(CONGESTION_DIR)/congestion.rpt --def $(BUILD)/cts/cts.def \
+	    $(addprefix --lef ,$(MACRO_LEFS)) --png $(CONGESTION_DIR)/congestion.png | tee $(CONGESTION_DIR)/summary.txt
 
 # Picture of a stage's layout for the documents
 PICTURE_STAGE ?= place
@@ -261,6 +252,7 @@ help:
 	@echo "make place        global placement and scan stitching into $(BUILD)/place"
 	@echo "make cts          clock tree into $(BUILD)/cts"
 	@echo "make route        routing into $(BUILD)/route"
+	@echo "make eco          ECO on the routed database into $(BUILD)/eco: transition, setup and the hold target"
 	@echo "make final        final layout, netlist and GDS into $(BUILD)/final"
 	@echo "make check-synth  constraint checks on the synthesized netlist"
 	@echo "make check-place  constraint and layout checks on the placed design"
@@ -269,8 +261,12 @@ help:
 	@echo "make ci-flow      synthesis through placement, with both checks"
 	@echo "make early        early sign-off of the placed design"
 	@echo "make signoff      whole sign-off of the final layout"
-	@echo "make handoff      hand-off views into $(HANDOFF_DIR): GDS, LEF, netlist, and Liberty, SPEF and SDC by corner and mode"
+	@echo "make handoff      hand-off views into $(HANDOFF_DIR): GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode"
+	@echo "make check-handoff  each hand-off view checked against the layout or the sign-off run"
+	@echo "make records      overview picture, timing figures and cells by kind of a finished run"
+	@echo "make sim-gates    every bench run with the clock gate enable checker"
 	@echo "make picture      picture of the $(PICTURE_STAGE) layout"
+	@echo "make congestion   global routing alone of the clock-tree database, drawn over the floorplan"
 	@echo "make equiv        equivalence of a stage's netlist with the RTL (EQUIV_STAGE=$(EQUIV_STAGE))"
 	@echo "make sim          one bench run (TEST=$(TEST), SIMULATOR=$(SIMULATOR))"
 	@echo "make sim-all      every bench run of design.json"
@@ -279,4 +275,4 @@ help:
 
 FORCE:
 
-.PHONY: ci synth $(STAGES) check-synth check-place check-floorplan ci-flow early signoff handoff picture cases clean help FORCE equiv sim sim-all
+.PHONY: congestion ci synth $(STAGES) check-synth check-place check-floorplan ci-flow early signoff handoff picture cases clean help FORCE equiv sim sim-all

@@ -44,10 +44,7 @@ write_verilog [file join $::env(BUILD_DIR) $design_top.v]
 puts "final: written to $::env(BUILD_DIR)"
 
 # Report timing on the extracted routes at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set parasitics_file [file join $reports final.spef]
-write_spef $parasitics_file
-read_spef $parasitics_file
+extract_corner_parasitics $reports final
 set timing_file [file join $reports final_timing.txt]
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format end > $timing_file
 report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format end >> $timing_file

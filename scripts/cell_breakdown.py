@@ -19,6 +19,7 @@ SRAM = re.compile(r"^RM_IHPSG13_")
 RULES = (
     ("clock tree: trunk and delay cells (flow/cts.tcl)", ("cts",), r"^clock_(trunk_root|apb_root|tap_|memory_|delay_)", r"^sg13g2_(buf|inv)_"),
     ("clock tree: tree builder's buffers and inverters", ("cts",), r"^clk(buf|inv|load)_", r"^sg13g2_(buf|inv)_"),
+    ("clock tree: buffers on long clock wires (repair_clock_nets)", ("cts",), r"^wire\d+$", r"^sg13g2_buf_"),
     ("port buffers (buffer_ports)", ("cts",), r"^(input|output)\d+$", r"^sg13g2_(buf_|dlygate)"),
     ("repair buffers: slew, load and fanout", ("place", "route", "eco"), r"^(load_slew|max_cap|fanout|max_length|wire)\d+$", r"^sg13g2_(buf|inv)_"),
     ("repair buffers: timing-driven placement's rebuffering", ("place",), r"^(rebuffer|split)\d+$", r"^sg13g2_(buf|inv)_"),

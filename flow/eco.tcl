@@ -1,0 +1,290 @@
+# ECO on the routed database
+#
+# Fixes what routing left at the slow and fast corners, timed on parasitics extracted from the detailed routes and
+# scaled to each corner: slew, load and fanout against the constraints' limits, setup, and hold to the hold target
+# of the specification's timing budget. Only new and resized cells move, only the nets whose pins changed or moved
+# lose their wires, and the router routes those again. The stage reports timing before and after, and it is the
+# stage that later functional or metal-only ECOs build on.
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set reports [file join $::env(BUILD_DIR) reports]
+file mkdir $reports
+
+# Targets of the specification's timing budget
+# Hold: 0.05 ns beyond the constraints' hold uncertainty at both corners, for the extraction's difference from
+# sign-off's and the fast-corner movement of the clock arrivals when the router reroutes beside the tree.
+# Setup: met with 0.05 ns in hand on these parasitics.
+set hold_target 0.05
+set setup_target 0.05
+# Repair aims 10 ps beyond each target, for the rerouting of the changed nets after it
+set repair_allowance 0.01
+# Slew, load and fanout are repaired with 5% of each limit in hand, for the same reason
+set slew_allowance 5
+set max_rounds 3
+
+# Diodes and fill, as in routing
+set diode_cell sg13g2_antennanp
+set antenna_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extract the routes and annotate each corner, with the resistances and corner capacitance of flow/setup.tcl
+proc extract_corners {tag} {
+    global reports
+    extract_corner_parasitics $reports eco_$tag
+}
+
+# Count the pins over the transition limit, static nets included
+proc slew_violations {{report_file ""}} {
+    free_static_ports
+    with_output_to_variable report {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    hold_static_ports
+    if {$report_file ne ""} {
+        set channel [open $report_file w]
+        puts -nonewline $channel $report
+        close $channel
+    }
+    # The SRAMs' Liberty gives their outputs a capacitance limit of 6.4e-14 pF, a unit slip for 0.064 pF that
+    # sign-off reads in its own copy of the views; an output pin with a limit under 1 fF is left out of the count
+    set count 0
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
+            if {$limit < 0.001 && [string match "*u_macro/*" $pin]} {
+                continue
+            }
+            incr count
+        }
+    }
+    return $count
+}
+
+# Worst slack of one check at one corner, in ns
+proc worst_slack {scene_name check} {
+    return [expr {[sta::worst_slack_scene [sta::find_scene $scene_name] $check] * 1e9}]
+}
+
+# Report the state that the stage judges
+proc report_state {stage} {
+    global reports
+    set line [format "%s: setup slow %.3f, setup fast %.3f, hold slow %.3f, hold fast %.3f ns; %d pins over the transition, load or fanout limit" \
+        $stage [worst_slack slow max] [worst_slack fast max] [worst_slack slow min] [worst_slack fast min] \
+        [slew_violations [file join $reports "[string map {{ } _ : {}} $stage]_limits.txt"]]]
+    puts $line
+    return $line
+}
+
+# Before
+extract_corners before
+set summary [list [report_state "eco before"]]
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format end > [file join $reports eco_before.txt]
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format end >> [file join $reports eco_before.txt]
+
+# Record every cell's master and place, and every net's pins, to find what the repair changes
+proc snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+proc net_pins {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+# Clock pins over the clock limit: repair leaves the clock network alone, so the buffer that drives such a pin is
+# given the next larger size, which the round then routes again and whose timing the repair that follows takes in
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc repair_clock_slews {} {
+    global block clock_buffer_sizes
+    with_output_to_variable report {
+        report_check_types -max_slew -violators
+    }
+    set resized 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^\s*(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> inst_name pin_name limit value slack]} {
+            continue
+        }
+        if {$limit >= 0.5} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set index [lsearch -exact $clock_buffer_sizes [[$driver getMaster] getName]]
+                if {$index >= 0 && $index < [llength $clock_buffer_sizes] - 1} {
+                    set larger [lindex $clock_buffer_sizes [expr {$index + 1}]]
+                    puts "eco: clock pin $inst_name/$pin_name at [format %.3f $value] ns, its driver [$driver getName] made $larger"
+                    replace_cell [$driver getName] $larger
+                    incr resized
+                }
+            }
+        }
+    }
+    return $resized
+}
+
+# Decide whether anything needs repair
+proc needs_repair {} {
+    global setup_target hold_target
+    return [expr {[worst_slack slow max] < $setup_target || [worst_slack fast max] < $setup_target
+        || [worst_slack slow min] < $hold_target || [worst_slack fast min] < $hold_target || [slew_violations] > 0}]
+}
+
+# One round of repair: repair on the annotated parasitics (new nets are estimated until they are routed), let only
+# new and resized cells move, take the wires off each net whose pins changed or whose cells changed or moved, and
+# route those nets again
+proc repair_round {round} {
+    global block reports setup_target hold_target repair_allowance slew_allowance diode_cell antenna_margin fill_cells
+    remove_fillers
+    set cells_before [snapshot]
+    set nets_before [net_pins]
+
+    global_route -start_incremental
+    free_static_ports
+    repair_design -slew_margin $slew_allowance -cap_margin $slew_allowance
+    hold_static_ports
+    repair_clock_slews
+    repair_timing -setup -setup_margin [expr {$setup_target + $repair_allowance}]
+    repair_timing -hold -hold_margin [expr {$hold_target + $repair_allowance}]
+
+    set changed_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            incr changed_cells
+        } elseif {![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_connect
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set cells_after [snapshot]
+    set touched_cells [dict create]
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            dict set touched_cells $name 1
+        }
+    }
+    set nets_after [net_pins]
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+    }
+    global_route -end_incremental
+    set line "eco round $round: $changed_cells new or resized cells, [dict size $touched_cells] cells changed or moved, $rerouted nets routed again"
+    puts $line
+
+    # Route the changed nets, and repair antennas once if the new routes broke a rule
+    set drc_file [file join $reports eco_drc_$round.rpt]
+    detailed_route -output_drc $drc_file -verbose 1
+    set antenna_count [check_antennas -report_file [file join $reports eco_antennas.txt]]
+    if {$antenna_count > 0} {
+        puts "eco round $round: $antenna_count antenna violations, repaired with diodes"
+        repair_antennas $diode_cell -ratio_margin $antenna_margin
+        detailed_placement
+        detailed_route -output_drc $drc_file -verbose 1
+    }
+    filler_placement $fill_cells
+    global_connect
+    return [list $line $drc_file]
+}
+
+# Repair in rounds until nothing is left, at most three
+for {set round 1} {$round <= $max_rounds && [needs_repair]} {incr round} {
+    lassign [repair_round $round] line
+    lappend summary $line
+    extract_corners round$round
+    lappend summary [report_state "eco after round $round"]
+}
+if {$round == 1} {
+    puts "eco: nothing to repair"
+    lappend summary "eco: nothing to repair"
+}
+set antenna_count [check_antennas -report_file [file join $reports eco_antennas.txt]]
+check_placement -verbose -report_file_name [file join $reports check_placement.txt]
+
+# Count the router's markers of every round
+set drc_count 0
+for {set done 1} {$done < $round} {incr done} {
+    set drc_file [file join $reports eco_drc_$done.rpt]
+    if {![file exists $drc_file]} {
+        error "eco: the router wrote no report of round $done"
+    }
+    set channel [open $drc_file]
+    incr drc_count [llength [regexp -all -inline -line {^\s*violation type:} [read $channel]]]
+    close $channel
+}
+
+# Write the database
+write_db [file join $::env(BUILD_DIR) eco.odb]
+write_def [file join $::env(BUILD_DIR) eco.def]
+
+# After: the parasitics of the last round, or of the routed database when nothing needed repair
+lappend summary [report_state "eco after"]
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format end > [file join $reports eco_after.txt]
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format end >> [file join $reports eco_after.txt]
+lappend summary "eco: $drc_count routing and $antenna_count antenna violations"
+set channel [open [file join $reports eco_summary.txt] w]
+puts $channel [join $summary \n]
+close $channel
+
+# Fail the stage on what it could not mend
+set failures {}
+foreach scene_name {slow fast} {
+    if {[worst_slack $scene_name max] < 0.0} {
+        lappend failures "setup at $scene_name [format %.3f [worst_slack $scene_name max]] ns"
+    }
+    if {[worst_slack $scene_name min] < $hold_target} {
+        lappend failures "hold at $scene_name [format %.3f [worst_slack $scene_name min]] ns, under the target of $hold_target ns"
+    }
+}
+if {[slew_violations] > 0} {
+    lappend failures "[slew_violations] pins over the transition, load or fanout limit"
+}
+if {$drc_count > 0 || $antenna_count > 0} {
+    lappend failures "$drc_count routing and $antenna_count antenna violations"
+}
+if {[llength $failures] > 0} {
+    error "eco: [join $failures {; }]"
+}
+puts "eco: written to $::env(BUILD_DIR)"

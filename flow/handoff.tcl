@@ -25,6 +25,35 @@ read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Resistances for extraction, as sign-off takes them: the technology LEF's values, and for Via3, which the LEF leaves
+# out, the 20 ohms of the other signal vias. The kit's setRC.tcl would set every via to a few milliohms.
+proc restore_lef_resistances {} {
+    set channel [open $::env(TECH_LEF)]
+    set lef_text [read $channel]
+    close $channel
+    set tech [ord::get_db_tech]
+    set layer_name ""
+    set restored {}
+    foreach line [split $lef_text "\n"] {
+        set line [string trim [lindex [split $line "#"] 0]]
+        if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+            set layer_name $name
+        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+            set layer_name ""
+        } elseif {$layer_name ne "" && [regexp {^RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer_name] setResistance $ohms
+            lappend restored $layer_name
+        }
+    }
+    if {[llength $restored] == 0} {
+        error "handoff: $::env(TECH_LEF) gives no layer resistance"
+    }
+    if {"Via3" ni $restored} {
+        [$tech findLayer Via3] setResistance 20.0
+    }
+    return [llength $restored]
+}
+
 # Copy a mode's constraints without their set_driving_cell lines
 # A driving cell on the clock port would be counted into every arc of the timing model, and the lines name
 # a cell of the slow library.
@@ -50,14 +79,16 @@ read_sdc $driverless
 # Extract the routes once, for every corner
 # The kit serves one set of extraction rules, so the one nominal extraction stands for every corner.
 if {$shared} {
-    source $platform_dir/setRC.tcl
+    restore_lef_resistances
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set raw_spef [file join $work_dir extracted.spef]
     write_spef $raw_spef
     set input [open $raw_spef]
     set output [open $spef_file w]
     puts $output "// Parasitics of $design_top, extracted once from the final database with the kit's one rule set"
-    puts $output "// ([file tail $platform_dir]/rcx_patterns.rules). The same file is used at every corner: slow, typ and fast."
+    puts $output "// ([file tail $platform_dir]/rcx_patterns.rules), with the technology LEF's resistances."
+    puts $output "// The same file serves every corner: slow, typ and fast. It holds the nominal wires; the block was signed off"
+    puts $output "// with the wire capacitance 12% higher at the slow corner and 12% lower at the fast one (scale *C_UNIT)."
     fcopy $input $output
     close $input
     close $output
@@ -67,9 +98,41 @@ if {$shared} {
 if {![file exists $spef_file]} {
     error "handoff: $spef_file is missing; the session with HANDOFF_SHARED=1 writes it first"
 }
-read_spef $spef_file
 
-# Write the corner's timing model
+# Extract the routes again for the corner's timing model, as sign-off does
+# Sign-off keeps the LEF's resistances and scales the wire capacitance by 1.12 at the slow corner and by 0.88 at the
+# fast one, as flow/setup.tcl does for the flow's own timing.
+set restored [restore_lef_resistances]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set nominal_spef [file join $work_dir timing_${corner}_nominal.spef]
+set corner_spef [file join $work_dir timing_${corner}.spef]
+write_spef $nominal_spef
+
+# Scale the capacitance to the corner
+set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set input [open $nominal_spef]
+set output [open $corner_spef w]
+set scaled 0
+while {!$scaled && [gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $factor}] $unit"
+        set scaled 1
+    }
+    puts $output $line
+}
+fcopy $input $output
+close $input
+close $output
+if {!$scaled} {
+    error "handoff: $nominal_spef has no C_UNIT"
+}
+read_spef $corner_spef
+file delete $nominal_spef $corner_spef
+puts "handoff: timing model on $restored layer resistances of the technology LEF, capacitance times $factor"
+
+# Write the corner's timing model under the functional constraints, derates included
+# Its setup and hold arcs then carry the block's on-chip variation, while its clock-to-output arcs stay nominal
+# for the chip to derate. Port budgets count from the mean register clock arrival, which the model does not carry.
 set library_file [file join $output_dir ${design_top}_${corner}.lib]
 write_timing_model -corner $corner -library_name ${design_top}_${corner} $library_file
 puts "handoff: wrote [file tail $library_file]"
@@ -286,7 +349,8 @@ proc write_boundary_sdc {source target mode} {
     puts $channel ""
     puts $channel "# Written by flow/handoff.tcl from the block's own constraints for this mode."
     puts $channel "# Input and output budgets count from the mean arrival of their clock at the block's registers. The"
-    puts $channel "# block's Liberty views carry that latency at each corner as the clock pin's clock tree path."
+    puts $channel "# Liberty views do not carry that mean arrival: doc/integration.rst gives it for each clock and corner,"
+    puts $channel "# to be added to input budgets and taken from output budgets when the views are timed."
     foreach line $output {
         puts $channel $line
     }

@@ -122,3 +122,50 @@ def test_liberty_fails_where_the_view_lacks_an_arc(tmp_path):
     code, output = run("check_handoff_liberty.py", library, "--cell-lib", PLATFORM / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib",
                        "--signoff-timing", signoff, "--work", tmp_path / "work")
     assert code == 1 and "missing from the view" in output
+
+
+def liberty_case(tmp_path, extra_lines):
+    """A one-flop view and sign-off facts for it: an output budget counted from a register whose mean clock
+    arrival is 1 ns, under sign-off's derates."""
+    signoff = tmp_path / "signoff"
+    signoff.mkdir(parents=True)
+    (signoff / "sta.tsv").write_text("\n".join([
+        "clock\tclock\t10.000000\t\tclock",
+        "reference\tclock\tu_flop/CLK\t1.000000",
+        "port\tclock\tinput\t0\t0\t1",
+        "port\tdata_out\toutput\t0\t0\t0",
+        "sdc\tset_clock_uncertainty\t-setup\t0.200000\tclock",
+        "sdc\tset_output_delay\t2.000000\t-clock\tclocks:clock\t-max\t-add_delay\t-reference_pin\tpins:u_flop/CLK\tports:data_out",
+        "sdc\tset_output_delay\t0.000000\t-clock\tclocks:clock\t-min\t-add_delay\t-reference_pin\tpins:u_flop/CLK\tports:data_out",
+        "slack\tmax\toutput setup\t1\t5.000000\tdata_out\tu_flop/Q",
+        *extra_lines,
+    ]) + "\n")
+    library = tmp_path / "small.lib"
+    library.write_text('library (small) {\n  time_unit : "1ns";\n  capacitive_load_unit (1,pF);\n'
+                       '  cell ("small") {\n    pin("clock") { direction : input; clock : true; capacitance : 0.01; }\n'
+                       '    pin("data_out") { direction : output; }\n  }\n}\n')
+    work = tmp_path / "work"
+    code, output = run("check_handoff_liberty.py", library, "--cell-lib", PLATFORM / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib",
+                       "--signoff-timing", signoff, "--work", work)
+    return code, output, work
+
+
+def test_liberty_times_the_view_with_the_derates_and_the_reference_of_each_check(tmp_path):
+    code, output, work = liberty_case(tmp_path, ["sdc\tset_timing_derate\t-early\t0.950000",
+                                                 "sdc\tset_timing_derate\t-late\t1.050000"])
+    script = (work / "view.tcl").read_text()
+    # The chip's derates reach the view's delay arcs
+    for line in ("set_timing_derate -early -cell_delay 0.95", "set_timing_derate -late -net_delay 1.05"):
+        assert line in script
+    # A setup budget counts from the reference register's late arrival, a hold budget from its early one
+    assert "set_output_delay -clock clock -max -add_delay 0.950000 [get_ports {data_out}]" in script
+    assert "set_output_delay -clock clock -min -add_delay -0.950000 [get_ports {data_out}]" in script
+    assert code == 1 and "missing from the view" in output
+
+
+def test_liberty_fails_on_a_derate_that_it_cannot_mirror(tmp_path):
+    code, output, _ = liberty_case(tmp_path, ["sdc\tset_timing_derate\t-early\t-cell_delay\t0.950000",
+                                              "sdc\tset_timing_derate\t-early\t-net_delay\t0.900000"])
+    assert code == 1 and "differs between cells and nets" in output
+    code, output, _ = liberty_case(tmp_path / "other", ["sdc\tset_timing_derate\t-late\t-clock\t1.050000"])
+    assert code == 1 and "unread derate" in output

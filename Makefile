@@ -203,14 +203,17 @@ early: $(BUILD)/place/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early -j $(THREADS) $(SIGNOFF_VARS)
 
 # Whole sign-off of the final layout, then the project's own checks of the targets that it does not measure
+# SIGNOFF_ARGS passes more options, such as --record, which writes runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: final
 	@echo "make: sign-off"
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_VARS)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS)
 	@echo "make: floorplan and scan targets of the final layout"
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/final/final.def 2>&1 | tee $(BUILD)/final/check_floorplan.log
 	$(MAKE) check-gating NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
 	$(MAKE) check-scan check-reset CHECK_STAGE=final
 	$(MAKE) check-power check-ir POWER_STAGE=final
+	$(MAKE) sim-gates
 
 include handoff.mk
 include records.mk

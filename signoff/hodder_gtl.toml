@@ -27,6 +27,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# Transition limit on data and static nets, which both modes' constraints set (specification, Transition limits)
+[timing]
+max_slew_ns = 0.75
+
 # Ports the specification leaves unbudgeted
 [[timing.port]]
 name = "*_clk"
@@ -110,7 +114,10 @@ from = ["u_regs.response_data", "u_regs.response_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
 reason = "the core's response is held from before the acknowledge rises until the request falls, and the APB side captures it on the synchronized acknowledge"
 
-# Registers that synthesis renames
-[[retimed]]
-registers = ["u_reduce.levels*", "u_seq.valid_delay*"]
-reason = "synthesis flattens the reduction tree's node arrays under other indices, so they have no partner by name, and simplifies the gated valid delay line of the sequencer by its reachable states, since the sequencer gate is open whenever a valid bit is set; the project's equivalence job proves the final netlist equal to the RTL, and what these registers feed rests on the random runs"
+# Mutants that survive
+# The mutant that never resets the first stage of the link synchronizer (u_regs.u_link_sync.stage1) changes no port.
+# The stage differs from its reset value only when the APB side's link state is already low at the last edge in
+# reset, and the second stage samples that same low one edge later, since the link rises no earlier than the third
+# apb_clk edge after the release. Only the link-up and link-down flags move one core cycle earlier, and the core
+# waits for the link in both cases before it answers an access. The test_reset run holds accesses right after each
+# release, and no port shows the difference.

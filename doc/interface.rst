@@ -190,7 +190,9 @@ at each port.
 
 A reset pulse of any width, even one shorter than a clock cycle, resets its
 domain for at least one cycle of its own clock. With ``test_mode`` = 1 the reset
-synchronizers are bypassed and both resets act directly.
+synchronizers are bypassed and both resets act directly. A core reset released
+with ``test_mode`` = 1 changes no register, so every register still holds its
+reset value after the release.
 
 
 Object input

@@ -14,9 +14,13 @@ Everything that you see at the ports and registers, with every encoding, is in
 the interface document. The design review table lists the faults found in this
 plan and the runs that cover them.
 
-The block is implemented flat, as the single level ``hodder_gtl``. At about
-30,000 cells and 13 macros a hardened partition would add views, budgets and a
-flat-timing step and would save no run time.
+.. figure-from: signoff-3
+
+The block is implemented flat, as the single level ``hodder_gtl``. At 38,438
+placed cells (run signoff-3) and 13 macros, a hardened partition would add
+views, budgets and a flat-timing step and would save no run time. The layout
+of run route-2 gives every tied input a tie cell of its own (section
+*Transition limits*), so its count is higher.
 
 
 Function
@@ -94,6 +98,51 @@ parameter word holds the 32-bit words of two units.
      - 1.137
      - 640
      - 3
+
+The block is built at 16 units, the size for which the outline, the regions and
+the grid are drawn (13 SRAMs, 512 evaluations per event). The plan put it at about
+30,000 cells and 5,900 flip-flops as placed. The frozen RTL has more flip-flops,
+because the mass compare moved to C9 and the table read-back is registered, and
+scan, the clock trees, the port buffers and repair add cells after synthesis. The
+measured size is as follows.
+
+.. figure-from: signoff-3
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured, run signoff-3
+   * - Cells after synthesis
+     - not estimated
+     - 27,807
+   * - Flip-flops
+     - about 5,900
+     - 6,772
+   * - Placed standard cells, without fill
+     - about 30,000
+     - 38,438
+   * - Standard-cell area, routed, without fill (um2)
+     - about 618,000
+     - 726,878
+   * - Macro area, 13 SRAMs (um2)
+     - 951,133
+     - 951,133
+
+Cells added after synthesis, by kind
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. This table is filled by a script from the final database. Until then it holds
+   only the net difference between the placed and the synthesized counts.
+
+.. figure-from: signoff-3
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells, run signoff-3
+   * - All kinds, net
+     - 10,631
 
 Data formats
 ------------
@@ -674,31 +723,65 @@ Outline
 
 The outline is an L around the chip's link receiver bank, which fills the
 northeast notch. Its size follows from the area at 50% utilization, taken as
-cells and macros over the core.
+cells and macros over the core. The plan estimated the area before synthesis,
+and the routed layout of the frozen RTL measures it.
 
+.. figure-from: signoff-3
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (mm2)
+     - Planned (mm2)
+     - Measured, run signoff-3 (mm2)
    * - Nine 256 x 64 macros, 784.48 x 118.78 um
+     - 0.839
      - 0.839
    * - Four 256 x 16 macros, 236.80 x 118.78 um
      - 0.113
-   * - About 5,900 flops at 64 um2, after scan
-     - 0.378
-   * - About 24,000 other cells at 10 um2, after the tree and repair
-     - 0.240
+     - 0.113
+   * - Standard cells after scan, the trees and repair, planned as about 5,900
+       flops at 64 um2 and 24,000 other cells at 10 um2, measured as 38,438
+       routed cells without fill
+     - 0.618
+     - 0.727
    * - Total
      - 1.569
+     - 1.678
    * - Core at 50% utilization
      - 3.137
+     - 3.356
 
 An L made of a square of side a with a notch of side a/2 has an area of 3a2/4,
-so the core needs a >= 2,045 um. The first cut is a 2,080 um square with a
-1,040 x 1,040 um notch, 3.245 mm2, which gives 48.3% utilization. A 2,000 um
-square would give 3.00 mm2 and 52.3%, above the target. The outline is set from
-the first synthesis as (macros + cells) / 0.5 and frozen at RTL freeze.
+so the core needs a >= 2,045 um by the plan's estimate. The first cut is a
+2,080 um square with a 1,040 x 1,040 um notch, 3.245 mm2, which gives 48.3%
+utilization by that estimate. A 2,000 um square would give 3.00 mm2 and 52.3%,
+above the target. The outline is set from the first synthesis as
+(macros + cells) / 0.5 and frozen at RTL freeze. Run place-1 gave a side of
+2,061 um from its placed area, so the first cut was kept.
+
+The sign-off limits hold the outline to the L at 50% utilization of the routed
+cells and macros, as the goal ``die_area_um2`` at most 4,760,000 um2. The cells
+and macros of the frozen RTL's routed layout in run signoff-3
+(726,878 + 951,133 um2) fill half of a 3.356 mm2 L core, whose square side is
+2,115 um. The die adds the margins around the core, 56 um on each edge that
+carries a supply bus (the south edge, the west leg's north edge and both notch
+edges) and 10 um on the west and east edges. Its bounding box is then
+(2,115 + 2 x 10) x (2,115 + 2 x 56) = 2,135 x 2,227 um, or 4.756 mm2, which the
+goal rounds up to 4,760,000 um2.
+
+.. figure-from: signoff-3
+
+The present die keeps the first cut, a core of a 2,080 um square with a
+1,040 um notch. Its bounding box is 2,100 x 2,192 um, or 4,603,200 um2 (run
+signoff-3), which is 156,800 um2 (3.3%) under the goal.
+
+.. figure-from: signoff-3
+
+The rows of the present L cover 3,234,879 um2, and the routed cells and macros
+use 51.9% of them without fill (the project's own utilization check, run
+signoff-3), inside the check's band of 45% to 55%. Sign-off reports 38.8%,
+because it divides by the core's bounding rectangle of 4,323,987 um2 and not by
+the L.
 
 Regions
 -------
@@ -735,18 +818,23 @@ fixed one-cycle operand select inside its budget in spite of the notch.
 
 In each arm the operand registers, the pair-mass unit and the lookup SRAMs lie
 nearest the corner. The parameter SRAMs follow in two facing pairs, with their
-pins toward a channel of about 110 um that holds the four units they feed and
-their copy of the operand delay line. A column of about 225 um beside the
-notch side of each arm, which is free of macros, carries the delay line from the
-entrance to the channels. SRAMs are placed unrotated (R0, MX, MY or R180), never
+pins toward a channel of 148 um meant for the four units they feed and their
+copy of the operand delay line. A column of 198 um beside the notch side of
+each arm, which is free of macros, carries the delay line from the entrance to
+the channels. The placer draws most of the units' logic toward the notch's
+corner rather than into the channels, so the channels mainly carry the SRAMs'
+wires. SRAMs are placed unrotated (R0, MX, MY or R180), never
 turned by 90 degrees.
 
 Macro placement
 ---------------
 
-The first cut below keeps 20 um from the outline and about 20 um between
-macros. The floorplan script finds the macros by query, snaps them to the row
-grid and checks their orientation.
+The floorplan script finds the macros by query, snaps them to the row grid and
+checks their orientation. Positions are the lower-left corners in die
+coordinates in the final layout of run route-2, which lie 0.42 um east of
+what the script asks for after snapping to the row sites; the core starts at
+(10, 56), and the
+notch's inner corner is at (1050, 1096) in the core, (1106, 1152) on the die.
 
 .. list-table::
    :header-rows: 1
@@ -757,100 +845,200 @@ grid and checks their orientation.
      - Orientation
      - Pins face
    * - Instruction SRAM
-     - (20, 900)
-     - MY
-     - south, bit 0 at the east end next to the crossbars
+     - (226.02, 676.62)
+     - R180
+     - north, bit 0 at the east end next to the crossbars
    * - Cluster 0 lookup COSH, COS
-     - (320, 1160), (567, 1160)
+     - (339.30, 1202.04), (616.26, 1202.04)
      - R0
      - south, toward the pair-mass unit
    * - Cluster 0 parameter SRAM 0
-     - (20, 1299)
+     - (68.58, 1334.34)
      - MX
      - north, channel A (units 0 to 3)
    * - Cluster 0 parameter SRAM 1
-     - (20, 1528)
+     - (68.58, 1598.94)
      - R0
      - south, channel A
    * - Cluster 0 parameter SRAM 2
-     - (20, 1667)
+     - (68.58, 1731.24)
      - MX
      - north, channel B (units 4 to 7)
    * - Cluster 0 parameter SRAM 3
-     - (20, 1896)
+     - (68.58, 1995.84)
      - R0
      - south, channel B
-   * - Cluster 1 lookup COSH, COS
-     - (1275, 801), (1522, 801)
-     - MX
+   * - Cluster 1 lookup COS, COSH
+     - (1247.94, 869.40), (1524.90, 869.40)
+     - R180
      - north, toward the pair-mass unit
    * - Cluster 1 parameter SRAM 0
-     - (1275, 662)
-     - R0
+     - (1247.94, 740.88)
+     - MY
      - south, channel A (units 8 to 11)
    * - Cluster 1 parameter SRAM 1
-     - (1275, 433)
-     - MX
+     - (1247.94, 472.50)
+     - R180
      - north, channel A
    * - Cluster 1 parameter SRAM 2
-     - (1275, 294)
-     - R0
+     - (1247.94, 343.98)
+     - MY
      - south, channel B (units 12 to 15)
    * - Cluster 1 parameter SRAM 3
-     - (1275, 65)
-     - MX
+     - (1247.94, 75.60)
+     - R180
      - north, channel B
 
-In the north arm the entrance band is y 1040 to 1160 and the free column is
-x 815 to 1040. In the east arm the entrance band is y 920 to 1040 and the free
-column is x 1040 to 1265. At 20 units a fifth parameter SRAM per arm does not
-fit in 1,040 um of height, which the outline from the first synthesis absorbs.
+The spacing follows from global routing (see the run record on global routing
+congestion). Each unit channel between two facing parameter SRAMs is 148 um
+high, and the SRAMs' backs, which carry no pins, stand 12 um apart, which
+leaves each its 6 um halo. At the arms' far ends the SRAMs keep 58 um from the
+core's edge, the widest gap that stays free of cells, so that a channel's wires
+have a second way out; the first cut had 100 um channels, 40 um between backs
+and 20 um at the far ends, and global routing at the kit's usual adjustment
+overflowed at the channels' mouths and along those 20 um gaps. The logic band
+nearest the corner is 106 um deep in each arm, and the free column beside the
+notch is 198 um wide. At 20 units a fifth parameter SRAM per arm does not fit
+in the 1,040 um arm.
 
 Pins
 ----
 
+Every signal pin is a 0.20 x 0.72 um shape on a routing track, with its long
+side across the edge. The pins of an interface stand four tracks apart, which
+is 1.92 um on Metal2 and 1.68 um on Metal3. Places are the pins' centres in die
+coordinates, from south to north or from west to east, and every bus runs from
+bit 0.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 32 7 19 10 32
 
-   * - Pins
+   * - Pins, in order
+     - Count
      - Edge
-     - Place
-   * - ``core_clk``
-     - notch's south edge (y = 1040)
-     - at x = 1050, next to the inner corner
-   * - ``obj_*`` (82)
-     - notch's south edge (y = 1040)
-     - x 1060 to 1230, 2 um pitch, on Metal4
-   * - ``dec_*`` (82)
-     - south edge (y = 0)
-     - x 860 to 1030, 2 um pitch, on Metal4
-   * - APB, ``apb_clk``, both resets, test (108)
-     - west edge (x = 0)
-     - y 300 to 732, 4 um pitch, on Metal3
+     - Layer
+     - Place and pitch
+   * - ``obj_valid``, ``obj_first``, ``obj_event[15:0]``,
+       ``obj_data[31:0]``
+     - 50
+     - notch's west edge, x = 1106
+     - Metal3
+     - y 1171.80 to 1254.12, 1.68 um
+   * - ``core_clk``, ``obj_data[63:32]``
+     - 33
+     - notch's south edge, y = 1152
+     - Metal2
+     - x 1126.08 to 1187.52, 1.92 um
+   * - ``dec_valid``, ``dec_error``, ``dec_event[15:0]``,
+       ``dec_word[63:0]``
+     - 82
+     - south edge, y = 0
+     - Metal2
+     - x 971.52 to 1127.04, 1.92 um
+   * - ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[15:0]``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``core_rst_n``
+     - 88
+     - west edge, x = 0
+     - Metal3
+     - y 485.10 to 631.26, 1.68 um
+   * - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
+     - west edge, x = 0
+     - Metal3
+     - y 632.94 to 664.86, 1.68 um
 
-Each input goes straight to its pin register, placed next to the pins.
+The object pins and ``core_clk`` start 20 um from the notch's inner corner, so
+that they face the receiver bank. They stand 0.5 um inside the notch's edges,
+because the router's checker takes a pin on a notch edge as a short with the
+outside. The decision pins are centred on the corner square's east side
+(x = 1050), beside the output registers, and the west pins on the middle of the
+corner square's west edge (y = 576), beside the APB slave. Pins on the south and
+west edges touch the die edge. Each place is rounded to the nearest track, which
+gives the decision pins one step of 1.44 um and one of 2.40 um.
+
+Each data input goes through a port buffer, and a hold delay cell where repair
+needs one, to its pin register, which is placed next to the pins. Each output
+leaves its register through a port buffer.
 
 
 Power grid and taps
 ===================
 
 Each rail (VDD, VSS) has five taps, where the chip's TopMetal2 straps cross the
-outline: two on the north edge of the west leg (x about 260 and 780), two on the
-south edge (x about 520 and 1560) and one at the notch's inner corner. The
-block's supply pins are exactly these tap shapes on TopMetal1, a VDD and a VSS
-shape side by side at each place.
+outline. The block's supply pins are exactly these tap shapes, each a
+20 x 20 um square on TopMetal1. At each place a VDD shape lies on the outer
+supply bus and a VSS shape beside it on the inner bus, 10 um apart along the
+edge. Places are in die coordinates, and the fractions are of the core's side
+from its west edge.
 
-TopMetal1 carries vertical straps over the whole L, 10 um wide, one VDD and one
-VSS strap every 100 um, and a bus 40 um wide per rail along each tapped edge
-and along both inner edges of the notch. It connects down by via stacks to every
-Metal1 rail of its own net that it crosses. Metal1 rails run horizontally, and
-so does Metal5, so Metal5 straps alone could not reach the rails. Metal5 carries
-horizontal straps 3 um wide, one pair every 50 um, that join the TopMetal1
-straps at each crossing, spread current east and west, and cross the SRAMs'
-Metal4 supply pins. A 118.78 um SRAM is crossed by at least two Metal5 straps of
-each rail at that pitch. Metal1 to Metal5 carry signals, and TopMetal2 belongs
-to the chip.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Place
+     - Centre of the pair
+     - Shapes
+   * - West leg's north edge
+     - x = 270 (1/8) and x = 790 (3/8)
+     - VDD from y 2170 to 2190, VSS from y 2146 to 2166
+   * - South edge
+     - x = 530 (1/4) and x = 1570 (3/4)
+     - VDD from y 2 to 22, VSS from y 26 to 46
+   * - Notch's inner corner, (1106, 1152)
+     - on the corner
+     - VDD from (1084, 1130) to (1104, 1150), VSS from (1060, 1106) to
+       (1080, 1126), diagonally 4 um apart
+
+The grid is drawn on three layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 38
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+   * - Metal1
+     - Horizontal rails on the row edges, the cells' supply
+     - 0.44 um
+     - one row, 3.78 um
+   * - Metal5
+     - Horizontal straps over the rows, centred between two rails
+     - 2 um
+     - one VDD and one VSS strap every 75.6 um (20 rows), 37.8 um apart
+   * - Metal5
+     - Horizontal straps over each SRAM
+     - 2 um
+     - one VDD and one VSS strap every 24 um, 12 um apart, so five of each
+       rail cross an SRAM
+   * - Metal5
+     - Vertical jumpers, one at each end of each VDD strap on TopMetal1
+     - 12 um
+     -
+   * - TopMetal1
+     - Vertical straps over the whole L
+     - 6 um
+     - one VDD and one VSS strap every 80 um, 40 um apart, the first VSS
+       strap 20 um from the core's west edge
+   * - TopMetal1
+     - Buses along the south edge, the west leg's north edge and both notch
+       edges, VDD outside and VSS inside
+     - 20 um per rail
+     - VDD 2 um inside the outline, then a gap of 4 um to VSS
+
+The TopMetal1 straps connect down by via stacks to every Metal1 rail of their
+own net that they cross. Metal1 rails run horizontally, and so does Metal5, so
+Metal5 straps alone could not reach the rails. The Metal5 straps over the rows
+join the TopMetal1 straps at each crossing and spread current east and west.
+Those over the SRAMs cross the SRAMs' vertical Metal4 supply pins and join
+TopMetal1 above them. A VSS strap runs on into the inner bus. A VDD strap
+cannot cross that bus on its own layer, so it stops short of it, and a Metal5
+jumper under the VSS bus carries it to the outer VDD bus, with TopVia1 cuts at
+both ends. Signals are routed on Metal2 to Metal5, TopMetal1 carries only the
+supply, and TopMetal2 belongs to the chip.
 
 The static drop limit is 2% per rail at 1.25 times full-load power. Static drop
 in a resistive grid is linear in the load current, so the drop at the
@@ -859,28 +1047,39 @@ workload's own power must be at most 2% / 1.25 = 1.6%, which is 19.2 mV of the
 own taps.
 
 Full load is estimated at about 120 mW (67 mW of SRAM reads and about 50 mW of
-standard cells), so about 100 mA per rail, and each arm draws about 34 mA. The
-drop is estimated with each strap fed from one end only.
+standard cells), so about 100 mA per rail, and each arm draws about 34 mA. An
+arm is crossed by 13 straps of each rail, about 2.6 mA each. The drop is
+estimated with each strap fed from one end only, with the load spread evenly
+along it, which gives half of the current times the resistance. TopMetal1 has
+0.021 ohm per square.
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the path
      - Estimated drop (mV)
-   * - TopMetal1 strap over an arm, 1,040 um, 3.3 mA, 0.021 ohm per square
-     - 3.6
-   * - South bus from the tap at x = 1560, 520 um each way, 17 mA
-     - 2.3
+   * - TopMetal1 strap over an arm, 1,040 x 6 um (3.64 ohm), 2.6 mA
+     - 4.7
+   * - South bus from the tap at x = 1570, 520 x 20 um each way (0.55 ohm),
+       17 mA
+     - 4.6
    * - Via stacks, Metal5 and Metal1 rails
      - 1.0
    * - Worst point, east arm
-     - 6.9
+     - 10.3
    * - Limit at full load
      - 19.2
 
-The estimate leaves a margin of almost three times, which covers the error of
-the power estimate. The IR map at 1.25 times full load replaces it after the
-first routed run.
+The estimate leaves a margin of almost two times, which covers the error of
+the power estimate.
+
+.. figure-from: signoff-3
+
+On the routed layout of run signoff-3, sign-off measured a drop of 7.53 mV
+(0.63%) on VDD and 6.30 mV (0.52%) on VSS at the workload's 119.7 mW, with the
+worst point in the west leg near the corner square. The grid was drawn by the
+same script as now. These figures rest on the SRAMs' typical-corner Liberty and
+are estimates.
 
 
 Clock tree
@@ -961,6 +1160,78 @@ The pair-mass product is the longest logic inside a cluster and is split over
 C5 to C7 for that reason. The mass shift and the threshold compare of a unit
 are split over C8 and C9, because together they missed C8 by 0.59 ns in the
 far channel of cluster 0 in run place-1.
+
+Transition limits
+-----------------
+
+The cells' Liberty allows 2.507 ns of transition on every input, the last point
+of their delay and constraint tables. Nothing but that bound held the nets up to
+run signoff-3, where about 1,700 data nets, most of the reset nets behind their
+buffers and one ``scan_en`` branch (2.45 ns at a clock gate's test pin, run
+route-1) lay above 0.75 ns at the slow corner. The block sets its own limits,
+at every corner and in both modes, with ``set_max_transition`` in each mode's
+constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Nets
+     - Limit
+     - Derivation
+   * - Data
+     - 0.75 ns
+     - A tenth of the 7.5 ns core period. It keeps every input between the
+       tables' points of 0.64 and 1.26 ns or below, where the delays are
+       interpolated between measured points rather than read near the edge
+       of the tables, and it bounds the short-circuit current and the noise
+       a slow edge picks up on a long wire.
+   * - Static: ``scan_en``, ``test_mode`` and the reset nets behind their
+       synchronizers
+     - 0.75 ns
+     - The same as data. The reset nets are timed as data by the recovery
+       and removal checks within one core period; ``scan_en`` switches at
+       the core rate between shift and an at-speed capture, and
+       ``test_mode`` reaches the synchronizer bypasses that carry the
+       resets in test. Each is built as a buffer tree by repair with its case
+       analysis lifted, since repair leaves a constant net alone. The reset
+       pins of flops without a reset are tied high, and a shared tie cell
+       drove up to 1.7 ns into them at the slow corner, so each tied input
+       has a tie cell of its own beside it.
+   * - Clock
+     - 0.30 ns
+     - Sign-off holds the registers' clock pins to 150 ps at the typical
+       corner, and a transition at the slow corner is 1.6 to 2 times the
+       typical one in these cells, so every pin of the clock network is held
+       to 0.30 ns at every corner, twice the typical bar. The registers' clock
+       pins in the tree of run signoff-3 reached 0.16 ns at the slow corner;
+       the longest star of the memory clock taps reached 0.39 ns in a trial of
+       run route-2 and is buffered by the clock tree stage.
+
+Sign-off's electrical check holds every net to these limits at every corner,
+and its configuration names the data limit as ``max_slew_ns``, so that the
+constraints must keep it. The flow repairs to them with a 15% margin after
+global routing and with none in the ECO stage, which times the extracted routes.
+
+Hold target
+-----------
+
+Hold is repaired to a slack of 0.05 ns beyond the 50 ps of hold uncertainty, at
+the slow and the fast corner, in the ECO stage on the extracted routes. The
+target covers two things that the constraints do not:
+
+* The extraction. The flow extracts with the kit's one rule set and scales the
+  nominal result to each corner, as sign-off's corners lie about 11% from
+  nominal. In run signoff-3 the flow's fast-corner hold was within 2 ps of
+  sign-off's; 0.02 ns is allowed.
+* The clock arrivals at the fast corner. The insertion delay there is about
+  0.83 ns, and rerouting beside the tree in the ECO stage moves arrivals by a
+  few percent of it; 3% is 0.025 ns.
+
+Their sum, rounded up, is 0.05 ns. The routing stage repairs hold to 0.03 ns on
+global routes only, since its repair works on estimated wires; the ECO stage
+brings every path to the target on extracted ones, and reports the worst hold
+slack at each corner before and after.
 
 
 Verification

@@ -62,11 +62,27 @@ counts (trial runs in the integration build, not kept):
      - 15
      - 96.1%
 
-The block stays at 16 units. Scan, the clock tree and repair add about 30% to
-the synthesized count (place-1 had 34,997 instances before the tree), so 16
-units comes nearest to the 30,000 placed cells of the plan, and it is the only
-size that gives the 13 SRAMs that the outline and the grid are drawn for. At
-20 units a fifth parameter SRAM per arm does not fit in the 1,040 um arm.
+The block stays at 16 units, because the plan is drawn for that size. The
+specification (sections *Sizing*, *Outline* and *Power grid and taps*) sizes
+the outline, the regions and the grid for 13 SRAMs, and 16 units give
+16 x 32 = 512 condition evaluations per event. At 12 units there are 11 SRAMs and 384 evaluations per
+event. At 20 units a fifth parameter SRAM per arm does not fit in the 1,040 um
+arm.
+
+The cell count does not favour 16 units. Scan, the clock tree and repair add
+about 30% to the synthesized count (place-1 had 34,997 instances before the
+tree), which gives about 31,600 placed cells at 12 units and about 35,200 at
+16 units, so 12 units come nearer to the 30,000 placed cells of the plan.
+
+.. figure-from: signoff-3
+
+At 16 units the layout of run signoff-3 has 38,438 placed cells.
+
+An earlier version of this record said that 16 units came nearest to the
+30,000 placed cells of the plan. That was wrong by the record's own figures, as
+the paragraphs above show. The record now gives the reason that decided the
+size, the 13 SRAMs and the 512 evaluations per event that the outline and the
+grid are drawn for.
 
 Timing
 ------

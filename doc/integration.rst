@@ -1,0 +1,806 @@
+======================
+Hodder-GTL integration
+======================
+
+Hodder-GTL is delivered as one flat hard block, ``hodder_gtl``, in IHP SG13G2. Its
+outline is an L that wraps the chip's link receiver bank, which fills the notch at
+the block's northeast corner. Objects come in from the receiver across the notch's
+inner edges, decisions leave on the south edge toward the final-decision block, and
+APB, resets and test enter on the west edge. The block runs on one supply (VDD,
+VSS), which it takes only at ten tap shapes on TopMetal1 where the chip's TopMetal2
+straps cross its outline.
+
+This document gives what you need to place the block in the chip and to close the
+chip around it. What you see at the ports and registers is in the interface
+document, and the reasons behind the floorplan, clocks and budgets are in the
+specification. Every figure below comes from run signoff-3, the whole sign-off of
+the layout built from commit cf5db3a with the sign-off configuration of commit
+d286bcd, unless the text names another run. The outline, pins, taps and macro
+places are set by the layout scripts, and those given are the layout's of run
+route-2, which keeps the outline, pins and taps of run signoff-3. Coordinates are
+in micrometres from the block's southwest corner, with the block placed in R0
+(notch to the northeast).
+
+
+Outline and notch
+=================
+
+The die is a polygon of six vertices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vertex
+     - x (um)
+     - y (um)
+   * - Southwest corner
+     - 0
+     - 0
+   * - Southeast corner
+     - 2100
+     - 0
+   * - Notch, south edge, east end
+     - 2100
+     - 1152
+   * - Notch's inner corner
+     - 1106
+     - 1152
+   * - Notch, west edge, north end
+     - 1106
+     - 2192
+   * - Northwest corner
+     - 0
+     - 2192
+
+The bounding box is 2,100 x 2,192 um (4,603,200 um2). The notch, which the link
+receiver bank fills, is the rectangle from (1106, 1152) to (2100, 2192), 994 um wide
+and 1,040 um high. The core inside the die is an L of a 2,080 um square with a
+1,040 um notch, from (10, 56) to (2090, 2136), with its inner corner at (1050, 1096).
+Between the core and the die edge the block keeps a 56 um band on every edge that
+carries a supply bus (the south edge, the west leg's north edge and both notch
+edges) and a 10 um band on the west and east edges.
+
+The block's own database holds a placement blockage over the notch and routing
+obstructions on every layer over it, 2 um clear of its edges. The hand-off abstract
+leaves the notch free for the receiver bank and for the chip's wiring.
+
+.. figure-from: signoff-3
+
+Nothing of the block lies in the notch (the project's floorplan check found
+0 cells, 0 rows and 0 wires there).
+
+
+Macros
+======
+
+The block holds 13 SRAMs, none of them turned by 90 degrees. The specification,
+section *Macro placement*, gives each one's orientation and lower-left corner in
+die coordinates. Each cluster fills its arm of the L. Nearest the notch's inner
+corner lies a logic band 106 um deep, then the two lookup SRAMs, then the four
+parameter SRAMs in two facing pairs. The pins of each pair face a unit channel
+148 um high between them, and where two SRAMs stand back to back, on their sides
+without pins, they are 12 um apart.
+Beside the notch each arm keeps a column 198 um wide free of macros, and at the
+arm's far side the SRAMs stand 58 um from the core's edge. The instruction SRAM
+lies in the corner square, south of the register file.
+
+These are the floorplan's settings. Placing the SRAMs on the row grid moves each
+by up to half a row (1.89 um) north or south, so in the layout of run route-2 the
+unit channels are 145.8 um high in the north arm and 149.6 um in the east arm,
+and the SRAM backs stand 13.5 and 9.7 um apart.
+
+
+Object pins and the receiver
+============================
+
+The receiver bank abuts the block along the notch's west edge (x = 1106) and south
+edge (y = 1152). All 82 object pins and ``core_clk`` sit on these two edges,
+starting 20 um from the notch's inner corner, so the receiver should bring its
+outputs to the same places on its own side of the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - Edge
+     - Layer
+     - Pins, in order from the inner corner
+     - Place and pitch
+   * - Notch's west edge, x = 1106
+     - Metal3
+     - ``obj_valid``, ``obj_first``, ``obj_event[0]`` to ``[15]``,
+       ``obj_data[0]`` to ``[31]`` (50 pins)
+     - y 1171.80 to 1254.12, 1.68 um pitch
+   * - Notch's south edge, y = 1152
+     - Metal2
+     - ``core_clk``, ``obj_data[32]`` to ``[63]`` (33 pins)
+     - x 1126.08 to 1187.52, 1.92 um pitch
+
+Each pin is a 0.20 x 0.72 um shape that runs from the edge into the block in its
+layer's preferred direction. On the notch edges the shapes stand 0.5 um inside the
+edge (x 1104.78 to 1105.50 on the west edge, y 1150.78 to 1151.50 on the south
+edge), because the router's checker takes a pin that touches the notch edge as a
+short with the outside. The chip therefore joins each pin to the receiver with a
+short wire of its own, at least 0.5 um long, on the pin's layer and track. Candidates
+2k arrive on the vertical edge and candidates 2k+1 on the horizontal one, as the
+interface document packs them into ``obj_data``.
+
+.. figure-from: signoff-3
+
+Behind each object pin there is one buffer, a hold delay cell on 17 of them, and
+then the pin register, with no logic between them.
+
+
+Pins by interface
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 20 10 38
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Place, from south to north or west to east
+   * - Objects and ``core_clk``
+     - 83
+     - notch's west and south edges
+     - Metal3, Metal2
+     - as in the table above
+   * - Decisions: ``dec_valid``, ``dec_error``, ``dec_event[15:0]``,
+       ``dec_word[63:0]``
+     - 82
+     - south edge, y = 0
+     - Metal2
+     - x 971.52 to 1127.04 in that order, bit 0 first, 1.92 um pitch (one
+       step of 1.44 um and one of 2.40 um where the place is rounded to the
+       track)
+   * - APB, its clock and both resets: ``apb_clk``, ``apb_rst_n``,
+       ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``, ``core_rst_n``
+     - 88
+     - west edge, x = 0
+     - Metal3
+     - y 485.10 to 631.26 in that order, bit 0 first, 1.68 um pitch
+   * - Test: ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
+     - west edge, x = 0
+     - Metal3
+     - y 632.94 to 664.86 in that order, bit 0 first, 1.68 um pitch
+
+The 273 signal pins are 0.20 x 0.72 um shapes on the routing tracks. On the south
+and west edges they touch the die edge. The decision pins are centred on the corner
+square's east side (x = 1050), where the output registers sit, and the west pins on
+the corner square's west edge.
+
+
+Supply taps and IR drop
+=======================
+
+The block's supply pins are exactly ten TopMetal1 shapes of 20 x 20 um, five per
+rail, where the chip's TopMetal2 straps cross the outline. At each place a VDD
+shape lies on the outer supply bus at the outline and a VSS shape beside it on the
+inner bus, 10 um apart along the edge. At the notch's inner corner the two shapes
+sit diagonally, 4 um apart, on the corners of the two buses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Place
+     - VDD shape (um)
+     - VSS shape (um)
+   * - West leg's north edge, pair at x = 270
+     - (245.06, 2170) to (265.06, 2190)
+     - (275.06, 2146) to (295.06, 2166)
+   * - West leg's north edge, pair at x = 790
+     - (765.02, 2170) to (785.02, 2190)
+     - (795.02, 2146) to (815.02, 2166)
+   * - South edge, pair at x = 530
+     - (505.04, 2) to (525.04, 22)
+     - (535.04, 26) to (555.04, 46)
+   * - South edge, pair at x = 1570
+     - (1544.96, 2) to (1564.96, 22)
+     - (1574.96, 26) to (1594.96, 46)
+   * - Notch's inner corner
+     - (1084, 1130) to (1104, 1150)
+     - (1060, 1106) to (1080, 1126)
+
+Your TopMetal2 straps must cover these shapes and connect to them with TopVia2
+inside them. Feed all five taps of each rail. The block's IR figures hold every tap
+at the supply voltage, and a tap left open was never analysed.
+
+Inside the block, TopMetal1 carries the buses along the tapped edges (20 um per
+rail, VDD outside, VSS inside) and vertical straps over the whole L (6 um wide, one
+VDD and one VSS strap every 80 um), which drop via stacks to every Metal1 rail that
+they cross. Metal5 straps join them and cross the SRAMs' Metal4 supply pins.
+
+The static drop limit is 2% per rail at 1.25 times full-load power. Static drop is
+linear in the load current, so the block's share at its own full load is
+2% / 1.25 = 1.6%, or 19.2 mV of the 1.20 V supply, measured from its taps. The
+chip's drop from its supply to the taps adds to this, so the chip's own grid must
+keep its drop within what the chip's budget leaves after the block's 1.6%.
+
+.. figure-from: signoff-3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Static drop (run signoff-3)
+     - VDD
+     - VSS
+   * - Sign-off, at the workload's 119.7 mW
+     - 0.63% (7.53 mV)
+     - 0.52% (6.30 mV)
+   * - Project's IR map, at 1.25 times the workload's 118.1 mW
+     - 0.78% (9.32 mV)
+     - 0.65% (7.80 mV)
+   * - Limit at full load, the block's share
+     - 1.6% (19.2 mV)
+     - 1.6% (19.2 mV)
+
+.. figure-from: signoff-3
+
+The worst point is in the west leg near the corner square, at (354, 1119), far from
+the south taps and the notch tap. At full load each rail carries about 100 mA
+(119.7 mW at 1.20 V) through its five taps. The share of each tap was not measured.
+Most of the current is the SRAMs', whose power rests on their typical-corner
+Liberty, so these figures are estimates.
+
+
+Layers
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Layer
+     - Use inside the block
+     - Left to the chip
+   * - Metal1
+     - Cell wiring and the supply rails. No signal wire.
+     - nothing over the die
+   * - Metal2 to Metal5
+     - Signals (the router is held to Metal2 to Metal5). Metal4 also holds the
+       SRAMs' supply pins, and Metal5 the supply straps that join TopMetal1
+       and cross the SRAMs.
+     - nothing over the die
+   * - TopMetal1
+     - Supply straps, buses and the ten tap shapes only. No signal.
+     - nothing over the die
+   * - TopMetal2
+     - Not used.
+     - the whole die, including the straps that feed the taps
+
+.. figure-from: signoff-3
+
+Sign-off found 0 signal nets above Metal5 and 0 supply nets above TopMetal1. The
+routed signal wire is 749 mm on Metal2, 1,225 mm on Metal3, 954 mm on Metal4 and
+976 mm on Metal5, with none on Metal1. The notch is outside the die, so every layer
+there is the chip's.
+
+
+Clocks
+======
+
+``core_clk`` enters on the notch's south edge next to the inner corner, which is
+the centre of the L. Its root buffer sits at the inner corner and feeds one tap for
+the corner square and one for each cluster's gate at its arm's entrance. Each
+branch is balanced on its own below its gates. The SRAMs hang on memory taps that
+clock them about 0.9 ns before their registers (specification, section
+*Clock tree*). ``apb_clk`` enters on the west edge and has its own small tree on
+the west side. The two clocks are asynchronous, with any phase relation.
+
+.. figure-from: signoff-3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Insertion delay from the clock pin to the register clock pins, min /
+       mean / max (ns), run signoff-3
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``core_clk``, 6,629 registers
+     - 1.855 / 1.929 / 2.044
+     - 1.165 / 1.229 / 1.294
+     - 0.777 / 0.829 / 0.887
+   * - ``apb_clk``, 143 registers
+     - 1.399 / 1.407 / 1.414
+     - 0.869 / 0.879 / 0.886
+     - 0.575 / 0.586 / 0.594
+
+.. figure-from: signoff-3
+
+The skew of the ``core_clk`` registers is 0.189 ns at the slow corner. The port
+registers, which the budgets below count from, lie within 0.071 ns of their mean on
+``core_clk`` and within 0.008 ns on ``apb_clk`` at the slow corner, against the
+limits of 0.5 and 0.6 ns that sign-off sets. The clock pins load the chip's clock
+with 31.0 fF (``core_clk``) and 39.8 fF (``apb_clk``) at the slow corner, the net
+from the pin to a root buffer (``sg13g2_buf_16``).
+
+The block was signed off with 0.2 ns of setup uncertainty and 50 ps of hold
+uncertainty on both clocks, with every input driven like an ``sg13g2_buf_4``.
+Jitter of your clock at the pins must stay within that uncertainty.
+
+Every port budget counts from a reference edge, which is the clock edge at the
+block's pin delayed by the mean insertion delay to the port registers (1.929 ns for
+``core_clk`` and 1.407 ns for ``apb_clk`` at the slow corner, as in the table).
+Your clock tree must therefore treat the block's clock pin as a sink with that
+insertion delay and clock the receiver's launching flops, the final-decision
+block's capture flops and the APB master in step with the reference edge. The skew
+between your flops and the reference edge is not inside the block's budgets. It
+must fit as follows.
+
+Your own path here is the clock-to-output of your launching flop and the wire to
+the pin at an input, and the wire from the pin with the setup or hold time of your
+capturing flop at an output.
+
+* Setup. Your flop's clock may lag the reference edge (at an input) or lead it (at
+  an output) by no more than the outside budget less your own longest path at the
+  slow corner.
+* Hold. The sign-off took the data at every input and output to change no earlier
+  than the reference edge (minimum delay 0). Your flop's clock may lead the
+  reference edge (at an input) or lag it (at an output) by no more than your own
+  shortest path plus the block's hold margin in the table under
+  `Port timing budgets`_, at the fast corner. These margins are small, and
+  `Transitions and hold margin`_ gives the least that later layouts keep.
+
+In ``shift`` mode both clocks run at 40 ns (25 MHz) from the tester.
+
+
+Resets
+======
+
+Each domain has its own active-low reset, ``core_rst_n`` for ``core_clk`` and
+``apb_rst_n`` for ``apb_clk``. You can apply either one alone, in any order, while
+the other domain runs. Each is caught asynchronously by a catch flop and released
+through two flops on its own clock, so you need no synchronizer of your own, and a
+pulse of any width resets the domain for at least one cycle. Both clocks must run
+while a reset acts, because the domain enters reset at a clock edge.
+
+For a reset input that changes between rising edges e0 and e1 of its own clock, the
+specification (section *Resets*) gives these edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Effect
+   * - ``core_rst_n`` falls
+     - The core enters reset just after e2. Every ``dec_*`` output falls to 0
+       at e2, together. A decision loaded at e1 still leaves whole.
+   * - ``core_rst_n`` rises
+     - The core leaves reset just after e3. Object words sampled at e1, e2 and
+       e3 are ignored and not counted, and the first word accepted is the one
+       at e4.
+   * - ``apb_rst_n`` falls or rises
+     - The same edges on ``apb_clk``. Every access completes with
+       ``apb_pslverr`` while the APB side is in reset. After the release, an
+       access whose setup phase is in the cycle that starts at the second
+       ``apb_clk`` edge, or later, is performed.
+   * - Core reset seen from APB
+     - The APB side sees the core reset on ``apb_clk`` and answers every access
+       with ``apb_pslverr`` until the core is out of reset and linked again.
+       An access whose setup phase is in the first ``apb_clk`` cycle after
+       ``core_rst_n`` rises always ends with ``apb_pslverr``. The interface
+       document, section *Requests that meet*, gives every case.
+
+At power-up, hold both resets low with both clocks running, then release them in
+either order.
+
+.. figure-from: signoff-3
+
+The project's four-state check held both resets for 101.3 ns (about
+five ``apb_clk`` and 13 ``core_clk`` cycles) from an unknown start, and no control
+output of the final netlist was unknown after the release (run signoff-3). After a
+core reset the block is stopped, with both clusters enabled and menu 0 selected.
+A core reset keeps the tables, but after power-up they are unknown, so you must
+load them over APB before you set the run bit.
+
+The resets are timed as asynchronous inputs. The constraints bound every path from
+``core_rst_n`` by 7.5 ns and every path from ``apb_rst_n`` by 20 ns, and
+`Using the Liberty views`_ gives the part of each bound that the block takes. Keep
+``test_mode`` and ``scan_en`` at 0 in functional use and change them only while both
+resets are asserted. With ``test_mode`` at 1 both reset synchronizers are bypassed,
+so each reset pin acts directly on the flops of its domain. A core reset released
+in that mode loads nothing into the configuration, ``REDUCE`` or counter
+registers (see `Scan test`_).
+
+
+Scan test
+=========
+
+.. figure-from: signoff-3
+
+Every flip-flop except the 15 synchronizer and reset-synchronizer stages is a scan
+flop, 6,757 in all. The chains are stitched by place after the first global
+placement.
+
+.. figure-from: signoff-3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in`` and ``scan_out`` bit)
+     - Clock
+     - Flops, run signoff-3
+   * - 0 to 5
+     - ``core_clk``
+     - 828 each
+   * - 6 and 7
+     - ``core_clk``
+     - 827 each
+   * - 8
+     - ``apb_clk``
+     - 135
+
+With ``test_mode`` at 1 both reset synchronizers are bypassed, so the reset pins
+act directly on the flops. With ``scan_en`` at 1 every clock gate is open and every
+scan flop loads its chain input. ``scan_en`` drives a buffer tree to every scan flop
+and to every clock gate's test enable. A tester drives the block as follows.
+
+1. With both resets asserted, set ``test_mode`` to 1 and ``scan_en`` to 1.
+2. With the clocks stopped, release both resets. They must stay released while the
+   chains shift, since they clear the flops directly in this mode.
+3. Shift with both clocks at up to 25 MHz (40 ns). A full load takes 828 cycles,
+   about 33 us. The budgets at the scan pins are 10 ns each way (a quarter period)
+   from the reference edge.
+4. To capture, stop the clocks, set ``scan_en`` to 0, give the capture pulses, stop
+   the clocks again and set ``scan_en`` back to 1.
+5. Change ``test_mode`` and any reset only while the clocks are stopped.
+
+A core reset released with ``test_mode`` at 1 loads nothing into the
+configuration, ``REDUCE`` or counter registers, whatever the last APB write held
+and wherever in the cycle the release falls. In the RTL of run signoff-3 (commit
+3ec5d39) such a release loaded the last APB write data into the ``REDUCE``
+registers and added 1 to each counter. Commit 1262fed keeps the clock gates of
+these registers shut for a test-mode reset, and the bench run ``test_reset``
+checks it with releases at three phases of the core cycle (run bench-2). The
+layout of run route-2 is built from that RTL.
+
+.. figure-from: signoff-3
+
+The project's shift simulation of the final netlist ran both clocks in phase at
+40 ns with both resets released and ``scan_in`` changed at the falling edge, and
+shifted 892 bits through every chain with none wrong.
+
+The constraints have two modes, ``func`` and ``shift``. Changes of ``test_mode`` and
+``scan_en`` are not timed, since both are held constant in each mode. Capture has no
+mode of its own. Its paths are the functional ones, signed off at 7.5 ns, and the
+direct reset paths of ``test_mode`` = 1 are timed in ``shift``. The SRAMs are not in
+the chains. Their BIST inputs are tied inactive, so you test them through table
+loads and read-back over APB.
+
+
+Port timing budgets
+===================
+
+The object, decision and APB budgets are the specification's and stand in the
+sign-off limits. The scan budgets are a quarter of their clock's period in each
+mode. Each budget counts from the reference edge given under `Clocks`_, and the
+minimum delay is 0 at every port in both directions.
+
+.. figure-from: signoff-3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 24 20 20
+
+   * - Ports
+     - Clock
+     - Outside budget, maximum (``func``)
+     - Worst setup slack at slow, run signoff-3 (ns)
+     - Worst hold slack at fast, run signoff-3 (ns)
+   * - ``obj_*`` in
+     - ``core_clk``
+     - 2.7 ns input delay, driven like an ``sg13g2_buf_4``
+     - 2.973 (``obj_event[8]``)
+     - 0.090 (``obj_data[8]``)
+   * - ``dec_*`` out
+     - ``core_clk``
+     - 3.8 ns output delay, 20 fF load
+     - 2.446 (``dec_event[10]``)
+     - 0.131 (``dec_word[15]``)
+   * - APB requests in
+     - ``apb_clk``
+     - 9 ns input delay
+     - 10.087 (``apb_pwdata[8]``)
+     - 0.040 (``apb_pwdata[0]``)
+   * - APB responses out
+     - ``apb_clk``
+     - 9 ns output delay, 10 fF load
+     - 9.944 (``apb_prdata[5]``)
+     - 0.128 (``apb_prdata[22]``)
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 1.875 ns each way in ``func``, 10 ns in ``shift``, 10 fF load
+     - 27.266 in ``shift``, 2.891 in ``func`` (``scan_in[6]``)
+     - 0.206 (``scan_in[1]``)
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_clk``
+     - 5 ns each way in ``func``, 10 ns in ``shift``, 10 fF load
+     - 28.935 in ``shift``, 13.935 in ``func`` (``scan_out[8]``)
+     - 0.058 (``scan_in[8]``)
+   * - ``core_rst_n``, ``apb_rst_n``
+     - asynchronous
+     - no budget, bounded inside by 7.5 ns and 20 ns from the pin
+     - recovery at the catch flops, 5.079 and 18.082
+     -
+
+The slack is the block's margin beyond the budget. Keep your paths within the
+budget, since later layouts need not keep that margin.
+
+Beyond the budgets, the chip must meet the following.
+
+* Each output is driven by one port buffer and is signed off into a load of 20 fF
+  (``dec_*``) or 10 fF (APB and scan). The final-decision block is across the die,
+  so put a repeater next to the south-edge pins and keep the load on each pin within
+  these figures.
+* Each input is signed off with the transition of an ``sg13g2_buf_4`` driver. Drive
+  every input at least that strongly.
+* ``dec_valid`` is a one-cycle strobe with no ready, and every ``dec_*`` output
+  changes only at a rising edge of ``core_clk``, a core reset included. The
+  final-decision block must take every decision in its cycle.
+* The APB port is synchronous to ``apb_clk``. The crossing to ``core_clk`` is inside
+  the block, so the chip adds none.
+
+
+Transitions and hold margin
+===========================
+
+From the layout of run route-2 on, the block holds its nets to transition limits
+of its own at every corner and in both modes (specification, section
+*Transition limits*). Data nets and the static nets (``scan_en``, ``test_mode``
+and the reset nets) are held to 0.75 ns, and every net of the clock network to
+0.30 ns, the net from each clock pin to its root buffer included. The limits
+are checked with the inputs driven like an ``sg13g2_buf_4`` and the outputs
+loaded as under `Port timing budgets`_. At the pins this means the following.
+
+* Every output reaches its pin with a transition of at most 0.75 ns into the
+  signed-off load.
+* Every data input is held to 0.75 ns, and each clock pin to 0.30 ns, with that
+  driver and no wire of yours. Bring your edges to the
+  pins at least that fast.
+
+Hold is repaired to 0.05 ns of slack beyond the 50 ps of hold uncertainty, at
+the slow and the fast corner (specification, section *Hold target*). The target
+also holds at every port, with the data changing no earlier than the reference
+edge, so from the layout of run route-2 on each port has at least 0.05 ns of
+hold margin in the flow's timing. The margins in the table under
+`Port timing budgets`_ come from the layout before it. The target covers the
+error of the block's own extraction and clock arrivals, and the skew of your
+flops against the reference edge is yours, as under `Clocks`_.
+
+.. figure-from: route-2
+
+The ECO stage of run route-2 ended, on the flow's own extraction, with a worst
+hold slack of 0.240 ns at the slow corner and 0.070 ns at the fast corner over
+all paths, and with no pin over its transition, load or fanout limit. Sign-off
+of that layout follows as run signoff-4.
+
+
+Power
+=====
+
+The block has one supply at 1.20 V. Power was measured at the typical corner on the
+routed layout, with the activity of three bench runs on the final netlist, each over
+a window of its steady state. Full load runs both clusters, every unit and a
+32-instruction menu, with events every 32 cycles. Idle has the clock running, the
+tables loaded, the run bit set and no events. Partial load has cluster 1 disabled
+and an eight-instruction menu, with events every 32 cycles.
+
+.. figure-from: signoff-3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load, run signoff-3
+     - Standard cells (mW)
+     - SRAMs (mW)
+     - Total (mW)
+     - Standard cells, share of full load
+     - Limit
+   * - Full
+     - 53.05
+     - 65.03
+     - 118.08
+     - 100%
+     -
+   * - Partial
+     - 14.33
+     - 2.60
+     - 16.93
+     - 27.0%
+     - 55%
+   * - Idle
+     - 3.78
+     - 0.002
+     - 3.78
+     - 7.1%
+     - 15%
+
+.. figure-from: signoff-3
+
+These are the project's own figures. Sign-off's own measure of the full load is
+119.7 mW, 65.2 mW of it the SRAMs', 12.6 mW the clock network and 0.011 mW leakage.
+The SRAM figures rest on the SRAMs' typical-corner Liberty, which has one energy per
+access, and the activity comes from a simulation without cell delays, so glitch
+power is left out. All of them are estimates. Power at the slow and fast corners was
+not measured. For the supply plan take about 100 mA per rail at full load, about
+14 mA at partial load and about 3 mA idle.
+
+
+What the block leaves to the chip
+=================================
+
+.. figure-from: signoff-3
+
+* Fill and density. The rows hold 110,600 filler cells and no decoupling cells.
+  The flow adds no metal fill to the GDS, and sign-off's DRC did not check density,
+  so the chip's fill and density checks must cover the block's area as well.
+* Antennas at the boundary. Sign-off found 0 antenna violations on the block's own
+  nets, which carry 4 antenna diodes. No port net has a diode. Every input pin
+  drives the gate of one buffer or hold delay cell (mostly ``sg13g2_buf_1``), so
+  the chip's antenna check must include its wires up to the pins, and a diode,
+  where needed, goes on the chip's side.
+* DRC and LVS across the edge. The block alone is DRC clean with the main and the
+  extra rules and LVS clean, with the SRAMs as black boxes. Spacing between the
+  block's edge shapes and the receiver bank's, and the wires that join them, are
+  checked only at the chip.
+* Routing. TopMetal2 over the whole die and every layer in the notch are the
+  chip's.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+layout. It never rebuilds the layout, and stops if the final database, DEF or
+GDS is missing. ``make check-handoff`` then checks each view against the final
+layout and against the whole sign-off run of the same layout, so it runs after
+that sign-off. Every view is final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 20 37 32
+
+   * - View
+     - File
+     - Contents
+     - Check
+   * - GDS
+     - ``hodder_gtl.gds``
+     - The signed-off merge of the final layout.
+     - Its checksum equals that of the file that sign-off judged, and sign-off's
+       verdict is PASS.
+   * - LEF
+     - ``hodder_gtl.lef``
+     - SIZE is the bounding box, and an OVERLAP polygon gives the L. The pins
+       are those of the final DEF, with VDD and VSS as the five TopMetal1 taps
+       each. Metal1 to TopMetal1 are blocked over the L except round the pins,
+       and TopMetal2 is left to the chip.
+     - Outline, pins, taps and blockages against the final DEF, and every pin
+       shape against the GDS.
+   * - Netlist
+     - ``hodder_gtl.v``
+     - The final netlist, with the SRAMs as instances and the fill cells
+       included.
+     - Every component of the final DEF, by name and master.
+   * - SPEF
+     - ``hodder_gtl.spef``
+     - One nominal extraction with the kit's only rule set and the technology
+       LEF's resistances, used at every corner.
+     - Its header names every corner, and every routed signal net of the final
+       DEF has a parasitic network.
+   * - SDC
+     - ``hodder_gtl_func.sdc``, ``hodder_gtl_shift.sdc``
+     - The boundary of each mode, ports and clocks only, with the reasons of
+       the exceptions.
+     - No internal object is named, every port is named, and the timer reads
+       it back against the netlist with no warning.
+   * - Liberty
+     - ``hodder_gtl_slow.lib``, ``hodder_gtl_typ.lib``, ``hodder_gtl_fast.lib``
+     - Timing models of the functional mode, one per corner. Shift mode is not
+       in them.
+     - Timed as a chip would time them, each port arc agrees with sign-off's
+       port timing within 20 ps or 3% of its clock's mean insertion delay,
+       whichever is larger.
+
+The antenna figures on the LEF's pins are taken from the router's own abstract
+and are not checked. Sign-off scales the wire capacitance of the extraction by
+1.12 at the slow corner and by 0.88 at the fast corner, and the SPEF's header
+says so. To use the SPEF at those corners, scale its ``*C_UNIT`` by the same
+factors.
+
+.. figure-from: signoff-3
+
+On the layout of run signoff-3 every view passed its check. The largest
+differences between a Liberty arc and sign-off's port timing were 36, 23 and
+16 ps at the slow, typical and fast corners, against tolerances of 58 ps
+(``core_clk``) and 42 ps (``apb_clk``) at the slow corner.
+
+
+Using the Liberty views
+=======================
+
+Time the Liberty views with propagated clocks. Your clock tree drives
+``core_clk`` and ``apb_clk``, and each view adds the block's own insertion delay
+inside its arcs, so set no clock latency on those pins.
+
+Derate the views' delay arcs as you derate the chip's own cells. The block was
+signed off with ``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell and
+net delays. The clock-to-output arcs are nominal, while the setup and hold arcs
+already contain the block's on-chip variation, so apply no check derate
+(``-cell_check``) to the block.
+
+The views contain no clock uncertainty. The block used 0.2 ns for setup and
+0.05 ns for hold, and your own constraints set the chip's.
+
+The budgets in ``hodder_gtl_func.sdc`` count from the clock's mean arrival at the
+block's registers, which the views do not contain. Add that arrival to each
+input budget and subtract it from each output budget, scaled by the late derate
+(1.05) for the setup budgets (``-max``) and by the early derate (0.95) for the
+hold budgets (``-min``).
+
+.. figure-from: signoff-3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival at the registers (ns), run signoff-3
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 1.929
+     - 1.229
+     - 0.829
+   * - ``apb_clk``
+     - 1.407
+     - 0.879
+     - 0.586
+
+.. figure-from: signoff-3
+
+For example, at the slow corner the setup budget of ``obj_*`` becomes an input
+delay of 2.7 + 1.05 x 1.929 = 4.725 ns from the ``core_clk`` edge at the pin,
+and that of ``dec_*`` an output delay of 3.8 - 1.05 x 1.929 = 1.775 ns.
+
+The views leave out the reset bounds. The block's constraints bound every path
+from ``core_rst_n`` by 7.5 ns (``set_max_delay``) and every path from
+``apb_rst_n`` by 20 ns, counted from the pin, and drop the hold checks of both,
+because the resets assert at any time and release through synchronizers. No
+Liberty arc holds such a bound. The part of each bound that the paths inside the
+block take is given below, and the rest is left for your path to the pin.
+
+.. figure-from: signoff-3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 48 24
+
+   * - Reset
+     - Bound (ns)
+     - Inside the block, slow / typical / fast (ns), run signoff-3
+     - Left to the chip at slow (ns)
+   * - ``core_rst_n``
+     - 7.5
+     - 2.42 / 1.53 / 1.03
+     - 5.08
+   * - ``apb_rst_n``
+     - 20
+     - 1.92 / 1.18 / 0.78
+     - 18.08
+
+The crossings between ``core_clk`` and ``apb_clk`` are bounded and closed inside
+the block, and no port path crosses, so the chip needs no exception for them.
+
+Shift mode is only in ``hodder_gtl_shift.sdc``. There both clocks run at 40 ns,
+``test_mode`` and ``scan_en`` are 1, and both resets are bounded by 40 ns.

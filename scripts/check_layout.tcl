@@ -35,7 +35,9 @@ namespace eval ::unmatched {
     proc query {name arguments} {
         variable found
         set result [::sta::unwrapped_$name {*}$arguments]
-        if {"-of_objects" in $arguments} {
+        # A query with -quiet asks whether something exists, as the timer's own commands do when they sort their
+        # object arguments (set_max_transition on the design tries it as a clock), so it may match nothing
+        if {"-of_objects" in $arguments || "-quiet" in $arguments} {
             return $result
         }
         set skip 0

@@ -195,17 +195,56 @@ def build_bench(arguments, netlist):
     return folder
 
 
+def safe_codes(header):
+    """Give every identifier code that starts with '#' another code.
+
+    The timer's VCD reader splits the values into words and takes any word that starts with '#' for a time, so a
+    vector or real value of such a code stops it (it failed with "stoll" on a window of run route-2)."""
+    codes = set()
+    for line in header:
+        words = line.split()
+        if len(words) >= 5 and words[0] == "$var":
+            codes.add(words[3])
+    renamed = {}
+    for code in sorted(codes):
+        if code.startswith("#"):
+            candidate = "%" + code[1:]
+            while candidate in codes or candidate.startswith("#"):
+                candidate = "%" + candidate
+            codes.add(candidate)
+            renamed[code] = candidate
+    return renamed
+
+
 def cut_window(source, target, start_ns, end_ns):
     """Copy a VCD's values from start to end, with the state at the start as its first values."""
     with open(source) as vcd, open(target, "w") as out:
         ticks_per_ns = None
+        header = []
         for line in vcd:
-            out.write(line)
+            header.append(line)
             unit = re.search(r"\$timescale\s+(\d+)\s*(fs|ps|ns)", line)
             if unit:
                 ticks_per_ns = {"fs": 1e6, "ps": 1e3, "ns": 1.0}[unit.group(2)] / int(unit.group(1))
             if "$enddefinitions" in line:
                 break
+        renamed = safe_codes(header)
+        for line in header:
+            words = line.split()
+            if len(words) >= 5 and words[0] == "$var" and words[3] in renamed:
+                words[3] = renamed[words[3]]
+                line = line[:len(line) - len(line.lstrip())] + " ".join(words) + "\n"
+            out.write(line)
+
+        def rename(line):
+            """The value line with its code renamed, if it has to be."""
+            if not renamed:
+                return line
+            if line[0] in "bBrR":
+                value, code = line.split()
+                return f"{value} {renamed.get(code, code)}\n"
+            code = line[1:].strip()
+            return f"{line[0]}{renamed[code]}\n" if code in renamed else line
         if ticks_per_ns is None:
             raise CannotRun(f"{source} has no timescale")
         start = round(start_ns * ticks_per_ns)
@@ -230,6 +269,7 @@ def cut_window(source, target, start_ns, end_ns):
                 continue
             if first == "$" or line.isspace():
                 continue
+            line = rename(line)
             if inside:
                 out.write(line)
                 changes += 1

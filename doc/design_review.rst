@@ -6,11 +6,14 @@ Before design work began, the plan was reviewed by working concrete cases
 through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R12 come from the first review and rows S1 to S3 from a
-second one. Each row gives the failing case, its severity, the fix now in the
-specification and the test or run that covers it. No requirement was eased.
+second one. Rows C1 to C10 come from a review of the first signed-off layout,
+run signoff-3, for hand-off. Each row gives the failing case, its severity, the
+fix now in the specification, the RTL or the flow, and the test or run that
+covers it. No requirement was eased.
 
-The bench runs named below pass at 12, 16 and 20 units at commit 3ec5d39. The
-layout rows name the run that covers them.
+The bench runs named below pass at 12, 16 and 20 units at commit 3ec5d39 and,
+with the ``test_reset`` run added, at 16 units at commit 1262fed (run
+bench-2). The layout rows name the run that covers them.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +154,114 @@ layout rows name the run that covers them.
      - A table access to a disabled cluster ends with ``apb_pslverr``. A
        cluster must be enabled before its tables are loaded.
      - modes run
+   * - C1
+     - The outline had no goal in the sign-off limits, so nothing held the die
+       to the 50% utilization that sized it.
+     - low
+     - The limits hold ``die_area_um2`` to at most 4,760,000 um2, the L at 50%
+       utilization of the routed cells and macros plus the die's margins, as
+       the specification, section *Outline*, derives it. The die is
+       2,100 x 2,192 um, 4,603,200 um2.
+     - sign-off goals, run signoff-4 (``runs/closing_signoff.rst``); the
+       project's own utilization check of the L (53.6%)
+   * - C2
+     - The flow had no ECO stage on the routed database, so nothing repaired
+       timing or transitions on the extracted routes.
+     - medium
+     - ``flow/eco.tcl`` runs between routing and the final stage. It times
+       parasitics extracted from the detailed routes at the slow and fast
+       corners, repairs in rounds until the targets are met, routes again only
+       the nets whose pins changed or moved, and reports timing before and
+       after.
+     - run signoff-4: hold at fast from 0.043 to 0.070 ns on the flow's
+       extraction, pins over the transition, load or fanout limits from 10
+       to 0
+   * - C3
+     - Hold at the fast corner ended at +0.040 ns, set by the routing stage's
+       hold margin of 0.03 ns, which nothing derived.
+     - medium
+     - A hold target of 0.05 ns beyond the hold uncertainty at the slow and
+       fast corners (specification, section *Hold target*), met in the ECO
+       stage on the extracted routes.
+     - sign-off slack, run signoff-4 (+0.069 ns at fast)
+   * - C4
+     - Only the cells' Liberty bound of 2.5 ns held transitions. A ``scan_en``
+       pin reached 2.45 ns (run route-1), and about 1,700 data nets and most
+       of the reset nets lay above 0.75 ns at the slow corner.
+     - high
+     - Limits of 0.75 ns on data and static nets and 0.30 ns on clock nets in
+       both modes (specification, section *Transition limits*). Repair builds
+       the static nets' trees with their case analysis lifted, each tied input
+       has a tie cell of its own, and the clock tree stage buffers the longest
+       clock wires. The sign-off configuration sets ``max_slew_ns`` to 0.75.
+     - sign-off electrical, run signoff-4; worst ``scan_en`` pin 0.699 ns at
+       slow
+   * - C5
+     - 172 registers of the reduction tree and the sequencer's valid delay line
+       had no partner by name in sign-off's comparison with the RTL, and rested
+       on random runs under a ``[[retimed]]`` entry whose reason was wrong: the
+       comparison read each of these register arrays as one vector, while
+       synthesis named its bits by element.
+     - high
+     - The RTL packs the node words and the delay line (commit 7180ccd), so
+       both name every bit alike, with no change of behaviour. The entry is
+       removed.
+     - sign-off rtl, run signoff-4: 6,666 of 6,772 registers proved, and the
+       106 pair-mass copies, which the solver leaves undecided, on random runs
+   * - C6
+     - Three mutants survived, and a core reset released in test mode was a
+       known weakness of the frozen RTL.
+     - high
+     - A ``test_reset`` bench run, which failed on the frozen RTL (the REDUCE
+       words and the counters were loaded at the release) and led to the fix
+       in ``rtl/regs.sv`` (commit 1262fed), after which the write enable
+       mutant is redundant. A checker of the clock gate enables,
+       ``tb/gate_enable_check.sv`` (``make sim-gates``), catches the unit gate
+       mutant. The sign-off configuration gives the reason why no port can
+       show the link synchronizer mutant.
+     - ``test_reset`` run, run bench-2 (``runs/rtl_freeze.rst``);
+       ``make sim-gates`` in run signoff-4
+   * - C7
+     - Global routing ran with no layer adjustment, so congestion stayed hidden
+       until detailed routing. At the usual adjustment the floorplan of run
+       signoff-3 overflowed on 7,251 tracks.
+     - medium
+     - Unit channels of 148 um, SRAM backs 12 um apart, 58 um gaps at the
+       arms' far ends and a placement density of 0.85 (specification, section
+       *Macro placement*). Global routing runs at the usual adjustment, and
+       detailed routing starts only with no gcell edge short of tracks and at
+       most 4,000 tracks over the kept-back share.
+     - trials A to S and run route-2 (``runs/route_congestion.rst``): 7,251 to
+       1,591 tracks in the trials, 2,593 in route-2; run signoff-4, routing
+       clean
+   * - C8
+     - The first synthesis record gave a wrong reason for building at 16
+       units. The record of run signoff-3 lacked the worst paths, the gate
+       enable slacks and the ``scan_en`` transitions, and the README's picture
+       showed mostly the power grid.
+     - low
+     - The synthesis record is corrected. The specification gives the measured
+       size and the cells added after synthesis by kind (section *Sizing*).
+       The closing run has a record of its own, and a new overview picture
+       shows the SRAMs, the cell density and the pins.
+     - records of run signoff-4 (``runs/closing_signoff.rst``)
+   * - C9
+     - The hand-off Liberty, LEF, SPEF and SDC views were first drafts, and
+       nothing checked them.
+     - medium
+     - ``make handoff`` writes each view from the final layout, and
+       ``make check-handoff`` checks it against the layout and the sign-off
+       run. Each check is seen to fail on a bad input
+       (``tests/test_handoff.py``). Each Liberty arc agrees with sign-off's
+       port timing within 20 ps or 3% of its clock's mean insertion delay,
+       whichever is larger.
+     - hand-off checks of run signoff-4
+   * - C10
+     - No document told the chip how to place the block and close timing and
+       power around it.
+     - low
+     - The integration document, *Hodder-GTL integration*: outline and notch,
+       macros, pins, supply taps, clocks, resets, scan, port timing budgets,
+       power, what the block leaves to the chip, and the hand-off views.
+     - the document, with figures from runs signoff-3 and route-2, each named
+       where it is given

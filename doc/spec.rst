@@ -106,43 +106,90 @@ because the mass compare moved to C9 and the table read-back is registered, and
 scan, the clock trees, the port buffers and repair add cells after synthesis. The
 measured size is as follows.
 
-.. figure-from: signoff-3
+.. figure-from: signoff-4
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Planned
      - Measured, run signoff-3
+     - Measured, run signoff-4
    * - Cells after synthesis
      - not estimated
      - 27,807
+     - 27,855
    * - Flip-flops
      - about 5,900
+     - 6,772
      - 6,772
    * - Placed standard cells, without fill
      - about 30,000
      - 38,438
+     - 45,769
    * - Standard-cell area, routed, without fill (um2)
      - about 618,000
      - 726,878
+     - 781,843
    * - Macro area, 13 SRAMs (um2)
+     - 951,133
      - 951,133
      - 951,133
 
 Cells added after synthesis, by kind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. This table is filled by a script from the final database. Until then it holds
-   only the net difference between the placed and the synthesized counts.
+``scripts/cell_breakdown.py`` (``make cell-breakdown``) counts the cells of the
+final layout by the step that added them, against the synthesized netlist, and
+fails on a cell that no rule explains. In run signoff-4, 2,872 of the 27,868
+cells of the synthesized netlist were removed by repair (27,855 standard cells
+and 13 SRAMs), 6,757 kept flip-flops became scan flops, and the flow added the
+following.
 
-.. figure-from: signoff-3
+.. figure-from: signoff-4
+
 .. list-table::
    :header-rows: 1
 
    * - Kind
-     - Cells, run signoff-3
-   * - All kinds, net
-     - 10,631
+     - Stage
+     - Cells
+   * - Clock tree: trunk, memory taps and delay cells of the tree stage
+     - clock tree
+     - 27
+   * - Clock tree: the tree builder's buffers and inverters
+     - clock tree
+     - 2,025
+   * - Clock tree: buffers on clock wires over 600 um
+     - clock tree
+     - 15
+   * - Port buffers
+     - clock tree
+     - 265
+   * - Repair of slew, load and fanout
+     - placement, routing, ECO
+     - 656, 414, 23
+   * - Rebuffering of the timing-driven placement
+     - placement
+     - 7,097
+   * - Tie cells, one for each tied input
+     - placement
+     - 6,746
+   * - Setup repair: rebuffering and restructuring
+     - clock tree
+     - 2,251
+   * - Hold buffers
+     - clock tree, routing, ECO
+     - 142, 479, 646
+   * - Fill (not counted as placed cells)
+     - routing, ECO
+     - 102,769, 786
+
+With the 24,983 synthesized standard cells kept, that makes the 45,769 placed
+cells. The tie cells and the rebuffering of the placement are most of the
+difference from the plan's 30,000: every flip-flop of this kit has a reset pin,
+and 5,272 of the 5,288 tie-high cells hold the reset pins of flip-flops without
+a functional reset.
 
 Data formats
 ------------

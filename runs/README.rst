@@ -10,8 +10,12 @@ same corner with 50 ps uncertainty. Before the clock tree, clocks are ideal.
 Cell area excludes the 13 macros (951,133 um2).
 
 ``signoff.csv`` is written by the sign-off command itself
-(``signoff run signoff/hodder_gtl.toml --record``) from run signoff-3, and its
-record check holds later runs to those figures.
+(``make signoff SIGNOFF_ARGS=--record``, which runs ``signoff run
+signoff/hodder_gtl.toml --record``) from run signoff-4, and its record check
+holds later runs to those figures. Runs up to signoff-3r were held to the
+figures of signoff-3. From run route-2 on, the overflow column gives the tracks
+over the share of each layer that global routing keeps back, and it says when
+every such gcell edge still had free tracks.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +100,43 @@ record check holds later runs to those figures.
      - 0
      - 726,878
      - final_signoff.rst
+   * - trials A to S
+     - 790070c flow, with the settings of route_congestion.rst
+     - clock tree, then global routing alone
+     - not timed
+     - not timed
+     - not timed
+     - 7,251 (A, floorplan of signoff-3) to 1,591 (R, the flow's settings)
+     - not routed
+     - not measured
+     - route_congestion.rst
+   * - route-2
+     - 790070c
+     - final, GDS (``make final``, 8 threads)
+     - +1.209 (flow, extracted); +1.307 (sign-off, subset run)
+     - 0
+     - +0.070 (fast, flow); +0.069 (fast, sign-off)
+     - 2,593 over the kept-back share, all with free tracks
+     - 0
+     - 781,843
+     - route_congestion.rst, closing_signoff.rst
+   * - signoff-4
+     - 790070c, clean checkout, empty build folder
+     - whole sign-off, SIGNOFF PASS (29 passed, 5 not applicable)
+     - +1.307
+     - 0
+     - +0.069 (fast)
+     - 2,593 over the kept-back share, all with free tracks
+     - 0
+     - 781,843
+     - closing_signoff.rst
+   * - signoff-4r
+     - release commit (layout of signoff-4)
+     - release sign-off (see closing_signoff.rst)
+     - +1.307
+     - 0
+     - +0.069 (fast)
+     - 2,593 over the kept-back share, all with free tracks
+     - 0
+     - 781,843
+     - closing_signoff.rst

@@ -228,3 +228,20 @@ runs that followed (per-load tie cells, buffers on the longest clock wires),
 the same settings gave 1,705, 2,840, 2,987 and 2,597 tracks, all with free
 tracks, so 4,000 keeps room for such changes and still stops a floorplan like
 that of run signoff-3 (7,251).
+
+Run route-2
+===========
+
+.. figure-from: route-2
+
+Run route-2 is ``make final`` (8 threads) with the flow of commit 790070c, and
+the closing run repeated it from a clean checkout with the same figures. Global
+routing left 2,597 tracks over the kept-back share on 1,617 gcell edges, all
+with free tracks, and 2,593 on 1,596 edges after the repair on global routes;
+detailed routing ended with no marker and no antenna violation. The overflow
+lies where trial R put it: 1,609 tracks horizontal and 988 vertical, most along
+the macros' edges at the mouths of the east arm's unit channels (the worst 50 um
+windows at x 1,200 to 1,350 um, y 550 to 700 um) and by the notch's corner.
+
+.. image:: pictures/congestion_route-2.png
+   :alt: Overflow over the kept-back share in run route-2

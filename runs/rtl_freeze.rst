@@ -2,12 +2,21 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 3ec5d39, the last commit that changed ``rtl/``.
-Every later run in the table used that RTL. From here on a change to ``rtl/``
-needs a reason from a report, a review or a failing test, given in its commit
-message.
+The RTL was frozen at commit 3ec5d39, and every run up to signoff-3 used that
+RTL. A change to ``rtl/`` since needs a reason from a report, a review or a
+failing test, given in its commit message. Two changes followed, both from the
+closure review, and the RTL is now that of commit 1262fed:
 
-What the freeze rests on:
+* 7180ccd packs the reduction tree's node words and the sequencer's valid delay
+  line, so that sign-off's comparison with the RTL pairs every register by
+  name; it changes no behaviour (every bench run passes as before).
+* 1262fed keeps the configuration, REDUCE and counter gates shut for a core
+  reset released with ``test_mode`` at 1, the defect that the new ``test_reset``
+  run found (see below).
+
+Runs route-2, signoff-4 and signoff-4r use the RTL of 1262fed.
+
+What the freeze rested on at 3ec5d39:
 
 * Every bench run passes at 12, 16 and 20 units in Verilator and in the
   four-state simulator, and in sign-off's own build of the bench.

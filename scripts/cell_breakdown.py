@@ -164,9 +164,7 @@ def main():
         lines = [title, "-" * len(title), "", f"Cells of ``{arguments.build.name}/final/final.def`` by the step that added them, "
                  f"against the synthesized netlist. The stage is the first whose DEF holds the cell.", "", rule,
                  "  ".join(header.ljust(width) for header, width in zip(("Kind", "Stage", "Cells"), widths)).rstrip(), rule]
-        for index, row in enumerate(table):
-            if index == len(table) - 1:
-                lines.append(rule)
+        for row in table:
             lines.append("  ".join([row[0].ljust(widths[0]), row[1].ljust(widths[1]), row[2].rjust(widths[2])]).rstrip())
         lines += [rule, ""] + [note[0].upper() + note[1:] + "." for note in notes] + [""]
         arguments.rst.parent.mkdir(parents=True, exist_ok=True)

@@ -389,7 +389,7 @@ def main():
     # Write the excerpt
     title = f"Timing of run {arguments.name}"
     lines += [title, "-" * len(title), ""]
-    lines += [f"Figures from the sign-off run in ``{run.name}`` (report.json, and timing/func/*/sta.tsv, setup.rpt and hold.rpt), "
+    lines += [f"Figures from the sign-off run in ``{run.name}`` (``report.json``, and ``timing/func/CORNER/sta.tsv``, ``setup.rpt`` and ``hold.rpt``), "
               f"mode func, with the gate levels traced in the final netlist. Slacks are in ns.", ""]
     lines += [f"Worst setup paths at {folders[SLOW].name}:", ""]
     lines += rst_table(["Startpoint", "Endpoint", "Slack", "Path group", "Clocks"], path_rows(setup)) + [""]

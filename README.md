@@ -3,47 +3,85 @@
 Hodder-GTL is the trigger-condition processor of a Level-1 global trigger chip in IHP SG13G2. It takes the
 24 candidate objects of an event on a 64-bit stream, runs a microcoded menu of up to 32 instructions on two
 clusters of eight condition units, and folds the results into a 64-bit algorithm word that leaves with the
-event number. It accepts one event every 32 cycles of its 133 MHz core clock. It is one flat block of about
-38,400 placed cells and 13 SRAMs on an L-shaped outline around the chip's link receiver bank, and is
+event number. It accepts one event every 32 cycles of its 133 MHz core clock. It is one flat block of 45,769
+placed cells and 13 SRAMs (run signoff-4) on an L-shaped outline around the chip's link receiver bank, and is
 configured over APB while stopped.
 
-![Routed layout, run signoff-3](runs/pictures/final.png)
+![Macros, cell density and pins of the layout of run signoff-4](runs/pictures/overview.png)
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the design review table is
-[doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/README.rst).
-The RTL is frozen at commit 3ec5d39 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The picture shows the SRAMs, the cell density and the pins by interface of the final layout of run signoff-4;
+the routed layout is [runs/pictures/final.png](runs/pictures/final.png). The specification is
+[doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the notes
+for placing the block in the chip are in [doc/integration.rst](doc/integration.rst), and the design review
+table is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in
+[runs/](runs/README.rst).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, named in [runs/closing_signoff.rst](runs/closing_signoff.rst). Its
+layout is that of run signoff-4, which `make signoff` built and signed off from a clean checkout of commit
+790070c with an empty build folder; the commits after 790070c change documents, records and the project's own
+check scripts only, so `make signoff` at the release commit builds the same layout (the final DEF's checksum is
+in the record). Run signoff-4r is the release run of sign-off on that layout.
 
 ## Status
 
-The design is **signed off**. Run signoff-3, the whole sign-off of the final layout, ended with SIGNOFF PASS (29 checks passed, 5 not applicable), and the project's own checks of the targets that the command does not measure all pass on the same layout. A release run of the same layout (signoff-3r, `signoff run --release`) also gave SIGNOFF PASS, 30 checks passed. Nothing is pending.
+The design is **signed off**. Run signoff-4, the whole sign-off of the layout of the closing run, ended with
+SIGNOFF PASS (29 checks passed, 5 not applicable: frozen, rebuilt, levels, faults and record, which wrote
+`runs/signoff.csv`), and the project's own checks of the targets that the command does not measure all pass on
+the same layout, as do the checks of the hand-off views. The release run of sign-off on the same layout
+(signoff-4r) is recorded in [runs/closing_signoff.rst](runs/closing_signoff.rst). Nothing is pending.
 
-Every figure below comes from run signoff-3, the whole sign-off of the layout built from commit cf5db3a (RTL of
-3ec5d39) with the sign-off configuration of commit d286bcd, unless the row names another run. Power and IR
+Every figure below comes from run signoff-4, the whole sign-off of the layout built by `make signoff` from a
+clean checkout of commit 790070c with an empty build folder, unless the row names another run. Power and IR
 figures rest on the SRAMs' typical-corner Liberty, which has one energy per access, so they are estimates.
 
-| Target | Limit | Measured | Checked by | State |
-|---|---|---|---|---|
-| Throughput | 32 cycles per event | 32.0 | sign-off goals | met |
-| Latency inside the contract | at most 52 cycles | 48 worst, 46 in the workload | sign-off goals | met |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.582 (func), +27.3 (shift) ns | sign-off slack | met |
-| Hold, slow and fast corners | WNS >= 0 | +0.174 ns at slow, +0.040 ns at fast | sign-off slack | met |
-| Port budgets and skew at port registers | as specified | port skew 0.071 ns | sign-off sdc, clocks | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | sign-off electrical | met |
-| Clock gating | >= 92% of flops, two levels | 94.8% of 6,772 flops, two levels | own script, final netlist | met |
-| Memory enables | none selected when idle or in a disabled cluster | no assertion fired in any bench run | RTL assertions in the four-state simulator | met |
-| Idle power | <= 15% of full load | 7.1% (3.78 of 53.0 mW of cells) | own script, final netlist | met |
-| Partial-load power | <= 55% of full load | 27.0% (14.3 of 53.0 mW of cells) | own script, final netlist | met |
-| Static IR drop | <= 2% per rail at 1.25 x full load | 0.78% VDD, 0.65% VSS | own script | met |
-| Static IR drop at full load | <= 1.6% per rail | 0.63% (7.5 mV) at 119.7 mW | sign-off ir | met |
-| Utilization of the L | 50% | 51.9% routed, without fill | own script | met |
-| Pins, taps, macros, notch, layers | as specified | all pass | own script, sign-off placement, macros, routing | met |
-| Scan chains | 8 core chains within one flop, one APB chain | 828 x 6, 827 x 2, 135, each shifted clean | own scan-shift simulation | met |
-| Reset | no control output unknown after reset | none unknown, RTL and final netlist | own four-state simulation | met |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | 11 of 11 runs, 100% and 99.0%, 28 of 30 and 19 of 20 | sign-off bench, coverage, mutants | met |
-| Equivalence | final netlist equal to the RTL | proved | sign-off equiv and rtl, own equivalence job | met |
-| Routing, antennas | clean | 0 router markers, 0 antenna violations | sign-off routing, antenna | met |
-| DRC, LVS | clean, no waiver | DRC clean (main and extra rules), LVS clean | sign-off drc, lvs | met |
+| Target | Limit | Measured | Run | Checked by | State |
+|---|---|---|---|---|---|
+| Throughput | 32 cycles per event | 32.0 | signoff-4 | sign-off goals | met |
+| Latency inside the contract | at most 52 cycles | 48 worst, 46 in the workload | signoff-4 | sign-off goals | met |
+| Outline | die area at most 4,760,000 um2 | 4,603,200 um2 (2,100 x 2,192 um) | signoff-4 | sign-off goals | met |
+| Utilization of the L | 50%, within 5 points | 53.6% routed, without fill | signoff-4 | own script | met |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +1.307 (func), +28.17 (shift) ns | signoff-4 | sign-off slack | met |
+| Hold, every corner | WNS >= 0 | +0.239 ns at slow, +0.069 ns at fast | signoff-4 | sign-off slack | met |
+| Hold target of the ECO stage | 0.05 ns beyond the uncertainty | +0.069 ns at fast (0.043 before the ECO stage, flow's extraction) | signoff-4 | sign-off slack, ECO report | met |
+| Transitions | 0.75 ns data and static, 0.30 ns clock, every corner | no violation; `scan_en` worst pin 0.699 ns at slow | signoff-4 | sign-off electrical, own timing record | met |
+| Capacitance, fanout, port buffers | Liberty and SDC limits | no violation | signoff-4 | sign-off electrical | met |
+| Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | 69 ps; 0.234 ns | signoff-4 | sign-off clocks | met |
+| Clock gating | >= 92% of flops, two levels | 94.8% of 6,772 flops, two levels | signoff-4 | own script, final netlist | met |
+| Clock gate enables | open only when the specification says | no assertion fired in 12 runs | signoff-4 (`make sim-gates`) | own checker, four-state simulator | met |
+| Memory enables | none selected when idle or in a disabled cluster | no assertion fired in any bench run | signoff-4 | RTL assertions, sign-off bench | met |
+| Idle power | <= 15% of full load | 7.9% (4.14 of 52.5 mW of cells) | signoff-4 | own script, final netlist | met |
+| Partial-load power | <= 55% of full load | 27.2% (14.2 of 52.5 mW of cells) | signoff-4 | own script, final netlist | met |
+| Static IR drop | <= 2% per rail at 1.25 x full load | 0.77% VDD, 0.63% VSS | signoff-4 | own script | met |
+| Static IR drop at full load | <= 1.6% per rail | 0.62% VDD, 0.51% VSS at 119.2 mW | signoff-4 | sign-off ir | met |
+| Pins, taps, macros, notch, layers | as specified | all pass | signoff-4 | own script, sign-off placement, macros, routing | met |
+| Scan chains | 8 core chains within one flop, one APB chain | 828 x 6, 827 x 2, 135, each shifted clean | signoff-4 | own scan-shift simulation | met |
+| Reset | no control output unknown after reset | none unknown, RTL and final netlist | signoff-4 | own four-state simulation | met |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | 12 of 12 runs; 100% and 100%; 28 of 30 and 18 of 20 | signoff-4 | sign-off bench, coverage, mutants | met |
+| Equivalence | final netlist equal to the RTL | proved; 6,666 of 6,772 registers by sign-off's comparison, the rest on its random runs | signoff-4 | sign-off equiv and rtl, own equivalence job | met |
+| Routing, antennas | clean | 0 router markers, 0 antenna violations | signoff-4 | sign-off routing, antenna | met |
+| Global routing | usual layer adjustment, no edge short of tracks, at most 4,000 tracks over the kept-back share | 2,593 tracks over the share, all with free tracks | signoff-4 (route stage) | routing stage | met |
+| DRC, LVS | clean, no waiver | DRC clean (main and extra rules), LVS clean | signoff-4 | sign-off drc, lvs | met |
+| Hand-off views | each built and checked | all six built and checked; Liberty arcs within 46, 26 and 16 ps of sign-off at slow, typical and fast | signoff-4 | `make check-handoff` | met |
+
+## Hand-off views
+
+`make handoff` writes the views into `build/handoff/` from the final database, and `make check-handoff` checks
+each one against the layout or the sign-off run; each check is seen to fail on a bad input in
+`tests/test_handoff.py`. How to use them is in [doc/integration.rst](doc/integration.rst).
+
+| View | File | State | Checked against |
+|---|---|---|---|
+| GDS | `hodder_gtl.gds` | final | the file that sign-off's DRC and LVS judged, by checksum |
+| LEF | `hodder_gtl.lef` | final | the final DEF and the GDS: L outline (SIZE and an OVERLAP polygon), every pin, five TopMetal1 taps per rail, obstructions on Metal1 to TopMetal1 except round the pins |
+| Netlist | `hodder_gtl.v` | final | the final DEF's components, the 13 SRAMs as instances |
+| SPEF | `hodder_gtl.spef` | final | one nominal extraction with the kit's only rule set, used at every corner (sign-off scales its capacitance by 1.12 at slow and 0.88 at fast) |
+| SDC | `hodder_gtl_func.sdc`, `hodder_gtl_shift.sdc` | final | every port named, no inner name, read back by the timer |
+| Liberty | `hodder_gtl_slow.lib`, `_typ.lib`, `_fast.lib` | final for the functional mode | sign-off's port timing of the same layout, each arc within 20 ps or 3% of the clock's mean insertion delay |
+
+The Liberty views hold the functional mode only; the reset bounds and the shift mode are in the SDC views and
+the integration notes.
 
 ## Building
 
@@ -54,34 +92,44 @@ equivalence), OpenROAD, Verilator, KLayout, Python 3 with pytest, the IHP SG13G2
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's source checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, tests of the own scripts |
-| `make synth`, `make place`, `make final` | the flow, stage by stage, into `build/` |
-| `make sim-all` | every bench run |
+| `make synth`, `make place`, `make final` | the flow, stage by stage, into `build/`; `make eco` is the ECO stage on the routed database |
+| `make sim-all`, `make sim-gates` | every bench run; every bench run with the clock gate enable checker |
 | `make checks`, `make check-power check-ir` | the project's own checks |
-| `make signoff` | the whole sign-off of the final layout |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make signoff` | the whole sign-off of the final layout, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make handoff`, `make check-handoff` | the hand-off views and their checks |
+| `make congestion`, `make records` | global routing alone with its congestion map; the figures of a run's record |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files, and a stage is
 redone only when the content of its inputs changes.
 
-The hand-off views are the GDS and netlist of the final layout, which are final, and a LEF abstract, Liberty
-models for each corner, SPEF and SDC, which are rough. The SPEF is the same nominal extraction at every corner,
-the Liberty models leave out exceptions given with `-through` or `-to`, and the written SDC refers to internal
-registers.
+## Open items and known weaknesses
 
-## Open items
+No target is open. These weaknesses are known and written down:
 
-Nothing stands open against a target. These weaknesses are known and written down:
-
-* Hold at the fast corner has 40 ps of margin, and the `scan_en` slew at one clock gate's test pin was within
-  0.06 ns of its limit at the slow corner in run route-1.
+* The margins that were thin are designed now, but some stay small: hold at the fast corner is 0.069 ns
+  against the ECO stage's target of 0.05 ns, and the worst `scan_en` pin reaches 0.699 ns against its limit of
+  0.75 ns at the slow corner (run signoff-4).
 * The power and IR figures rest on the SRAMs' typical-corner Liberty and are estimates.
-* With `test_mode` at 1, a core reset released in the middle of a cycle loads the last APB write data into the
-  REDUCE registers. Test mode is for the tester, and no test covers that case.
+* Sign-off's comparison with the RTL proves 6,666 of 6,772 registers' next states; the other 106, the
+  pair-mass copies of the unit channels (`mass_copy_c7`), rest on its random runs because its solver does not
+  decide them, though the project's equivalence job proves the whole netlist (run signoff-4).
+* Three mutants survive in sign-off's count: the first stage of the link synchronizer that is never reset,
+  which no port can show (its reason is in the sign-off configuration); a unit clock gate that opens more often,
+  which the clock gate enable checker catches (`make sim-gates`) but which sign-off's bench, running on the
+  ports only, cannot; and a write enable that the fix of the test-mode reset made redundant
+  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+* After a core reset released with `test_mode` at 1, the gates of the clusters, sequencer, register-file banks
+  and reduction stage still open once at the first edge; they load no register that a port shows.
 * Each cluster's operand-register gate takes its enable through an AND of two flip-flops (issue valid and
-  cluster enable), not straight from one flip-flop as the plan asks. It meets sign-off's gating check.
-* Three mutants survive because they change nothing at the ports in functional mode (see
-  [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-* Sign-off reports utilization over the rectangle of the core (38.8%); the project's own check measures it over
-  the L, which is the figure in the table.
-* The hand-off Liberty, LEF, SPEF and SDC views are rough, as said above, and were not checked against the
-  layout.
+  cluster enable), not straight from one flip-flop as the plan asks. Its enable keeps 4.08 ns of setup slack at
+  the slow corner (run signoff-4).
+* The clock trees' insertion delay rose from 1.93 to 2.30 ns and the skew sign-off reports from 0.19 to
+  0.64 ns at the slow corner since run signoff-3, with the buffers on the longest clock wires and the ECO's
+  resized clock driver; the port registers stay within 0.23 ns of the mean, inside sign-off's bar of 0.5 ns.
+* Global routing keeps the kit's usual share of each layer back and still reports 2,593 tracks over that share
+  at the mouths of the east arm's unit channels, all on gcell edges with free tracks; detailed routing ends
+  clean ([runs/route_congestion.rst](runs/route_congestion.rst)).
+* The block has 45,769 placed cells against the plan's figure of about 30,000: 6,746 are tie cells, one for
+  each tied input, and the breakdown by kind is in [runs/closing_signoff.rst](runs/closing_signoff.rst).
+* Sign-off reports utilization over the rectangle of the core (40.1%); the project's own check measures it over
+  the L (53.6%), which is the figure in the table.

@@ -14,13 +14,12 @@ Everything that you see at the ports and registers, with every encoding, is in
 the interface document. The design review table lists the faults found in this
 plan and the runs that cover them.
 
-.. figure-from: signoff-3
+.. figure-from: signoff-4
 
-The block is implemented flat, as the single level ``hodder_gtl``. At 38,438
-placed cells (run signoff-3) and 13 macros, a hardened partition would add
-views, budgets and a flat-timing step and would save no run time. The layout
-of run route-2 gives every tied input a tie cell of its own (section
-*Transition limits*), so its count is higher.
+The block is implemented flat, as the single level ``hodder_gtl``. At 45,769
+placed cells (run signoff-4, 6,746 of them tie cells, one for each tied input;
+section *Transition limits*) and 13 macros, a hardened partition would add
+views, budgets and a flat-timing step and would save no run time.
 
 
 Function
@@ -626,7 +625,7 @@ gate of their own on the free-running clock, because the cluster gate opens a
 cycle too late for the C2 capture. Its enable is the AND of the sequencer's
 issue valid and the cluster's enable flop, so one gate level lies between the
 flip-flops and the gate. Sign-off's gating check at the slow corner passes on
-it (run signoff-3).
+it, with 4.08 ns of setup slack on the enable (run signoff-4).
 
 The decision output registers are not gated. They clear from the early reset at
 the edge at which the core enters reset, and no enable flop could open a gate in
@@ -816,19 +815,20 @@ edges) and 10 um on the west and east edges. Its bounding box is then
 (2,115 + 2 x 10) x (2,115 + 2 x 56) = 2,135 x 2,227 um, or 4.756 mm2, which the
 goal rounds up to 4,760,000 um2.
 
-.. figure-from: signoff-3
+.. figure-from: signoff-4
 
 The present die keeps the first cut, a core of a 2,080 um square with a
-1,040 um notch. Its bounding box is 2,100 x 2,192 um, or 4,603,200 um2 (run
-signoff-3), which is 156,800 um2 (3.3%) under the goal.
+1,040 um notch. Its bounding box is 2,100 x 2,192 um, or 4,603,200 um2 (runs
+signoff-3 and signoff-4), which is 156,800 um2 (3.3%) under the goal.
 
-.. figure-from: signoff-3
+.. figure-from: signoff-4
 
 The rows of the present L cover 3,234,879 um2, and the routed cells and macros
-use 51.9% of them without fill (the project's own utilization check, run
-signoff-3), inside the check's band of 45% to 55%. Sign-off reports 38.8%,
-because it divides by the core's bounding rectangle of 4,323,987 um2 and not by
-the L.
+use 53.6% of them without fill (781,843 + 951,133 um2; the project's own
+utilization check, run signoff-4; 51.9% in run signoff-3 before the tie cells
+and the transition limits), inside the check's band of 45% to 55%. Sign-off
+reports 40.1%, because it divides by the core's bounding rectangle of
+4,323,987 um2 and not by the L.
 
 Regions
 -------
@@ -1120,10 +1120,10 @@ along it, which gives half of the current times the resistance. TopMetal1 has
 The estimate leaves a margin of almost two times, which covers the error of
 the power estimate.
 
-.. figure-from: signoff-3
+.. figure-from: signoff-4
 
-On the routed layout of run signoff-3, sign-off measured a drop of 7.53 mV
-(0.63%) on VDD and 6.30 mV (0.52%) on VSS at the workload's 119.7 mW, with the
+On the routed layout of run signoff-4, sign-off measured a drop of 7.50 mV
+(0.62%) on VDD and 6.11 mV (0.51%) on VSS at the workload's 119.2 mW, with the
 worst point in the west leg near the corner square. The grid was drawn by the
 same script as now. These figures rest on the SRAMs' typical-corner Liberty and
 are estimates.

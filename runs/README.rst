@@ -131,8 +131,8 @@ every such gcell edge still had free tracks.
      - 781,843
      - closing_signoff.rst
    * - signoff-4r
-     - release commit (layout of signoff-4)
-     - release sign-off (see closing_signoff.rst)
+     - 7ae4124, release 1.0 (layout of signoff-4)
+     - release sign-off, SIGNOFF PASS (30 passed, record included)
      - +1.307
      - 0
      - +0.069 (fast)

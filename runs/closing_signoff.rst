@@ -50,7 +50,7 @@ and ``make sim-gates`` ran on the same build folder:
 The IR map at 1.25 times full load is ``pictures/ir_map.png``.
 
 Run signoff-4r is the release run on the same layout and build folder, after
-``make handoff check-handoff``:
+``make handoff check-handoff`` and the own checks below:
 
 .. code-block:: text
 
@@ -94,7 +94,28 @@ only the SRAM's pins while the block is stopped: sign-off set it aside as such
 in run bench-2, but in run signoff-4 its analysis did not finish and it
 counted as a survivor. No port shows it; it is listed as a known weakness.
 
-Run signoff-4r, the release run, is recorded below when it has ended.
+Run signoff-4r, the release run, ran in the same checkout after it was brought
+to commit 7ae4124 (the records of signoff-4; no input of the layout changed,
+and no stage was redone), with ``runs/signoff.csv`` as signoff-4 wrote it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 31 s
+   PASS  slack        39 of 39 items passed, 258 s
+   PASS  electrical   19 of 19 items passed, 247 s
+   PASS  rtl          7 of 7 items passed, 990 s
+   PASS  mutants      2 of 2 items passed, 1154 s
+   PASS  drc          3 of 3 items passed, 1194 s
+   PASS  lvs          11 of 11 items passed, 1231 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hodder_gtl: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every release bar passed, and the record check held the run's figures to those
+of signoff-4. As a release of over 10,000 cells it leaves out the kit's extra
+DRC rules (590 rules run against 862 in signoff-4, which ran and passed them),
+and neither run checked density, which the block leaves to the chip. The
+mutant check gave the same verdicts as in signoff-4.
 
 Figures
 =======

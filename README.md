@@ -18,11 +18,13 @@ table is [doc/design_review.rst](doc/design_review.rst). Runs and their records 
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, named in [runs/closing_signoff.rst](runs/closing_signoff.rst). Its
-layout is that of run signoff-4, which `make signoff` built and signed off from a clean checkout of commit
-790070c with an empty build folder; the commits after 790070c change documents, records and the project's own
-check scripts only, so `make signoff` at the release commit builds the same layout (the final DEF's checksum is
-in the record). Run signoff-4r is the release run of sign-off on that layout.
+Release 1.0 is commit 7ae4124, tagged `v1.0`. Its layout is that of run signoff-4, which `make signoff` built
+and signed off from a clean checkout of commit 790070c with an empty build folder; the commits from 790070c to
+7ae4124 change documents, records and the project's own check scripts only, so `make signoff` at the release
+commit builds the same layout (the final DEF's checksum is in [runs/closing_signoff.rst](runs/closing_signoff.rst)).
+Run signoff-4r, `signoff run signoff/hodder_gtl.toml --release` on that layout at commit 7ae4124, gave
+SIGNOFF PASS with 30 checks passed, its record check included. Later commits add the release run's record and
+documents only.
 
 ## Status
 
@@ -30,7 +32,8 @@ The design is **signed off**. Run signoff-4, the whole sign-off of the layout of
 SIGNOFF PASS (29 checks passed, 5 not applicable: frozen, rebuilt, levels, faults and record, which wrote
 `runs/signoff.csv`), and the project's own checks of the targets that the command does not measure all pass on
 the same layout, as do the checks of the hand-off views. The release run of sign-off on the same layout
-(signoff-4r) is recorded in [runs/closing_signoff.rst](runs/closing_signoff.rst). Nothing is pending.
+(signoff-4r) gave SIGNOFF PASS with 30 checks passed, every release bar and the record check included
+([runs/closing_signoff.rst](runs/closing_signoff.rst)). Nothing is pending.
 
 Every figure below comes from run signoff-4, the whole sign-off of the layout built by `make signoff` from a
 clean checkout of commit 790070c with an empty build folder, unless the row names another run. Power and IR
@@ -113,11 +116,17 @@ No target is open. These weaknesses are known and written down:
 * Sign-off's comparison with the RTL proves 6,666 of 6,772 registers' next states; the other 106, the
   pair-mass copies of the unit channels (`mass_copy_c7`), rest on its random runs because its solver does not
   decide them, though the project's equivalence job proves the whole netlist (run signoff-4).
-* Three mutants survive in sign-off's count: the first stage of the link synchronizer that is never reset,
-  which no port can show (its reason is in the sign-off configuration); a unit clock gate that opens more often,
-  which the clock gate enable checker catches (`make sim-gates`) but which sign-off's bench, running on the
-  ports only, cannot; and a write enable that the fix of the test-mode reset made redundant
-  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+* Four mutants survive in sign-off's count, which still passes its bars (28 of 30 and 18 of 20): the first
+  stage of the link synchronizer that is never reset, which no port can show (its reason is in the sign-off
+  configuration); a unit clock gate that opens more often, which the clock gate enable checker catches
+  (`make sim-gates`) but which sign-off's bench, running on the ports only, cannot; a write enable that the fix
+  of the test-mode reset made redundant; and a lookup SRAM's read enable held during its own writes, which
+  changes only the SRAM's pins while the block is stopped, and which sign-off set aside as such in run bench-2
+  but counted as a survivor in runs signoff-4 and signoff-4r, where its analysis did not finish
+  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/closing_signoff.rst](runs/closing_signoff.rst)).
+* In the closing run, `make signoff` stopped at the project's own power check, whose script could not read
+  that layout's activity windows (a simulator code starting with '#'); the script was fixed in commit 76f22a8
+  and the power, IR and gate checks then passed on the same build folder with nothing rebuilt.
 * After a core reset released with `test_mode` at 1, the gates of the clusters, sequencer, register-file banks
   and reduction stage still open once at the first edge; they load no register that a port shows.
 * Each cluster's operand-register gate takes its enable through an AND of two flip-flops (issue valid and

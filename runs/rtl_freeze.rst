@@ -89,3 +89,13 @@ reset synchronizer is now reached, and the one branch not reached is the
 passed and catches 28 of 30 drawn mutants and 19 of 20 in control logic. Mutants
 13, 21 and 90 still survive, for the reasons above, and 96 and 108 are proved
 equivalent.
+
+In runs signoff-4 and signoff-4r, on the RTL of 1262fed, the mutant check
+caught 28 of 30 drawn mutants and 18 of 20 in control logic, with the same
+survivors 13, 21 and 90, and one more in control logic: mutant 94, the lookup
+SRAM's read enable held during its own writes (``rtl/cluster.sv`` line 325).
+It changes only the SRAM's pins while the block is stopped for a table write,
+and run bench-2 set it aside as such, but in those runs sign-off's analysis of
+it did not finish, so it counted as a survivor. No port can show it: a table
+write happens only while the block is stopped, and nothing reads the SRAM's
+output then.

@@ -30,9 +30,13 @@ CLOCK_GATE_CELL := sg13g2_slgcp_1
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT)/sg13g2_sram/$(1))
 MACRO_LEFS := $(foreach macro,$(MACROS),$(call macro_view,lef/$(macro).lef))
-MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(call macro_view,lib/$(macro)_slow_1p08V_125C.lib))
-MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(call macro_view,lib/$(macro)_typ_1p20V_25C.lib))
-MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(call macro_view,lib/$(macro)_fast_1p32V_m55C.lib))
+# Liberty: the flow platform's views of the 256 x 64 SRAM give its outputs a capacitance limit of 6.4e-14 pF at every
+# corner, a unit slip for the 0.064 pF of the kit's own views, which are otherwise the same; repair would buffer
+# every output for it. The SRAMs' timing comes from the kit's own views at every corner.
+macro_lib = $(KIT)/sg13g2_sram/lib/$(1)
+MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(call macro_lib,$(macro)_slow_1p08V_125C.lib))
+MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(call macro_lib,$(macro)_typ_1p20V_25C.lib))
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(call macro_lib,$(macro)_fast_1p32V_m55C.lib))
 MACRO_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(CELL_LIB_TYP) $(CELL_LIB_FAST) \

@@ -14,12 +14,20 @@ file mkdir $reports
 # overflowed on 25% fewer tracks, while 0.90 overflowed on 43% more than 0.80 (runs/route_congestion.rst).
 set placement_density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" ? $::env(PLACE_DENSITY) : 0.85}]
 
-# Give each tied input its own tie cell, so that no tie net runs far: flops without a reset have their reset pin
-# tied high, and shared tie cells drove up to 1.7 ns of transition into them at the slow corner. The separation
-# keeps repair from merging the ties again.
+# Place a tie cell beside each tied input first, one for each, so that the placer puts the ties where their inputs
+# are; flops without a reset have their reset pin tied high. The separation keeps repair from merging the ties
+# again by rules of its own: the ties are shared below, after placement, under explicit bounds.
 repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
 
+# Placement buffering
+# Timing-driven placement weights nets by slack, and it also buffers and sizes the netlist on its own and keeps that:
+# in run signoff-4 this left 7,097 buffers, most on nets that no limit or path needed (runs/release_1_1.rst). The
+# placement keeps the room that they took, which spreads the logic at the channel mouths: placed without them (trial
+# T1), the logic gathered at the west arm's channel mouths and global routing went over the kept-back share by
+# 7,613 tracks, against 2,919 with this flow (trial F3).
+# Their buffers are taken out once the cells stand, and repair then buffers for the transition, load and fanout
+# limits; setup repair after the clock tree buffers the paths that need it.
 # Spread the cells for timing, wire length and routing room
 global_placement -timing_driven -routability_driven -density $placement_density
 puts "place: first global placement done"
@@ -29,8 +37,314 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -routability_driven -density $placement_density
 puts "place: incremental global placement done"
 
+# Take out the placement's own buffers, by name, as the placer names them
+set placement_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(rebuffer|split)\d+$} [$inst getName]]} {
+        lappend placement_buffers [$inst getName]
+    }
+}
+if {[llength $placement_buffers] > 0} {
+    remove_buffers {*}$placement_buffers
+}
+puts "place: [llength $placement_buffers] buffers of the placement taken out"
+
+# The placement also buffers with pairs of inverters, which buffer removal leaves. Each tree of them is undone from
+# its root net: the inputs behind an even number of its inverters join the root net again, and those behind an odd
+# number share one new inverter at their centre. Repair below then buffers for the limits.
+set placement_inverters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(rebuffer|split)\d+$} [$inst getName]]} {
+        dict set placement_inverters [$inst getName] $inst
+    }
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+# Collect a tree's inverters and its inputs with their parity; a port on the tree leaves the tree as it is
+proc inverter_tree {net parity} {
+    global placement_inverters
+    set cells {}
+    set leaves {}
+    if {[llength [$net getBTerms]] > 0} {
+        return -code error "port"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $placement_inverters [$inst getName]]} {
+            set next [output_net $inst]
+            lappend cells $inst
+            if {$next ne "NULL"} {
+                lassign [inverter_tree $next [expr {1 - $parity}]] more_cells more_leaves
+                lappend cells {*}$more_cells
+                lappend leaves {*}$more_leaves
+            }
+        } else {
+            lappend leaves [list $iterm $parity]
+        }
+    }
+    return [list $cells $leaves]
+}
+set undone_trees 0
+set undone_inverters 0
+set new_inverters 0
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_2]
+foreach name [dict keys $placement_inverters] {
+    if {![dict exists $placement_inverters $name]} {
+        continue
+    }
+    set inst [dict get $placement_inverters $name]
+    set input [input_iterm $inst]
+    set root [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    if {$root eq "NULL"} {
+        continue
+    }
+    set root_driver "NULL"
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root_driver [$iterm getInst]
+        }
+    }
+    if {$root_driver ne "NULL" && [dict exists $placement_inverters [$root_driver getName]]} {
+        continue
+    }
+    if {[catch {inverter_tree $root 0} tree] || [$root isDoNotTouch]} {
+        continue
+    }
+    lassign $tree cells leaves
+    set odd {}
+    foreach leaf $leaves {
+        lassign $leaf iterm parity
+        $iterm disconnect
+        if {$parity == 0} {
+            $iterm connect $root
+        } else {
+            lappend odd $iterm
+        }
+    }
+    if {[llength $odd] > 0} {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $odd {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set inverter [odb::dbInst_create $block $inverter_master placement_inverter_$new_inverters]
+        $inverter setLocation [expr {$sum_x / [llength $odd]}] [expr {$sum_y / [llength $odd]}]
+        $inverter setPlacementStatus PLACED
+        [$inverter findITerm A] connect $root
+        set odd_net [odb::dbNet_create $block placement_inverter_net_$new_inverters]
+        [$inverter findITerm Y] connect $odd_net
+        foreach iterm $odd {
+            $iterm connect $odd_net
+        }
+        incr new_inverters
+    }
+    foreach cell $cells {
+        set net [output_net $cell]
+        dict unset placement_inverters [$cell getName]
+        odb::dbInst_destroy $cell
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+        incr undone_inverters
+    }
+    incr undone_trees
+}
+puts "place: $undone_inverters inverters of the placement in $undone_trees trees undone, $new_inverters single inverters in their place"
+
+# Share each tie cell among the tied inputs near it
+# The tie cells' Liberty views give their outputs no timing arc and no capacitance limit, so the timer takes a tie
+# as an ideal source: the wire alone sets the transition at the tied inputs, and the libraries' default fanout
+# limit of 8 binds each tie's net. The specification (Tie cells) derives the bounds: at most 8 inputs a tie, each
+# within 60 um of it (Manhattan), which keeps a tie net's transition at the slow corner under 0.4 ns, against the
+# limit of 0.75 ns. Inputs are grouped along strips of rows, at most 8 to a group and spanning at most 24 um along
+# the strip and 16 um across it; each group's tie stands at its centre, so that legalizing may move it by 10 um.
+# The shared nets are kept from repair, whose rule for inputs of blocks would give every tied SRAM input its own tie
+# again: a tied input never switches, and the bounds above hold its transition.
+set tie_fanout_bound 8
+set tie_distance_bound 60.0
+set tie_strip_height 16.0
+set tie_group_span 24.0
+proc share_ties {master_name} {
+    global block tie_fanout_bound tie_strip_height tie_group_span
+    set dbu [$block getDbUnitsPerMicron]
+    set strip [expr {round($tie_strip_height * $dbu)}]
+    set span [expr {round($tie_group_span * $dbu)}]
+    # Collect the inputs of every tie of this kind, by strip
+    set strips [dict create]
+    set ties_before 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        incr ties_before
+        set output "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            dict lappend strips [expr {$y / $strip}] [list $x $y $iterm $inst]
+        }
+    }
+    # Group each strip's inputs in order along it, at most the fanout bound and the span to a group
+    set groups {}
+    dict for {key members} $strips {
+        set group {}
+        foreach member [lsort -integer -index 0 $members] {
+            if {[llength $group] > 0 && ([llength $group] >= $tie_fanout_bound || [lindex $member 0] - [lindex $group 0 0] > $span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $member
+        }
+        if {[llength $group] > 0} {
+            lappend groups $group
+        }
+    }
+    # Keep the first input's tie for each group, at the group's centre, and join the others' inputs to it
+    set kept [dict create]
+    foreach group $groups {
+        set keeper [lindex $group 0 3]
+        set keeper_net [[lindex $group 0 2] getNet]
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            lassign $member x y iterm inst
+            incr sum_x $x
+            incr sum_y $y
+            if {[$iterm getNet] ne $keeper_net} {
+                $iterm disconnect
+                $iterm connect $keeper_net
+            }
+        }
+        set count [llength $group]
+        set width [[$keeper getMaster] getWidth]
+        set height [[$keeper getMaster] getHeight]
+        $keeper setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count - $height / 2}]
+        $keeper setPlacementStatus PLACED
+        $keeper_net setDoNotTouch 1
+        dict set kept [$keeper getName] 1
+    }
+    # Remove the ties left without an input, with their nets
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name || [dict exists $kept [$inst getName]]} {
+            continue
+        }
+        set net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "place: $master_name: $ties_before ties for [llength [concat {*}[dict values $strips]]] inputs, shared as [llength $groups] ties, $removed removed"
+}
+share_ties sg13g2_tiehi
+share_ties sg13g2_tielo
+
 # Repair slew, load and fanout to the constraints' transition limit, the static nets included, which builds the
 # buffer trees of scan_en, test_mode and the resets
+free_static_ports
+estimate_parasitics -placement
+repair_design
+hold_static_ports
+
+# Drive from the flop itself where repair hung a single buffer on a flop's output
+# The flops are of the smallest drive, and repair buffered many of their outputs with one buffer each for the
+# transition limit. The flop of the next drive has the same clock pin capacitance and takes the area of a small
+# buffer, so it replaces the buffer where the output's loads stay within the fanout limit; repair then runs again and
+# buffers what still needs it (trial F4: 612 flops, of which 285 got a buffer again).
+set stronger_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+proc single_repair_buffer {net} {
+    set buffers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr loads
+        set name [[$iterm getInst] getName]
+        if {[regexp {^(load_slew|fanout|max_cap)\d+$} $name]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1} {
+        return "NULL"
+    }
+    set buffer [lindex $buffers 0]
+    set buffer_loads 0
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set buffer_loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+    }
+    if {$loads - 1 + $buffer_loads > 8 || [[$buffer getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        return "NULL"
+    }
+    return $buffer
+}
+set flop_buffers {}
+set upsized_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $stronger_flops $master]} {
+        continue
+    }
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+    }
+    set buffer [single_repair_buffer [$q getNet]]
+    if {$buffer ne "NULL"} {
+        lappend flop_buffers [$buffer getName]
+        lappend upsized_flops [list $inst [dict get $stronger_flops $master]]
+    }
+}
+if {[llength $flop_buffers] > 0} {
+    remove_buffers {*}$flop_buffers
+    foreach pair $upsized_flops {
+        lassign $pair inst master
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+puts "place: [llength $upsized_flops] flops of the next drive in place of a buffer on their outputs"
 free_static_ports
 estimate_parasitics -placement
 repair_design

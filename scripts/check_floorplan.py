@@ -29,6 +29,7 @@ SOUTH_TAPS = (1.0 / 4.0, 3.0 / 4.0)
 
 ALLOWED_ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 BUFFER_PATTERN = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
+TIE_PATTERN = re.compile(r"^sg13g2_tie(hi|lo)$")
 CORE_CHAINS = 8
 APB_CHAIN = 8
 
@@ -48,7 +49,7 @@ class Check:
 def flow_settings(flow_dir):
     """Read the plain 'set NAME VALUE' lines of the flow's Tcl files."""
     settings = {}
-    for name in ("setup.tcl", "floorplan.tcl"):
+    for name in ("setup.tcl", "floorplan.tcl", "place.tcl"):
         text = (flow_dir / name).read_text()
         for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", text, re.M):
             settings[match.group(1)] = match.group(2).strip("{}").split()
@@ -65,6 +66,66 @@ def lef_sizes(paths):
             block = re.search(r"CLASS\s+BLOCK", match.group(2))
             sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)), bool(block))
     return sizes
+
+
+def lef_pin_centres(paths):
+    """Centre of the first shape of each pin of each macro in the LEF files, in microns from its origin."""
+    centres = {}
+    for path in paths:
+        text = pathlib.Path(path).read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", match.group(2), re.M | re.S):
+                rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", pin.group(2))
+                if rect:
+                    x0, y0, x1, y1 = (float(rect.group(i)) for i in range(1, 5))
+                    centres[(match.group(1), pin.group(1))] = ((x0 + x1) / 2, (y0 + y1) / 2)
+    return centres
+
+
+def pin_place(component, pin, sizes, centres):
+    """Place of a cell's pin in the layout, in microns, or None where a view lacks it."""
+    master, x, y, orientation = component
+    if x is None or master not in sizes or (master, pin) not in centres:
+        return None
+    width, height, _ = sizes[master]
+    px, py = centres[(master, pin)]
+    flipped = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py)}
+    if orientation not in flipped:
+        return None
+    px, py = flipped[orientation]
+    return x + px, y + py
+
+
+def check_ties(components, nets, sizes, centres, fanout_bound, distance_bound):
+    """Faults of the tie cells' nets: too many inputs, an input too far, or a place that can't be found."""
+    faults = []
+    ties = 0
+    inputs = 0
+    worst = 0.0
+    for name, pins in nets.items():
+        drivers = [(cell, pin) for cell, pin in pins if cell in components and TIE_PATTERN.match(components[cell][0])]
+        if not drivers:
+            continue
+        ties += 1
+        cell, pin = drivers[0]
+        loads = [(c, p) for c, p in pins if (c, p) not in drivers]
+        inputs += len(loads)
+        if len(drivers) > 1 or any(c == "PIN" for c, _ in loads):
+            faults.append(f"{name}: tie net with {len(drivers)} ties or a port")
+            continue
+        if len(loads) > fanout_bound:
+            faults.append(f"{name}: {len(loads)} inputs on {cell}, bound {fanout_bound}")
+        tie_place = pin_place(components[cell], pin, sizes, centres)
+        for load_cell, load_pin in loads:
+            place = pin_place(components[load_cell], load_pin, sizes, centres) if load_cell in components else None
+            if tie_place is None or place is None:
+                faults.append(f"{name}: no place for {cell}/{pin} or {load_cell}/{load_pin}")
+                continue
+            distance = abs(place[0] - tie_place[0]) + abs(place[1] - tie_place[1])
+            worst = max(worst, distance)
+            if distance > distance_bound:
+                faults.append(f"{name}: {load_cell}/{load_pin} {distance:.1f} um from {cell}, bound {distance_bound:g} um")
+    return ties, inputs, worst, faults
 
 
 def section(text, name):
@@ -154,6 +215,7 @@ def main():
     lefs = [kit / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"]
     lefs += [kit / "sg13g2_sram" / "lef" / f"{master}.lef" for master in settings["sram_masters"]]
     sizes = lef_sizes(lefs)
+    centres = lef_pin_centres(lefs)
     points, rows, components, pins, nets, wires = read_def(arguments.def_file)
     width, height, inner, core = outline(points, rows)
 
@@ -274,6 +336,14 @@ def main():
     high += sorted(f"pin {n} on {p[1][0][0]}" for n, p in signal_pins.items() if p[1] and p[1][0][0] not in allowed)
     check.verdict("routing_layers", top_layer == "Metal5" and not high,
                   f"signal top layer {top_layer}, {len(high)} wires or pins above it" + (f": {', '.join(high[:5])}" if high else ""))
+
+    # Ties: each tie cell's inputs within the fanout and distance bounds of the flow, pin to pin
+    fanout_bound = int(settings["tie_fanout_bound"][0])
+    distance_bound = float(settings["tie_distance_bound"][0])
+    ties, tied_inputs, worst, tie_faults = check_ties(components, nets, sizes, centres, fanout_bound, distance_bound)
+    check.verdict("ties", ties > 0 and not tie_faults,
+                  f"{ties} ties for {tied_inputs} inputs, farthest input {worst:.1f} um, bounds {fanout_bound} inputs and {distance_bound:g} um"
+                  + (f": {'; '.join(tie_faults[:5])}" if tie_faults else ""))
 
     # Scan chains: nine, from scan_in[i] to scan_out[i], the eight core chains within one flop of each other
     if arguments.before_stitch:

@@ -10,7 +10,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 CASE = ROOT / "tests" / "cases" / "floorplan_small.def"
-CHECKS = {"outline", "utilization", "notch", "pin_edges", "taps", "macros", "routing_layers", "scan_chains"}
+CHECKS = {"outline", "utilization", "notch", "pin_edges", "taps", "macros", "routing_layers", "ties", "scan_chains"}
 
 
 def run_check(def_path):
@@ -45,6 +45,10 @@ FAULTS = {
     "tap_on_top_metal2": (lambda text: re.sub(r"(- VSS \+ NET.*?LAYER )TopMetal1", r"\1TopMetal2", text, count=1, flags=re.S), "taps"),
     "signal_on_top_metal1": (lambda text: re.sub(r"(- chain1_q0 .*?\+ USE SIGNAL)", r"\1 + ROUTED TopMetal1 ( 300000 215120 ) ( 320000 * )", text, count=1), "routing_layers"),
     "chain_broken": (lambda text: text.replace(r"( u_chain3.flop_reg\[1\] SCD )", "", 1), "scan_chains"),
+    "tie_overloaded": (lambda text: text.replace("( u_chain1.flop_reg\\[1\\] RESET_B )", "( u_chain1.flop_reg\\[1\\] RESET_B ) " + " ".join(
+        f"( u_chain{chain}.flop_reg\\[{bit}\\] RESET_B )" for chain in (2, 3) for bit in (0, 1)) + " ( u_chain4.flop_reg\\[0\\] RESET_B )", 1), "ties"),
+    "tie_far_from_input": (lambda text: move_component(text, "u_tie_hi", 900000, 206000), "ties"),
+    "tie_far_from_sram_pin": (lambda text: move_component(text, "u_tie_lo", 226020, 676620), "ties"),
     "chain_on_wrong_output": (lambda text: text.replace("( PIN scan_out[5] )", "( PIN scan_out[6] )", 1), "scan_chains"),
 }
 

@@ -8,7 +8,7 @@ DIEAREA ( 0 0 ) ( 0 2192000 ) ( 1106000 2192000 ) ( 1106000 1152000 ) ( 2100000 
 ROW ROW_0_1 CoreSite 10080 56700 N DO 2645 BY 1 STEP 480 0 ;
 ROW ROW_274 CoreSite 10080 1092420 N DO 4333 BY 1 STEP 480 0 ;
 ROW ROW_549_2 CoreSite 821280 2131920 FS DO 476 BY 1 STEP 480 0 ;
-COMPONENTS 33 ;
+COMPONENTS 35 ;
     - u_cluster0.parameter_rams\[0\].u_parameter_ram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 30660 1402380 ) FS ;
     - u_cluster0.parameter_rams\[1\].u_parameter_ram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 30660 1617840 ) N ;
     - u_cluster0.parameter_rams\[2\].u_parameter_ram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 30660 1776600 ) FS ;
@@ -42,6 +42,8 @@ COMPONENTS 33 ;
     - u_chain8.flop_reg\[0\] sg13g2_sdfrbpq_1 + PLACED ( 300000 320960 ) N ;
     - u_chain8.flop_reg\[1\] sg13g2_sdfrbpq_1 + PLACED ( 320000 320960 ) N ;
     - u_chain8.flop_reg\[2\] sg13g2_sdfrbpq_1 + PLACED ( 340000 320960 ) N ;
+    - u_tie_hi sg13g2_tiehi + PLACED ( 310000 206000 ) N ;
+    - u_tie_lo sg13g2_tielo + PLACED ( 615000 799000 ) N ;
 END COMPONENTS
 PINS 31 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -199,7 +201,7 @@ SPECIALNETS 2 ;
     - VSS ( * VSS ) + USE GROUND
   + ROUTED TopMetal1 20000 + SHAPE STRIPE ( 10080 34000 ) ( 2089920 * ) ;
 END SPECIALNETS
-NETS 29 ;
+NETS 31 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_chain0.flop_reg\[0\] SCD ) + USE SIGNAL ;
     - chain0_q0 ( u_chain0.flop_reg\[0\] Q ) ( u_chain0.flop_reg\[1\] SCD ) + USE SIGNAL ;
     - chain0_q1 ( u_chain0.flop_reg\[1\] Q ) ( u_chain0.scan_buffer A ) + USE SIGNAL ;
@@ -229,5 +231,7 @@ NETS 29 ;
     - chain8_q0 ( u_chain8.flop_reg\[0\] Q ) ( u_chain8.flop_reg\[1\] SCD ) + USE SIGNAL ;
     - chain8_q1 ( u_chain8.flop_reg\[1\] Q ) ( u_chain8.flop_reg\[2\] SCD ) + USE SIGNAL ;
     - chain8_q2 ( PIN scan_out[8] ) ( u_chain8.flop_reg\[2\] Q ) + USE SIGNAL ;
+    - tie_hi_0 ( u_tie_hi L_HI ) ( u_chain0.flop_reg\[0\] RESET_B ) ( u_chain0.flop_reg\[1\] RESET_B ) ( u_chain1.flop_reg\[0\] RESET_B ) ( u_chain1.flop_reg\[1\] RESET_B ) + USE SIGNAL ;
+    - tie_lo_0 ( u_tie_lo L_LO ) ( u_seq.u_instruction_ram.u_macro A_BIST_EN ) + USE SIGNAL ;
 END NETS
 END DESIGN

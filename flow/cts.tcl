@@ -23,7 +23,9 @@ set sram_advance_tolerance 0.08
 # Repair margins
 # Hold is repaired with 0.05 ns in hand at both corners. The SRAM inputs get their 0.1 ns from the early SRAM
 # clock instead, without delay cells.
-set setup_margin 0.0
+# Setup is repaired to 0.6 ns, and slack beyond that is given back for area and power: sign-off's setup target is
+# 0.375 ns (5% of the period), and setup read 0.25 ns worse at sign-off than here in run signoff-4.
+set setup_margin 0.6
 set hold_margin 0.05
 
 # Convert between database units and microns
@@ -148,12 +150,14 @@ proc centroid {iterms} {
     return [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
 }
 
-# Build the trunk: a root at the inner corner, where core_clk enters, and one tap for each branch
-# A tap stands at the mean place of its loads: the corner square's sinks, or a cluster's gates at its arm entrance.
+# Build the trunk: a root at the inner corner, where core_clk enters, and one tap for each branch beside it
+# Each branch's tree starts at the corner. A tap at the mean place of its loads, as in run signoff-4, sent the clock
+# out to the tap and back to gates that the tree builder moves among their sinks: 0.35 ns more on the west arm.
 set root [trunk_buffer clock_trunk_root [expr {$core_corner_x - 5.0}] [expr {$core_corner_y - 5.0}] $core_clock_net]
 set root_net [[$root findITerm X] getNet]
 foreach branch $branches {
-    lassign [centroid $branch_loads($branch)] x y
+    set x [expr {$core_corner_x - 5.0}]
+    set y [expr {$core_corner_y - 5.0}]
     set tap($branch) [trunk_buffer clock_tap_$branch $x $y $root_net]
     set tap_net [[$tap($branch) findITerm X] getNet]
     foreach iterm $branch_loads($branch) {
@@ -163,7 +167,8 @@ foreach branch $branches {
     puts [format "cts: tap %s at (%.0f, %.0f) with %d loads" $branch $x $y [llength $branch_loads($branch)]]
 }
 
-# Hang each branch's SRAMs on a memory tap of their own beside the branch's tap, earlier than its registers
+# Hang each branch's SRAMs on a memory tap of their own beside the branch's tap, at the corner, earlier than its
+# registers
 # The RTL clocks every SRAM from core_clk itself, so the SRAMs stay off every clock gate.
 set memory_branches {}
 foreach branch $branches {
@@ -213,12 +218,11 @@ set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) :
 clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$tree_options
 report_cts -out_file [file join $reports cts.txt]
 
-# Buffer the longest clock wires, such as the 800 um star from a memory tap to the first buffers of its tree, which
-# reached 0.39 ns of transition at the slow corner against the clock limit. The tree builder's own length rule left
-# it alone. A bound of 600 um buffers such stars; 400 um buffered 38 nets of the balanced trees as well, and the
-# placement that made room for them raised global routing's overflow by two thirds.
+# The tree builder buffers long clock wires itself. A later pass of long-wire buffering with a bound of 600 um, as in
+# run signoff-4, put buffers on the trees' upper nets where its own placement chose, far from the nets' loads, and
+# these sent the clock back and forth: with it, the register clock spread at this stage was 0.52 ns and the mean
+# latency 2.37 ns (trial C8), without it 0.12 ns and 1.98 ns (trial C15), on the same placement.
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 600
 foreach clock [get_clocks {branch_* memory_*}] {
     delete_clock $clock
 }
@@ -262,6 +266,17 @@ proc mean_arrival {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
+# Earliest, mean and latest clock arrival at some register clock pins
+proc arrival_spread {iterms} {
+    set arrivals [lmap iterm $iterms {clock_arrival $iterm}]
+    return [list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+proc report_register_spread {stage} {
+    global all_register_pins
+    lassign [arrival_spread $all_register_pins] earliest mean latest
+    puts [format "%s: core_clk register arrival at slow %.3f / %.3f / %.3f ns, spread %.3f ns" $stage $earliest $mean $latest [expr {$latest - $earliest}]]
+}
+
 # Even out the branches by delay cells ahead of the earlier taps
 # Each branch is balanced by the tree builder below its tap, but their depths differ with their gates and reach.
 foreach branch $branches {
@@ -288,6 +303,65 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         break
     }
     estimate_parasitics -placement
+}
+set all_register_pins [concat {*}[lmap branch $branches {set branch_pins($branch)}]]
+report_register_spread "cts balanced"
+
+# Trim the early tail of the register clock arrivals, leaf net by leaf net
+# The tree builder balances each branch within its bound, but a leaf net, such as registers hung near a tap, can
+# end well before the rest. A leaf net whose registers' mean arrival is more than the window before the median
+# gets a delay cell ahead of its driver, and each round times the tree again. A late leaf net is left as it is:
+# taking its driver up the tree (trials C8 and C11) sent the clock back over long wires and made the tail worse.
+set skew_window 0.08
+set skew_rounds 12
+proc leaf_groups {} {
+    global all_register_pins
+    set groups [dict create]
+    foreach iterm $all_register_pins {
+        dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    return $groups
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+proc median_arrival {iterms} {
+    set arrivals [lsort -real [lmap iterm $iterms {clock_arrival $iterm}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+for {set round 0} {$round < $skew_rounds} {incr round} {
+    set median [median_arrival $all_register_pins]
+    set delayed 0
+    dict for {net_name iterms} [leaf_groups] {
+        set net [$block findNet $net_name]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set input [$driver_inst findITerm A]
+        if {$input eq "NULL"} {
+            continue
+        }
+        set mean [mean_arrival $iterms]
+        if {$mean < $median - $skew_window} {
+            lassign [$driver_inst getLocation] x y
+            insert_buffer -buffer_cell $delay_cell -load_pins [list [timer_pin $input]] \
+                -location [list [microns $x] [microns $y]] -buffer_name clock_trim -net_name clock_trim
+            incr delayed
+        }
+    }
+    puts "cts: skew trim round $round: median [format %.3f $median] ns, $delayed leaf nets delayed"
+    if {$delayed == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    report_register_spread "cts trim round $round"
 }
 set register_latency [mean_arrival [concat {*}[lmap branch $branches {set branch_pins($branch)}]]]
 puts [format "cts: mean register latency at slow %.3f ns" $register_latency]
@@ -354,6 +428,7 @@ foreach iterm $sram_clock_pins {
         [[$iterm getInst] getName] [sram_lead $iterm] $delays [llength $capture_pins($iterm)]]
 }
 global_connect
+report_register_spread "cts trimmed"
 
 # Print the worst slack and total negative slack at each corner
 proc report_corner_slack {stage} {
@@ -370,7 +445,9 @@ report_corner_slack "cts before repair"
 
 # Repair setup at the slow corner first, then hold at both corners
 estimate_parasitics -placement
+set_opt_config -spend_slack 1
 repair_timing -setup -setup_margin $setup_margin
+set_opt_config -spend_slack 0
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
@@ -382,6 +459,7 @@ detailed_placement
 check_placement -verbose -report_file_name [file join $reports check_placement.txt]
 estimate_parasitics -placement
 report_corner_slack "cts after repair"
+report_register_spread "cts after repair"
 
 # Report the trees: skew, latency, and the lead of each SRAM over its capture registers
 set timing_file [file join $reports cts_timing.txt]

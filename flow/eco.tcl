@@ -66,12 +66,72 @@ proc worst_slack {scene_name check} {
     return [expr {[sta::worst_slack_scene [sta::find_scene $scene_name] $check] * 1e9}]
 }
 
+# Register clock skew of core_clk at the slow corner: the spread of the registers' clock arrivals, SRAMs and clock
+# gates left out, as sign-off reports it. The ECO aims within the specification's target of 0.25 ns, less 0.03 ns
+# for the rerouting of changed nets.
+set skew_target 0.22
+set skew_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        lappend skew_pins $pin
+    }
+}
+proc register_skew {} {
+    set arrivals [lmap pin $::skew_pins {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Delay the early leaf nets of the tree on the routed parasitics
+# Routing moves the clock arrivals apart: in trial F3 the spread rose from 0.11 ns on the clock-tree stage's
+# estimates to 0.28 ns once extracted, with a few leaf nets well before the rest. A leaf net whose registers' mean
+# arrival is more than the window before the median gets a delay cell ahead of its driver; the round then routes it.
+set skew_window 0.09
+set trim_cell sg13g2_buf_2
+proc trim_early_leaves {} {
+    global block skew_window trim_cell
+    set groups [dict create]
+    set arrivals {}
+    foreach pin $::skew_pins {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set net [[$inst findITerm CLK] getNet]
+        set arrival [get_property $pin arrival_max_rise]
+        dict lappend groups [$net getName] $arrival
+        lappend arrivals $arrival
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set delayed 0
+    dict for {net_name values} $groups {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$mean >= $median - $skew_window} {
+            continue
+        }
+        set driver "NULL"
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $trim_cell -load_pins [list [sta::find_pin "[$driver getName]/A"]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_eco_trim -net_name clock_eco_trim
+        incr delayed
+    }
+    puts [format "eco: clock leaf nets more than %.2f ns before the median of %.3f ns: %d delayed" $skew_window $median $delayed]
+    return $delayed
+}
+
 # Report the state that the stage judges
 proc report_state {stage} {
     global reports
-    set line [format "%s: setup slow %.3f, setup fast %.3f, hold slow %.3f, hold fast %.3f ns; %d pins over the transition, load or fanout limit" \
+    set line [format "%s: setup slow %.3f, setup fast %.3f, hold slow %.3f, hold fast %.3f ns; %d pins over the transition, load or fanout limit; register skew %.3f ns" \
         $stage [worst_slack slow max] [worst_slack fast max] [worst_slack slow min] [worst_slack fast min] \
-        [slew_violations [file join $reports "[string map {{ } _ : {}} $stage]_limits.txt"]]]
+        [slew_violations [file join $reports "[string map {{ } _ : {}} $stage]_limits.txt"]] [register_skew]]
     puts $line
     return $line
 }
@@ -103,10 +163,12 @@ proc net_pins {} {
 }
 
 # Clock pins over the clock limit: repair leaves the clock network alone, so the buffer that drives such a pin is
-# given the next larger size, which the round then routes again and whose timing the repair that follows takes in
+# given the next larger size, which the round then routes again and whose timing the repair that follows takes in.
+# A resize that takes the register skew over the target, and further than it stood, is taken back; the pin then
+# stays over its limit, and the stage fails on it.
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 proc repair_clock_slews {} {
-    global block clock_buffer_sizes
+    global block clock_buffer_sizes skew_target
     with_output_to_variable report {
         report_check_types -max_slew -violators
     }
@@ -128,10 +190,20 @@ proc repair_clock_slews {} {
                 set driver [$iterm getInst]
                 set index [lsearch -exact $clock_buffer_sizes [[$driver getMaster] getName]]
                 if {$index >= 0 && $index < [llength $clock_buffer_sizes] - 1} {
+                    set smaller [[$driver getMaster] getName]
                     set larger [lindex $clock_buffer_sizes [expr {$index + 1}]]
-                    puts "eco: clock pin $inst_name/$pin_name at [format %.3f $value] ns, its driver [$driver getName] made $larger"
+                    set skew_before [register_skew]
                     replace_cell [$driver getName] $larger
-                    incr resized
+                    set skew_after [register_skew]
+                    if {$skew_after > $skew_target && $skew_after > $skew_before + 0.001} {
+                        replace_cell [$driver getName] $smaller
+                        puts [format "eco: clock pin %s/%s at %.3f ns: resizing its driver %s to %s would take the register skew from %.3f to %.3f ns, so it stays" \
+                            $inst_name $pin_name $value [$driver getName] $larger $skew_before $skew_after]
+                    } else {
+                        puts [format "eco: clock pin %s/%s at %.3f ns, its driver %s made %s; register skew %.3f ns, %.3f before" \
+                            $inst_name $pin_name $value [$driver getName] $larger $skew_after $skew_before]
+                        incr resized
+                    }
                 }
             }
         }
@@ -143,7 +215,8 @@ proc repair_clock_slews {} {
 proc needs_repair {} {
     global setup_target hold_target
     return [expr {[worst_slack slow max] < $setup_target || [worst_slack fast max] < $setup_target
-        || [worst_slack slow min] < $hold_target || [worst_slack fast min] < $hold_target || [slew_violations] > 0}]
+        || [worst_slack slow min] < $hold_target || [worst_slack fast min] < $hold_target || [slew_violations] > 0
+        || [register_skew] > $::skew_target}]
 }
 
 # One round of repair: repair on the annotated parasitics (new nets are estimated until they are routed), let only
@@ -156,6 +229,9 @@ proc repair_round {round} {
     set nets_before [net_pins]
 
     global_route -start_incremental
+    if {[register_skew] > $::skew_target} {
+        trim_early_leaves
+    }
     free_static_ports
     repair_design -slew_margin $slew_allowance -cap_margin $slew_allowance
     hold_static_ports

@@ -34,6 +34,19 @@ cell-breakdown:
 	@mkdir -p $(RECORDS_DIR)
 	$(PYTHON) scripts/cell_breakdown.py $(BUILD) --name $(RUN_NAME) --rst $(RECORDS_DIR)/cells.rst
 
+# Buffer trees of the timing-driven placement, each with the limit or path that needs it
+PLACEMENT_DB ?= $(BUILD)/place/place.odb
+PATH_SLACK_NS ?= 0.5
+
+placement-buffers:
+	$(call need_file,$(PLACEMENT_DB))
+	@echo "make: placement buffer trees of $(PLACEMENT_DB)"
+	@mkdir -p $(RECORDS_DIR)
+	env FLOW_HOME=$(FLOW_HOME) CELL_LIB_SLOW=$(CELL_LIB_SLOW) MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)" \
+	    SDC_FUNC=$(abspath $(SDC_FUNC)) INPUT_DB=$(abspath $(PLACEMENT_DB)) PATH_SLACK_NS=$(PATH_SLACK_NS) \
+	    OUTPUT_TSV=$(abspath $(RECORDS_DIR)/placement_buffers.tsv) \
+	    $(PNR) scripts/placement_buffers.tcl 2>&1 | tee $(RECORDS_DIR)/placement_buffers.txt
+
 records: overview timing-record cell-breakdown
 
-.PHONY: overview timing-record cell-breakdown records
+.PHONY: overview timing-record cell-breakdown placement-buffers records

@@ -17,13 +17,15 @@ SRAM = re.compile(r"^RM_IHPSG13_")
 # Names that each step gives its new cells: kind, stages, name pattern, cell pattern
 # Hold repair can resize a port buffer or a placement buffer into a delay cell, which keeps its first kind here.
 RULES = (
-    ("clock tree: trunk and delay cells (flow/cts.tcl)", ("cts",), r"^clock_(trunk_root|apb_root|tap_|memory_|delay_)", r"^sg13g2_(buf|inv)_"),
+    ("clock tree: trunk and delay cells (flow/cts.tcl)", ("cts",), r"^clock_(trunk_root|apb_root|tap_|memory_|delay_|trim)", r"^sg13g2_(buf|inv)_"),
+    ("clock tree: delay cells on early leaves after routing (flow/eco.tcl)", ("eco",), r"^clock_eco_trim", r"^sg13g2_buf_"),
     ("clock tree: tree builder's buffers and inverters", ("cts",), r"^clk(buf|inv|load)_", r"^sg13g2_(buf|inv)_"),
-    ("clock tree: buffers on long clock wires (repair_clock_nets)", ("cts",), r"^wire\d+$", r"^sg13g2_buf_"),
+    ("clock tree: buffers on long clock wires", ("cts",), r"^wire\d+$", r"^sg13g2_buf_"),
     ("port buffers (buffer_ports)", ("cts",), r"^(input|output)\d+$", r"^sg13g2_(buf_|dlygate)"),
     ("repair buffers: slew, load and fanout", ("place", "route", "eco"), r"^(load_slew|max_cap|fanout|max_length|wire)\d+$", r"^sg13g2_(buf|inv)_"),
     ("repair buffers: timing-driven placement's rebuffering", ("place",), r"^(rebuffer|split)\d+$", r"^sg13g2_(buf_|inv_|dlygate)"),
-    ("tie cells, one for each tied input", ("place", "route", "eco"), r"_\d+$", r"^sg13g2_tie(lo|hi)$"),
+    ("repair: single inverters in place of the placement's inverter trees", ("place",), r"^placement_inverter_\d+$", r"^sg13g2_inv_"),
+    ("tie cells, shared within the fanout and distance bounds", ("place", "route", "eco"), r"_\d+$", r"^sg13g2_tie(lo|hi)$"),
     ("timing repair: setup rebuffering and restructuring", ("cts", "route", "eco"), r"^(rebuffer|split|clone|remap|gate_clone)\d+$", r"^sg13g2_"),
     ("hold buffers", ("cts", "route", "eco"), r"^hold\d+$", r"^sg13g2_(buf|dly|inv)"),
     ("antenna diodes", ("route", "eco"), r"^ANTENNA_", r"^sg13g2_antenna"),

@@ -1133,15 +1133,20 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the notch's inner corner, the centre of the L. The trunk
-branches there to the corner square and to the two cluster gates at the arm
-entrances. Each branch below a gate is balanced on its own. The object pin
+branches there, in three taps beside the root, to the corner square and to the
+two clusters; each branch's tree starts at the corner and is balanced on its
+own, the branches are evened by delay cells ahead of their taps, and leaf nets
+that end well before the rest get a delay cell. The targets at the slow corner
+are a register clock skew of at most 0.25 ns and a mean insertion delay of at
+most 2.0 ns, as sign-off reports them; the ECO stage keeps the routed tree to
+the skew target, and a clock driver that it resizes is kept only within it. The object pin
 registers hang from the top of the tree, which keeps their clock latency and so
 the hold fix on the 82 object inputs small. ``apb_clk`` has its own small tree on
 the west side.
 
 Every SRAM is clocked about 0.9 ns before the registers that drive and capture
-it. The SRAM clock pins are taken from their branch at that much less insertion
-delay than the registers, within a window of 0.85 to 1.2 ns. The lower end comes
+it. The SRAM clock pins hang on memory taps at the corner, with that much less
+insertion delay than the registers, within a window of 0.85 to 1.2 ns. The lower end comes
 from hold. A 256 x 64 macro needs up to 1.05 ns of hold on ``A_DIN`` and
 ``A_BM`` at the slow corner, plus 0.05 ns of uncertainty, while a register at
 the pins changes its output about 0.27 ns after its edge, so the lead must be at
@@ -1242,23 +1247,52 @@ constraints:
        ``test_mode`` reaches the synchronizer bypasses that carry the
        resets in test. Each is built as a buffer tree by repair with its case
        analysis lifted, since repair leaves a constant net alone. The reset
-       pins of flops without a reset are tied high, and a shared tie cell
-       drove up to 1.7 ns into them at the slow corner, so each tied input
-       has a tie cell of its own beside it.
+       pins of flops without a reset are tied high; a tie cell shared without
+       bounds drove up to 1.7 ns into them at the slow corner (run route-1),
+       so ties are shared within the bounds of Tie cells below.
    * - Clock
      - 0.30 ns
      - Sign-off holds the registers' clock pins to 150 ps at the typical
        corner, and a transition at the slow corner is 1.6 to 2 times the
        typical one in these cells, so every pin of the clock network is held
        to 0.30 ns at every corner, twice the typical bar. The registers' clock
-       pins in the tree of run signoff-3 reached 0.16 ns at the slow corner;
-       the longest star of the memory clock taps reached 0.39 ns in a trial of
-       run route-2 and is buffered by the clock tree stage.
+       pins in the tree of run signoff-3 reached 0.16 ns at the slow corner.
+       The memory clock taps stand at the corner, and their trees are built
+       and buffered by the tree builder, which keeps them within the limit.
 
 Sign-off's electrical check holds every net to these limits at every corner,
 and its configuration names the data limit as ``max_slew_ns``, so that the
 constraints must keep it. The flow repairs to them with a 15% margin after
 global routing and with none in the ECO stage, which times the extracted routes.
+
+Tie cells
+---------
+
+Constant inputs (the reset pins of flops without a reset, the SRAMs' test and
+delay pins, a synchronizer's constant data) take their value from tie cells,
+shared as follows.
+
+* Drive. The tie cells' Liberty views give their outputs no timing arc and no
+  capacitance limit, so the timer, and sign-off's with it, takes a tie as an
+  ideal source: the wire alone sets the transition at the tied inputs. The
+  libraries' default fanout limit of 8 applies to the tie's output like any
+  other, so a tie serves at most **8 inputs**.
+* Transition. Take 8 inputs, each at most *d* from the tie (Manhattan), as the
+  worst case a net of at most 8*d* of wire on Metal2, the layer of highest
+  resistance (2.54 ohm/um in the kit's wire values, 0.17 fF/um, 12% more at
+  the slow corner), with 8 reset pins of 4.8 fF at its end. Its Elmore delay,
+  the product of all its resistance and capacitance, bounds the delay to every
+  input, and 2.2 times it bounds the transition. For *d* = 60 um the net is at
+  most 480 um, 1.22 kohm and 91 + 39 = 130 fF, so the transition stays under
+  0.35 ns, under half the 0.75 ns limit. The bound is **60 um** from the tie to
+  each input.
+* Placement. After placement the flow groups the tied inputs along strips of
+  rows, at most 8 to a group, spanning at most 24 um along the strip and 16 um
+  across it, and keeps one tie at each group's centre, so that legalizing may
+  move it by 10 um within the bound. The shared nets are kept from repair,
+  whose own rule would give every tied SRAM input a tie of its own. The
+  floorplan check (``scripts/check_floorplan.py``) holds every tie net of the
+  placed and the final layout to both bounds, pin to pin.
 
 Hold target
 -----------

@@ -13,13 +13,13 @@ straps cross its outline.
 This document gives what you need to place the block in the chip and to close the
 chip around it. What you see at the ports and registers is in the interface
 document, and the reasons behind the floorplan, clocks and budgets are in the
-specification. Every figure below comes from run signoff-4, the whole sign-off of
-the layout built from a clean clone of commit 790070c with the sign-off
-configuration of that commit, unless the text names another run. The outline,
-pins, taps and macro places are set by the layout scripts, and those given are
-the layout's of run signoff-4, which is the layout of run route-2 (their final
-DEF files have the same checksum). The project's own power and IR checks of run
-signoff-4 ran with the scripts of commit 76f22a8. Coordinates are
+specification. Every figure below comes from run signoff-5, the layout of
+release 1.1 (commit bf75522): the whole sign-off of the layout built from a clean
+checkout of that commit with the sign-off configuration of that commit, unless
+the text names another run. The outline, pins, taps and macro places are set by
+the layout scripts, and those given are the layout's of run signoff-5, which
+keeps those of run signoff-4 (the outline, rows, pins, macro places and
+TopMetal1 supply shapes of their final DEF files are the same). Coordinates are
 in micrometres from the block's southwest corner, with the block placed in R0
 (notch to the northeast).
 
@@ -66,7 +66,7 @@ The block's own database holds a placement blockage over the notch and routing
 obstructions on every layer over it, 2 um clear of its edges. The hand-off abstract
 leaves the notch free for the receiver bank and for the chip's wiring.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 Nothing of the block lies in the notch (the project's floorplan check found
 0 cells, 0 rows and 0 wires there).
@@ -86,10 +86,10 @@ Beside the notch each arm keeps a column 198 um wide free of macros, and at the
 arm's far side the SRAMs stand 58 um from the core's edge. The instruction SRAM
 lies in the corner square, south of the register file.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 These are the floorplan's settings. Placing the SRAMs on the row grid moves each
-by up to half a row (1.89 um) north or south, so in the layout of run signoff-4 the
+by up to half a row (1.89 um) north or south, so in the layout of run signoff-5 the
 unit channels are 145.8 um high in the north arm and 149.6 um in the east arm,
 and the SRAM backs stand 13.5 and 9.7 um apart.
 
@@ -129,12 +129,14 @@ short wire of its own, at least 0.5 um long, on the pin's layer and track. Candi
 2k arrive on the vertical edge and candidates 2k+1 on the horizontal one, as the
 interface document packs them into ``obj_data``.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
-Behind each object pin there is one input cell, a buffer on 81 of them and a
-delay cell (``sg13g2_dlygate4sd2_1``) on ``obj_data[21]``, then hold buffers on
-59 of them (98 ``sg13g2_buf_1`` cells in all, one to three per pin), and then the
-pin register, with no logic between them.
+Behind each object pin there is one input cell, a buffer on 59 of them and a
+delay cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` or
+``sg13g2_dlygate4sd3_1``) on the other 23, then hold cells on 51 of them
+(77 ``sg13g2_buf_1`` and 13 ``sg13g2_dlygate4sd3_1`` cells in all, one to four
+per pin) and a pair of inverters on ``obj_event[13]``, and then the pin
+register, with no logic between them.
 
 
 Pins by interface
@@ -229,31 +231,31 @@ linear in the load current, so the block's share at its own full load is
 chip's drop from its supply to the taps adds to this, so the chip's own grid must
 keep its drop within what the chip's budget leaves after the block's 1.6%.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Static drop (run signoff-4)
+   * - Static drop (run signoff-5)
      - VDD
      - VSS
-   * - Sign-off, at the workload's 119.2 mW
-     - 0.62% (7.50 mV)
-     - 0.51% (6.11 mV)
-   * - Project's IR map, at 1.25 times the workload's 117.5 mW
-     - 0.77% (9.28 mV)
-     - 0.63% (7.54 mV)
+   * - Sign-off, at the workload's 120.1 mW
+     - 0.63% (7.52 mV)
+     - 0.52% (6.18 mV)
+   * - Project's IR map, at 1.25 times the workload's 118.5 mW
+     - 0.78% (9.31 mV)
+     - 0.64% (7.66 mV)
    * - Limit at full load, the block's share
      - 1.6% (19.2 mV)
      - 1.6% (19.2 mV)
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
-The worst point is in the west leg near the corner square, at (268, 1165) in
-sign-off and at (266, 1165) in the project's IR map, far from the south taps and
-the notch tap. At full load each rail carries about 100 mA (119.2 mW at 1.20 V is
-99.4 mA) through its five taps. The share of each tap was not measured. Most of
+The worst point is in the corner square near its north edge, at (428, 1029) in
+sign-off and at (423, 1029) in the project's IR map, far from the south taps and
+the notch tap. At full load each rail carries about 100 mA (120.1 mW at 1.20 V is
+100.1 mA) through its five taps. The share of each tap was not measured. Most of
 the current is the SRAMs', whose power rests on their typical-corner Liberty, so
 these figures are estimates.
 
@@ -283,11 +285,11 @@ Layers
      - Not used.
      - the whole die, including the straps that feed the taps
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 Sign-off found 0 signal nets above Metal5 and 0 supply nets above TopMetal1. The
-routed signal wire is 589 mm on Metal2, 1,068 mm on Metal3, 956 mm on Metal4 and
-996 mm on Metal5, with none on Metal1. The notch is outside the die, so every layer
+routed signal wire is 563 mm on Metal2, 1,047 mm on Metal3, 969 mm on Metal4 and
+1,005 mm on Metal5, with none on Metal1. The notch is outside the die, so every layer
 there is the chip's.
 
 
@@ -295,40 +297,42 @@ Clocks
 ======
 
 ``core_clk`` enters on the notch's south edge next to the inner corner, which is
-the centre of the L. Its root buffer sits at the inner corner and feeds one tap for
-the corner square and one for each cluster's gate at its arm's entrance. Each
-branch is balanced on its own below its gates. The SRAMs hang on memory taps that
-clock them about 0.9 ns before their registers (specification, section
+the centre of the L. Its root buffer sits at the inner corner and feeds, beside it,
+one tap for the corner square and one for each cluster, so that every branch's
+tree starts at the corner. Each branch is balanced on its own below its gates,
+and the branches are evened by delay cells ahead of their taps. The SRAMs hang on
+memory taps, also at the corner, that clock them about 0.9 ns before their
+registers (specification, section
 *Clock tree*). ``apb_clk`` enters on the west edge and has its own small tree on
 the west side. The two clocks are asynchronous, with any phase relation.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Insertion delay from the clock pin to the register clock pins, min /
-       mean / max (ns), run signoff-4
+       mean / max (ns), run signoff-5
      - slow (1.08 V, 125 C)
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``core_clk``, 6,629 registers
-     - 1.917 / 2.300 / 2.553
-     - 1.196 / 1.453 / 1.607
-     - 0.789 / 0.975 / 1.075
+     - 1.868 / 1.968 / 2.112
+     - 1.178 / 1.253 / 1.384
+     - 0.790 / 0.846 / 0.970
    * - ``apb_clk``, 143 registers
-     - 1.341 / 1.346 / 1.353
-     - 0.839 / 0.843 / 0.852
-     - 0.564 / 0.569 / 0.578
+     - 1.458 / 1.470 / 1.491
+     - 0.905 / 0.913 / 0.923
+     - 0.595 / 0.600 / 0.605
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
-The skew of the ``core_clk`` registers is 0.635 ns at the slow corner. The port
-registers, which the budgets below count from, lie within 0.234 ns of their mean on
-``core_clk`` and within 0.005 ns on ``apb_clk`` at the slow corner, against the
+The skew of the ``core_clk`` registers is 0.244 ns at the slow corner. The port
+registers, which the budgets below count from, lie within 0.087 ns of their mean on
+``core_clk`` and within 0.021 ns on ``apb_clk`` at the slow corner, against the
 limits of 0.5 and 0.6 ns that sign-off sets. The clock pins load the chip's clock
-with 35.7 fF (``core_clk``) and 34.8 fF (``apb_clk``) at the slow corner, the net
+with 40.2 fF (``core_clk``) and 33.3 fF (``apb_clk``) at the slow corner, the net
 from the pin to a root buffer (``sg13g2_buf_16``).
 
 The block was signed off with 0.2 ns of setup uncertainty and 50 ps of hold
@@ -336,8 +340,8 @@ uncertainty on both clocks, with every input driven like an ``sg13g2_buf_4``.
 Jitter of your clock at the pins must stay within that uncertainty.
 
 Every port budget counts from a reference edge, which is the clock edge at the
-block's pin delayed by the mean insertion delay to the port registers (2.300 ns for
-``core_clk`` and 1.346 ns for ``apb_clk`` at the slow corner, as in the table).
+block's pin delayed by the mean insertion delay to the port registers (1.968 ns for
+``core_clk`` and 1.470 ns for ``apb_clk`` at the slow corner, as in the table).
 Your clock tree must therefore treat the block's clock pin as a sink with that
 insertion delay and clock the receiver's launching flops, the final-decision
 block's capture flops and the APB master in step with the reference edge. The skew
@@ -402,11 +406,11 @@ specification (section *Resets*) gives these edges.
 At power-up, hold both resets low with both clocks running, then release them in
 either order.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 The project's four-state check held both resets for 101.3 ns (about
 five ``apb_clk`` and 13 ``core_clk`` cycles) from an unknown start, and no control
-output of the final netlist was unknown after the release (run signoff-4). After a
+output of the final netlist was unknown after the release (run signoff-5). After a
 core reset the block is stopped, with both clusters enabled and menu 0 selected.
 A core reset keeps the tables, but after power-up they are unknown, so you must
 load them over APB before you set the run bit.
@@ -424,20 +428,20 @@ registers (see `Scan test`_).
 Scan test
 =========
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 Every flip-flop except the 15 synchronizer and reset-synchronizer stages is a scan
 flop, 6,757 in all. The chains are stitched by place after the first global
 placement.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 .. list-table::
    :header-rows: 1
 
    * - Chain (``scan_in`` and ``scan_out`` bit)
      - Clock
-     - Flops, run signoff-4
+     - Flops, run signoff-5
    * - 0 to 5
      - ``core_clk``
      - 828 each
@@ -470,9 +474,9 @@ and wherever in the cycle the release falls. In the RTL of run signoff-3 (commit
 registers and added 1 to each counter. Commit 1262fed keeps the clock gates of
 these registers shut for a test-mode reset, and the bench run ``test_reset``
 checks it with releases at three phases of the core cycle (run bench-2). The
-layouts of runs route-2 and signoff-4 are built from that RTL.
+layouts of runs route-2, signoff-4 and signoff-5 are built from that RTL.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 The project's shift simulation of the final netlist ran both clocks in phase at
 40 ns with both resets released and ``scan_in`` changed at the falling edge, and
@@ -494,7 +498,7 @@ sign-off limits. The scan budgets are a quarter of their clock's period in each
 mode. Each budget counts from the reference edge given under `Clocks`_, and the
 minimum delay is 0 at every port in both directions.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 .. list-table::
    :header-rows: 1
@@ -503,42 +507,42 @@ minimum delay is 0 at every port in both directions.
    * - Ports
      - Clock
      - Outside budget, maximum (``func``)
-     - Worst setup slack at slow, run signoff-4 (ns)
-     - Worst hold slack at fast, run signoff-4 (ns)
+     - Worst setup slack at slow, run signoff-5 (ns)
+     - Worst hold slack at fast, run signoff-5 (ns)
    * - ``obj_*`` in
      - ``core_clk``
      - 2.7 ns input delay, driven like an ``sg13g2_buf_4``
-     - 3.196 (``obj_data[25]``)
-     - 0.120 (``obj_data[38]``)
+     - 2.770 (``obj_event[13]``)
+     - 0.158 (``obj_data[19]``)
    * - ``dec_*`` out
      - ``core_clk``
      - 3.8 ns output delay, 20 fF load
-     - 2.541 (``dec_word[1]``)
-     - 0.148 (``dec_word[33]``)
+     - 2.369 (``dec_event[6]``)
+     - 0.207 (``dec_word[35]``)
    * - APB requests in
      - ``apb_clk``
      - 9 ns input delay
-     - 9.948 (``apb_pwdata[18]``)
-     - 0.069 (``apb_pwdata[6]``)
+     - 9.896 (``apb_pwrite``)
+     - 0.088 (``apb_pwdata[16]``)
    * - APB responses out
      - ``apb_clk``
      - 9 ns output delay, 10 fF load
-     - 10.102 (``apb_prdata[10]``)
-     - 0.144 (``apb_prdata[13]``)
+     - 10.071 (``apb_prdata[20]``)
+     - 0.142 (``apb_prdata[8]``)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
      - 1.875 ns each way in ``func``, 10 ns in ``shift``, 10 fF load
-     - 28.174 in ``shift``, 3.799 in ``func`` (``scan_in[3]``)
-     - 0.153 (``scan_in[1]``)
+     - 28.136 in ``shift``, 3.761 in ``func`` (``scan_out[3]``)
+     - 0.160 (``scan_in[4]``)
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``apb_clk``
      - 5 ns each way in ``func``, 10 ns in ``shift``, 10 fF load
-     - 29.022 in ``shift``, 14.022 in ``func`` (``scan_in[8]``)
-     - 0.089 (``scan_in[8]``)
+     - 28.917 in ``shift``, 13.917 in ``func`` (``scan_in[8]``)
+     - 0.121 (``scan_in[8]``)
    * - ``core_rst_n``, ``apb_rst_n``
      - asynchronous
      - no budget, bounded inside by 7.5 ns and 20 ns from the pin
-     - recovery at the catch flops, 4.513 and 18.187
+     - recovery at the catch flops, 4.803 and 18.069
      -
 
 The slack is the block's margin beyond the budget. Keep your paths within the
@@ -581,16 +585,16 @@ the slow and the fast corner (specification, section *Hold target*). The target
 also holds at every port, with the data changing no earlier than the reference
 edge, so from the layout of run route-2 on each port has at least 0.05 ns of
 hold margin in the flow's timing. The margins in the table under
-`Port timing budgets`_ are sign-off's on that layout (run signoff-4). The
+`Port timing budgets`_ are sign-off's on the layout of run signoff-5. The
 target covers the error of the block's own extraction and clock arrivals, and
 the skew of your flops against the reference edge is yours, as under `Clocks`_.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
-The ECO stage of run signoff-4 ended, on the flow's own extraction, with a worst
-hold slack of 0.240 ns at the slow corner and 0.070 ns at the fast corner over
+The ECO stage of run signoff-5 ended, on the flow's own extraction, with a worst
+hold slack of 0.241 ns at the slow corner and 0.073 ns at the fast corner over
 all paths, and with no pin over its transition, load or fanout limit. Sign-off
-of that layout measured 0.239 ns at the slow corner and 0.069 ns at the fast
+of that layout measured 0.240 ns at the slow corner and 0.073 ns at the fast
 corner.
 
 
@@ -604,40 +608,40 @@ a window of its steady state. Full load runs both clusters, every unit and a
 tables loaded, the run bit set and no events. Partial load has cluster 1 disabled
 and an eight-instruction menu, with events every 32 cycles.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 .. list-table::
    :header-rows: 1
 
-   * - Load, run signoff-4
+   * - Load, run signoff-5
      - Standard cells (mW)
      - SRAMs (mW)
      - Total (mW)
      - Standard cells, share of full load
      - Limit
    * - Full
-     - 52.48
+     - 53.51
      - 65.03
-     - 117.51
+     - 118.54
      - 100%
      -
    * - Partial
-     - 14.25
+     - 14.57
      - 2.60
-     - 16.85
-     - 27.1%
+     - 17.17
+     - 27.2%
      - 55%
    * - Idle
      - 4.14
      - 0.002
      - 4.14
-     - 7.9%
+     - 7.7%
      - 15%
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 These are the project's own figures. Sign-off's own measure of the full load is
-119.2 mW, 65.2 mW of it the SRAMs', 11.9 mW the clock network and 0.012 mW leakage.
+120.1 mW, 65.4 mW of it the SRAMs', 13.0 mW the clock network and 0.012 mW leakage.
 The SRAM figures rest on the SRAMs' typical-corner Liberty, which has one energy per
 access, and the activity comes from a simulation without cell delays, so glitch
 power is left out. All of them are estimates. Power at the slow and fast corners was
@@ -648,15 +652,16 @@ not measured. For the supply plan take about 100 mA per rail at full load, about
 What the block leaves to the chip
 =================================
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
-* Fill and density. The rows hold 103,555 filler cells and no decoupling cells.
+* Fill and density. The rows hold 104,158 filler cells and no decoupling cells.
   The flow adds no metal fill to the GDS, and sign-off's DRC did not check density,
   so the chip's fill and density checks must cover the block's area as well.
 * Antennas at the boundary. Sign-off found 0 antenna violations on the block's own
   nets, which carry no antenna diodes, so no port net has one either. Every input
-  pin but the unused ``apb_paddr[1:0]`` drives the gate of one buffer or hold delay
-  cell (mostly ``sg13g2_buf_1``), so
+  pin but the unused ``apb_paddr[1:0]`` drives only the gates of buffers or delay
+  cells (mostly ``sg13g2_buf_1``), one cell on each pin but ``test_mode``, which
+  drives two buffers, so
   the chip's antenna check must include its wires up to the pins, and a diode,
   where needed, goes on the chip's side.
 * DRC and LVS across the edge. The block alone is DRC clean with the main and the
@@ -728,12 +733,12 @@ and are not checked. Sign-off scales the wire capacitance of the extraction by
 says so. To use the SPEF at those corners, scale its ``*C_UNIT`` by the same
 factors.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
-On the layout of run signoff-4 every view passed its check. The largest
-differences between a Liberty arc and sign-off's port timing were 46, 26 and
-16 ps at the slow, typical and fast corners, against tolerances of 69 ps
-(``core_clk``) and 40 ps (``apb_clk``) at the slow corner.
+On the layout of run signoff-5 every view passed its check. The largest
+differences between a Liberty arc and sign-off's port timing were 43, 25 and
+15 ps at the slow, typical and fast corners, against tolerances of 59 ps
+(``core_clk``) and 44 ps (``apb_clk``) at the slow corner.
 
 
 Using the Liberty views
@@ -758,29 +763,29 @@ input budget and subtract it from each output budget, scaled by the late derate
 (1.05) for the setup budgets (``-max``) and by the early derate (0.95) for the
 hold budgets (``-min``).
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival at the registers (ns), run signoff-4
+   * - Mean arrival at the registers (ns), run signoff-5
      - slow
      - typical
      - fast
    * - ``core_clk``
-     - 2.300
-     - 1.453
-     - 0.975
+     - 1.968
+     - 1.253
+     - 0.846
    * - ``apb_clk``
-     - 1.346
-     - 0.843
-     - 0.569
+     - 1.470
+     - 0.913
+     - 0.600
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 For example, at the slow corner the setup budget of ``obj_*`` becomes an input
-delay of 2.7 + 1.05 x 2.300 = 5.115 ns from the ``core_clk`` edge at the pin,
-and that of ``dec_*`` an output delay of 3.8 - 1.05 x 2.300 = 1.385 ns.
+delay of 2.7 + 1.05 x 1.968 = 4.766 ns from the ``core_clk`` edge at the pin,
+and that of ``dec_*`` an output delay of 3.8 - 1.05 x 1.968 = 1.734 ns.
 
 The views leave out the reset bounds. The block's constraints bound every path
 from ``core_rst_n`` by 7.5 ns (``set_max_delay``) and every path from
@@ -790,11 +795,13 @@ Liberty arc holds such a bound. The part of each bound that the paths inside the
 block take, as the block's timer counts them, is given below, and the rest is
 left for your path to the pin. The timer counts each reset input from the mean
 clock arrival at the registers (the reference of the port budgets), so the part
-inside the block includes that arrival and the catch flop's recovery time; the
-wire and buffers from the pin to the catch flop alone take about 0.36 ns at the
-slow corner.
+inside the block includes that arrival, and on the path to the catch flop also the
+flop's recovery time; the wire and buffers from the pin to the catch flop alone
+take about 0.40 ns at the slow corner. At every corner the worst path from
+``core_rst_n`` is the one into a gate of the test-mode reset bypass, which takes
+3 to 9 ps more of the bound than the one to the catch flop.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 .. list-table::
    :header-rows: 1
@@ -802,16 +809,16 @@ slow corner.
 
    * - Reset
      - Bound (ns)
-     - Inside the block, slow / typical / fast (ns), run signoff-4
+     - Inside the block, slow / typical / fast (ns), run signoff-5
      - Left to the chip at slow (ns)
    * - ``core_rst_n``
      - 7.5
-     - 2.99 / 1.87 / 1.25
-     - 4.51
+     - 2.70 / 1.70 / 1.13
+     - 4.80
    * - ``apb_rst_n``
      - 20
-     - 1.81 / 1.12 / 0.75
-     - 18.19
+     - 1.93 / 1.19 / 0.78
+     - 18.07
 
 The crossings between ``core_clk`` and ``apb_clk`` are bounded and closed inside
 the block, and no port path crosses, so the chip needs no exception for them.

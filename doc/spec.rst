@@ -14,12 +14,12 @@ Everything that you see at the ports and registers, with every encoding, is in
 the interface document. The design review table lists the faults found in this
 plan and the runs that cover them.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
-The block is implemented flat, as the single level ``hodder_gtl``. At 45,769
-placed cells (run signoff-4, 6,746 of them tie cells, one for each tied input;
-section *Transition limits*) and 13 macros, a hardened partition would add
-views, budgets and a flat-timing step and would save no run time.
+The block is implemented flat, as the single level ``hodder_gtl``. At 39,548
+placed cells (run signoff-5, release 1.1; 1,778 of them tie cells, section
+*Tie cells*) and 13 macros, a hardened partition would add views, budgets and a
+flat-timing step and would save no run time.
 
 
 Function
@@ -105,7 +105,7 @@ because the mass compare moved to C9 and the table read-back is registered, and
 scan, the clock trees, the port buffers and repair add cells after synthesis. The
 measured size is as follows.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 .. list-table::
    :header-rows: 1
@@ -113,24 +113,30 @@ measured size is as follows.
    * - Figure
      - Planned
      - Measured, run signoff-3
-     - Measured, run signoff-4
+     - Measured, run signoff-4 (release 1.0)
+     - Measured, run signoff-5 (release 1.1)
    * - Cells after synthesis
      - not estimated
      - 27,807
      - 27,855
+     - 27,855
    * - Flip-flops
      - about 5,900
+     - 6,772
      - 6,772
      - 6,772
    * - Placed standard cells, without fill
      - about 30,000
      - 38,438
      - 45,769
+     - 39,548
    * - Standard-cell area, routed, without fill (um2)
      - about 618,000
      - 726,878
      - 781,843
+     - 750,164
    * - Macro area, 13 SRAMs (um2)
+     - 951,133
      - 951,133
      - 951,133
      - 951,133
@@ -140,55 +146,74 @@ Cells added after synthesis, by kind
 
 ``scripts/cell_breakdown.py`` (``make cell-breakdown``) counts the cells of the
 final layout by the step that added them, against the synthesized netlist, and
-fails on a cell that no rule explains. In run signoff-4, 2,872 of the 27,868
+fails on a cell that no rule explains. In run signoff-5, 2,163 of the 27,868
 cells of the synthesized netlist were removed by repair (27,855 standard cells
 and 13 SRAMs), 6,757 kept flip-flops became scan flops, and the flow added the
-following.
+following; run signoff-4 (release 1.0) is beside it.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Stage
-     - Cells
+     - Cells, signoff-4
+     - Cells, signoff-5
    * - Clock tree: trunk, memory taps and delay cells of the tree stage
      - clock tree
      - 27
+     - 16
    * - Clock tree: the tree builder's buffers and inverters
      - clock tree
      - 2,025
+     - 1,872
    * - Clock tree: buffers on clock wires over 600 um
      - clock tree
      - 15
+     - none (the pass is gone)
+   * - Clock tree: delay cells on early leaves after routing
+     - ECO
+     - none
+     - 206
    * - Port buffers
      - clock tree
      - 265
+     - 266
    * - Repair of slew, load and fanout
      - placement, routing, ECO
      - 656, 414, 23
+     - 4,450, 382, 4
+   * - Single inverters in place of the placement's inverter trees
+     - placement
+     - none
+     - 611
    * - Rebuffering of the timing-driven placement
      - placement
      - 7,097
-   * - Tie cells, one for each tied input
+     - 366 (on trees with a port, left as they are)
+   * - Tie cells
      - placement
-     - 6,746
+     - 6,746, one for each tied input
+     - 1,778, shared within the bounds of *Tie cells*
    * - Setup repair: rebuffering and restructuring
      - clock tree
      - 2,251
+     - 2,280
    * - Hold buffers
      - clock tree, routing, ECO
      - 142, 479, 646
+     - 35, 894, 696
    * - Fill (not counted as placed cells)
      - routing, ECO
      - 102,769, 786
+     - 102,502, 1,656
 
-With the 24,983 synthesized standard cells kept, that makes the 45,769 placed
-cells. The tie cells and the rebuffering of the placement are most of the
-difference from the plan's 30,000: every flip-flop of this kit has a reset pin,
-and 5,272 of the 5,288 tie-high cells hold the reset pins of flip-flops without
-a functional reset.
+With the 25,692 synthesized standard cells kept, that makes the 39,548 placed
+cells of run signoff-5. The release 1.1 goal of at most 36,000 is missed: the
+buffers that the transition, load and fanout limits need (about 6,200, of which
+936 to 1,157 on ``scan_en``, whose 6,900 loads the fanout limit of 8 splits) and
+about 1,600 hold cells remain (runs/release_1_1.rst).
 
 Data formats
 ------------
@@ -625,7 +650,7 @@ gate of their own on the free-running clock, because the cluster gate opens a
 cycle too late for the C2 capture. Its enable is the AND of the sequencer's
 issue valid and the cluster's enable flop, so one gate level lies between the
 flip-flops and the gate. Sign-off's gating check at the slow corner passes on
-it, with 4.08 ns of setup slack on the enable (run signoff-4).
+it, with 4.38 ns of setup slack on the enable (run signoff-5; 4.08 ns in run signoff-4).
 
 The decision output registers are not gated. They clear from the early reset at
 the edge at which the core enters reset, and no enable flop could open a gate in
@@ -821,14 +846,13 @@ The present die keeps the first cut, a core of a 2,080 um square with a
 1,040 um notch. Its bounding box is 2,100 x 2,192 um, or 4,603,200 um2 (runs
 signoff-3 and signoff-4), which is 156,800 um2 (3.3%) under the goal.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
 The rows of the present L cover 3,234,879 um2, and the routed cells and macros
-use 53.6% of them without fill (781,843 + 951,133 um2; the project's own
-utilization check, run signoff-4; 51.9% in run signoff-3 before the tie cells
-and the transition limits), inside the check's band of 45% to 55%. Sign-off
-reports 40.1%, because it divides by the core's bounding rectangle of
-4,323,987 um2 and not by the L.
+use 52.6% of them without fill (750,164 + 951,133 um2; the project's own
+utilization check, run signoff-5; 53.6% in run signoff-4), inside the check's
+band of 45% to 55%. Sign-off reports 39.3%, because it divides by the core's
+bounding rectangle of 4,323,987 um2 and not by the L.
 
 Regions
 -------
@@ -1120,11 +1144,12 @@ along it, which gives half of the current times the resistance. TopMetal1 has
 The estimate leaves a margin of almost two times, which covers the error of
 the power estimate.
 
-.. figure-from: signoff-4
+.. figure-from: signoff-5
 
-On the routed layout of run signoff-4, sign-off measured a drop of 7.50 mV
-(0.62%) on VDD and 6.11 mV (0.51%) on VSS at the workload's 119.2 mW, with the
-worst point in the west leg near the corner square. The grid was drawn by the
+On the routed layout of run signoff-5, sign-off measured a drop of 7.52 mV
+(0.63%) on VDD and 6.18 mV (0.52%) on VSS at the workload's 120.1 mW, with the
+worst point in the west leg near the corner square (7.50 and 6.11 mV at
+119.2 mW in run signoff-4). The grid was drawn by the
 same script as now. These figures rest on the SRAMs' typical-corner Liberty and
 are estimates.
 
@@ -1449,8 +1474,8 @@ Figures
 =======
 
 These figures come from the runs named beside them, whose records are in
-``runs/``. The final layout is run signoff-3 (commit d286bcd, RTL of commit
-3ec5d39).
+``runs/``. The final layout is run signoff-5 (release 1.1, commit bf75522, RTL
+of commit 1262fed).
 
 .. list-table::
    :header-rows: 1
@@ -1463,11 +1488,11 @@ These figures come from the runs named beside them, whose records are in
        about 30,000 and 5,900 planned. The frozen RTL has 6,772 flip-flops,
        because the mass compare moved to C9 and the read-back is registered.
    * - Cell area
-     - 493,688 um2 after synthesis (synth-1), 726,878 um2 routed without fill
-       (signoff-3), against 0.62 mm2 planned
+     - 493,688 um2 after synthesis (synth-1), 750,164 um2 routed without fill
+       (signoff-5; 781,843 in signoff-4), against 0.62 mm2 planned
    * - Outline side and notch
      - 2,080 and 1,040 um kept. The outline rule on the placed area gives a
-       side of 2,061 um (place-1), and the routed L is 51.9% used (signoff-3).
+       side of 2,061 um (place-1), and the routed L is 52.6% used (signoff-5).
    * - Stages added to the event path (E)
      - 1 at 12 and 16 units, 2 at 20 units (bench at commit 3ec5d39)
    * - Latency inside the contract
@@ -1478,18 +1503,18 @@ These figures come from the runs named beside them, whose records are in
    * - Throughput
      - 32.00 cycles per event (bench at commit 3ec5d39)
    * - Clock-gating coverage
-     - 94.8% of 6,772 flip-flops, in two levels (final netlist, signoff-3)
+     - 94.8% of 6,772 flip-flops, in two levels (final netlist, signoff-5)
    * - Chain lengths
-     - 828 (six chains), 827 (two chains) and 135 (signoff-3)
+     - 828 (six chains), 827 (two chains) and 135 (signoff-5)
    * - SRAM clock lead
-     - 0.97 to 1.02 ns at the slow corner, with 16 hold cells for the whole
-       design and none on an SRAM input (route-1)
+     - 0.90 to 1.02 ns at the slow corner at the clock-tree stage (trial F4,
+       the layout of signoff-5)
    * - Full-load power
-     - 53.0 mW of standard cells and 65.0 mW of SRAMs at the typical corner
-       (signoff-3). The SRAM figure rests on the SRAMs' typical Liberty and is
-       an estimate.
+     - 53.5 mW of standard cells and 65.0 mW of SRAMs at the typical corner
+       (signoff-5; 52.5 mW of cells in signoff-4). The SRAM figure rests on the
+       SRAMs' typical Liberty and is an estimate.
    * - Idle and partial-load power
-     - 7.1% and 27.0% of full-load standard-cell power (signoff-3)
+     - 7.7% and 27.2% of full-load standard-cell power (signoff-5)
    * - Static IR drop at 1.25 times full load
-     - 0.78% on VDD and 0.65% on VSS, an estimate for the same reason
-       (signoff-3)
+     - 0.78% on VDD and 0.64% on VSS, an estimate for the same reason
+       (signoff-5)

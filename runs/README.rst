@@ -11,8 +11,8 @@ Cell area excludes the 13 macros (951,133 um2).
 
 ``signoff.csv`` is written by the sign-off command itself
 (``make signoff SIGNOFF_ARGS=--record``, which runs ``signoff run
-signoff/hodder_gtl.toml --record``) from run signoff-4, and its record check
-holds later runs to those figures. Runs up to signoff-3r were held to the
+signoff/hodder_gtl.toml --record``) from run signoff-5 (release 1.1; from run
+signoff-4 before it), and its record check holds later runs to those figures. Runs up to signoff-3r were held to the
 figures of signoff-3. From run route-2 on, the overflow column gives the tracks
 over the share of each layer that global routing keeps back, and it says when
 every such gcell edge still had free tracks.
@@ -140,3 +140,23 @@ every such gcell edge still had free tracks.
      - 0
      - 781,843
      - closing_signoff.rst
+   * - trials T1, F1 to F4, C1 to C15, P1, P3
+     - bf75522 flow and its predecessors, with the changes of release_1_1.rst
+     - placement, clock tree, global routing or final layout, as each needed
+     - see release_1_1.rst
+     - 0
+     - see release_1_1.rst
+     - 2,919 (F3) to 9,074 (F1, stopped)
+     - 0 where routed
+     - not measured
+     - release_1_1.rst
+   * - signoff-5
+     - bf75522, clean checkout, empty build folder (release 1.1)
+     - whole sign-off, SIGNOFF PASS (29 passed, 5 not applicable)
+     - +1.062
+     - 0
+     - +0.073 (fast)
+     - 3,278 over the kept-back share after repair, all with free tracks
+     - 0
+     - 750,164
+     - release_1_1.rst

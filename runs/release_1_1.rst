@@ -1,0 +1,423 @@
+=========================================================
+Release 1.1: area, power and clock-tree recovery
+=========================================================
+
+Release 1.1 keeps the RTL, bench, outline, pins, taps and targets of release 1.0
+and changes the flow: tie cells, placement buffering, the clock tree and the
+ECO stage. This record gives where the cells of release 1.0 stood, the trials
+that led to the settings, and the figures of 1.0 and 1.1 side by side.
+
+Runs named here:
+
+* signoff-4: release 1.0's layout and whole sign-off (commit 790070c, clean
+  checkout), as recorded in ``closing_signoff.rst``.
+* Trials T1, F1 to F4 and C1 to C15: stages run in build folders of their own
+  from the commits' files with the changes described, judged at placement, at
+  the clock-tree stage or at global routing. Trials C1 to C15 start from the
+  placed database of run signoff-4 (run route-2, the same layout); trials T1 and
+  F1 to F4 start from the floorplan and place again.
+* signoff-5: release 1.1's layout and whole sign-off, ``make signoff
+  THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit bf75522 with an
+  empty build folder.
+* signoff-5r: ``signoff run signoff/hodder_gtl.toml --release`` on the layout of
+  signoff-5, at the release commit.
+
+Where release 1.0's cells stood
+===============================
+
+.. figure-from: signoff-4
+
+The cell breakdown of run signoff-4 (``closing_signoff.rst``) counted 45,769
+placed cells without fill and SRAMs, of which 6,746 tie cells (one for each
+tied input), 7,097 buffers and inverters that timing-driven placement left
+(``rebuffer*``), 2,251 cells of setup repair and 1,267 hold buffers.
+
+``make placement-buffers`` (``scripts/placement_buffers.tcl``) read the placed
+database of run signoff-4 (the same as run route-2's) and sorted the placement's
+buffer trees by what needs them. The placed database holds 8,820 such cells, of
+which 7,097 reach the final layout. Each tree is followed from its root driver
+through the placement's buffers to its leaf loads, and is put in the first class
+that fits: ``fanout``, more than 8 leaf loads (the libraries' default fanout
+limit); ``load``, the unbuffered load over the root driver's capacitance limit
+or over what its drive keeps within the 0.75 ns transition limit; ``path``, a
+setup slack through the tree under 0.5 ns at the slow corner; else ``neither``.
+Timed with the kit's own SRAM views (see below):
+
+========  =====  =======
+Class     Trees  Buffers
+========  =====  =======
+fanout      752    4,205
+load        418    1,295
+path          2        2
+neither   2,366    3,318
+total     3,538    8,820
+========  =====  =======
+
+The largest tree is ``scan_en``'s (936 buffers for 4,802 leaf loads); the next
+nine are fanout trees of 23 to 89 buffers. A setting and a view left the rest:
+
+* Timing-driven placement buffers and sizes the netlist on its own during
+  placement and keeps the result. It does so for its timing estimate, not for
+  the limits, and it pays no heed to the slack in hand: 2,366 trees with 3,318
+  cells serve neither a limit nor a path, and 1,533 of those trees have 2 ns of
+  slack or more.
+* The flow platform's Liberty views of the 256 x 64 SRAM give the outputs a
+  capacitance limit of 6.4e-14 pF, a unit slip for the 0.064 pF of the kit's own
+  views. Timed with the platform's views, 576 trees on those outputs (585
+  buffers, one leaf each) counted as load trees; with the kit's views their
+  unbuffered loads of 0.005 to 0.052 pF meet the limit. The flow now reads the
+  kit's own SRAM views at every corner (commit 15f1e24).
+
+What replaced them: the placement still places with its own buffering, since
+the room that its buffers take spreads the logic at the channel mouths (trial
+T1 below), but the flow then takes every one of its buffers and undoes its
+inverter trees, and repair buffers for the transition, load and fanout limits
+only; where repair hung a single buffer on a flop's output, the flop of the
+next drive replaces it. Setup repair after the clock tree buffers the paths
+that need it, and gives back slack above 0.6 ns for area and power.
+
+Tie cells
+=========
+
+Run signoff-4 gave every tied input its own tie cell, 6,746 in all, after shared
+ties of run route-1 drove up to 1.7 ns into reset pins. The tie cells' Liberty
+views give their outputs no timing arc and no capacitance limit, so a tie is an
+ideal source to the timer, the wire alone sets the transition, and the
+libraries' default fanout limit of 8 binds the net. The specification (Tie
+cells) derives the bounds: at most 8 inputs a tie, each within 60 um of it.
+The flow groups the inputs along strips of rows after placement and keeps the
+shared nets from repair, whose own rule gave each of the 1,462 tied SRAM inputs
+a tie of its own again (trial T1: 2,861 ties, 1,462 of them with one SRAM input each).
+The floorplan check holds every tie net to the bounds.
+
+Trials
+======
+
+Placement
+---------
+
+Counts are placed cells without fill and SRAMs after the placement stage; the
+overflow is global routing's tracks over the kept-back share (the routing stage
+stops above 4,000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Cells after placement
+     - Overflow
+     - Gained or learned
+   * - signoff-4
+     - release 1.0
+     - 43,061
+     - 2,593
+     - the baseline
+   * - T1
+     - ties shared; placement keeps none of its own buffering
+       (``-keep_resize_below_overflow 0``)
+     - 36,474
+     - 8,222 (stopped)
+     - 4,000 fewer ties, but repair gave each tied SRAM input its own tie again,
+       and the logic placed without the room of the placement's buffers gathered
+       at the west arm's channel mouths
+   * - T1, second run
+     - shared tie nets kept from repair; the kit's SRAM views
+     - 35,285
+     - 7,613 (stopped)
+     - 1,693 ties; the congestion stayed
+   * - F1
+     - flops of the next drive for single buffers; placement again after repair
+     - 34,910
+     - 9,074 (stopped)
+     - the placement after repair moved repair's buffers away from their
+       drivers (a 3.04 ns transition behind one of them at the clock-tree stage)
+   * - F3
+     - placement with its own buffering, then its buffers taken out; no
+       placement after repair
+     - 36,509
+     - 2,919
+     - routable again; 4,579 of the placement's cells were inverters, which
+       buffer removal leaves
+   * - F4
+     - the placement's inverter trees undone as well
+     - 34,564
+     - 3,278
+     - the release 1.1 settings; 39,548 cells in its final layout
+
+Clock tree
+----------
+
+On the placed database of run signoff-4, at the clock-tree stage's estimates,
+slow corner: the register clock arrival spread of ``core_clk`` (SRAMs and gates
+left out) and its mean, after the branches were balanced. The SRAM leads are
+over the capture registers; the specification's window is 0.85 to 1.2 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Spread (ns)
+     - Mean (ns)
+     - SRAM leads (ns)
+     - Gained or learned
+   * - route-2
+     - release 1.0's clock stage
+     - 0.52
+     - 2.37
+     - 0.77 to 1.02
+     - the baseline; sign-off measured 0.635 and 2.300 on its layout
+   * - C1, C3
+     - skew bound 0.15 ns; no waiting of one tree for another
+     - 0.52
+     - 2.37
+     - as route-2
+     - no change: the bound was not what held the tree
+   * - C2, C7
+     - the tool's tree evening after the branches
+     - 0.28 to 0.30
+     - 2.42 to 2.44
+     - 0.61 to 0.98
+     - evened the spread by delaying the early registers, but took the SRAMs
+       along and out of their window
+   * - C3 (single tap)
+     - one tap for every register
+     - 0.88
+     - 2.44
+     - —
+     - worse
+   * - C4, C8
+     - taps beside the root at the corner; C8 with the early-leaf trim
+     - 0.38 to 0.58
+     - 2.27 to 2.29
+     - 0.69 to 1.02
+     - the west arm's branch 0.17 ns earlier; the tails stayed
+   * - C9, C11
+     - gates held where placement put them; late leaves taken up the tree
+     - 0.59 to 0.60
+     - 2.33
+     - 0.81 to 1.03
+     - worse: the late tails came from the trees' long upper nets
+   * - C12, C13
+     - tree buffers at most 200 to 600 um apart
+     - 0.19 to 0.77
+     - 2.07 to 2.80
+     - 0.77 to 1.03
+     - no trend: not a setting to tune
+   * - C15
+     - taps at the corner, no separate long-wire pass after the tree
+     - 0.12
+     - 1.98
+     - 0.91 to 1.02
+     - the cause: the pass's buffers on the trees' upper nets sent the clock
+       back and forth over the arms (a path of root, tap, two such buffers and
+       the west cluster gate ran 1,100 um for 750 um of distance)
+   * - F4
+     - C15 with the release 1.1 placement
+     - 0.19
+     - 1.96
+     - 0.90 to 1.02
+     - the release 1.1 settings
+
+After routing, the extracted spread of trial F3 was 0.28 ns, with a few leaf
+nets well before the rest; the ECO stage now delays such leaves on the routed
+database (trial F4: 0.296 ns before the ECO stage, 0.249 ns after three rounds,
+flow's extraction).
+
+Power
+-----
+
+Standard-cell power at full load, by the project's power script (``make
+check-power``) on the final layout of each trial, with the locked workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Cells (mW)
+     - Flops / logic / clock (mW)
+     - Register skew, flow (ns)
+     - Placed cells
+   * - signoff-4
+     - release 1.0
+     - 52.48
+     - 27.50 / 13.09 / 11.89
+     - —
+     - 45,769
+   * - F4
+     - the release 1.1 settings (the layout of run signoff-5)
+     - 53.51
+     - 28.38 / 12.13 / 13.00
+     - 0.249
+     - 39,548
+   * - P1
+     - F4 without the flops of the next drive and without the ECO stage's
+       clock trim
+     - 53.37
+     - 27.72 / 13.05 / 12.61
+     - 0.323
+     - 39,332
+   * - P3
+     - F4 with the router's power recovery after setup repair at the
+       clock-tree stage, to the same setup margin of 0.6 ns
+     - 53.52
+     - 28.36 / 12.11 / 13.05
+     - 0.256
+     - 39,533
+
+The flops and logic together draw the same in release 1.0 and in every trial
+(40.5 to 40.8 mW): the flops of the next drive move the power of their output
+wires from the buffers that they replace to themselves, and power recovery
+found nothing to give back. The flops' own power is that of their clock pins,
+whose energy per edge in the cells' Liberty is flat over the clock slews that
+the tree gives (0.011 pJ from 0.02 to 0.33 ns), so it is fixed by the clock
+gating of the RTL. The clock network draws 0.7 to 1.1 mW more than in release
+1.0: the trees that start at the corner drive longer upper nets and the tree
+builder sized them up (97 buffers and 184 inverters of the largest drive,
+against 54 and 69), and the ECO stage's 206 trim cells add 0.4 mW. The target
+of 49.9 mW is 2.6 mW under release 1.0's figure; no flow setting tried here
+comes near it, and the RTL, whose clock gating sets most of the power, stays
+frozen in this release.
+
+Release 1.0 and release 1.1
+===========================
+
+.. figure-from: signoff-5
+
+Figures of run signoff-4 (release 1.0) and run signoff-5 (release 1.1), each the
+whole sign-off of its layout from a clean checkout; sign-off's figures unless
+the row names the project's script. Slacks and clock figures are in ns at the
+slow corner, mode ``func``, unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-4 (1.0)
+     - signoff-5 (1.1)
+     - Target of 1.1
+   * - Placed cells without fill and SRAMs
+     - 45,769
+     - 39,548
+     - at most 36,000: missed
+   * - of which tie cells / the placement's buffers / setup repair / hold cells
+     - 6,746 / 7,097 / 2,251 / 1,267
+     - 1,778 / 366 / 2,280 / 1,625
+     -
+   * - of which repair for the limits / clock tree cells
+     - 1,093 / 2,067
+     - 5,447 (with the 611 single inverters) / 2,094 (206 of them ECO trim)
+     -
+   * - Cell area without fill (um2)
+     - 781,843
+     - 750,164
+     -
+   * - Utilization of the L, own script
+     - 53.6%
+     - 52.6%
+     - reported; outline goal met (4,603,200 um2)
+   * - ``core_clk`` register skew
+     - 0.635
+     - 0.244
+     - at most 0.25: met
+   * - ``core_clk`` mean insertion delay
+     - 2.300
+     - 1.968
+     - at most 2.0: met
+   * - Port skew of ``core_clk``; clock slew at typical
+     - 0.234; 69 ps
+     - 0.087; 54 ps
+     -
+   * - Setup slack, ``func`` / ``shift``
+     - +1.307 / +28.17
+     - +1.062 / +28.14
+     - at least +0.375 in ``func``: met
+   * - Hold slack, slow / typical / fast
+     - +0.239 / +0.133 / +0.069
+     - +0.240 / +0.135 / +0.073
+     - fast at least +0.05: met
+   * - ``scan_en`` worst pin at slow (limit 0.75)
+     - 0.699
+     - 0.682
+     - within the limit: met
+   * - Standard-cell power at full load, own script (mW)
+     - 52.48
+     - 53.51
+     - at most 49.9: missed
+   * - Clock / flops / logic, own script (mW)
+     - 11.89 / 27.50 / 13.09
+     - 13.00 / 28.38 / 12.13
+     -
+   * - Idle and partial power, own script
+     - 7.9% and 27.2%
+     - 7.7% and 27.2%
+     - within 15% and 55%: met
+   * - Power over the sustained window, sign-off (mW)
+     - 119.2
+     - 120.1
+     -
+   * - Static IR drop at full load, sign-off
+     - 0.62% VDD, 0.51% VSS
+     - 0.63% VDD, 0.52% VSS
+     -
+   * - Static IR drop at 1.25 x full load, own script
+     - 0.77% VDD, 0.63% VSS
+     - 0.78% VDD, 0.64% VSS
+     -
+   * - Wire length (mm); vias
+     - 3,610; 369,894
+     - 3,584; 356,442
+     -
+   * - Global routing, tracks over the kept-back share
+     - 2,593
+     - 3,278
+     - at most 4,000 (routing stage)
+   * - DRC, LVS, router markers, antennas
+     - clean
+     - clean
+     -
+
+.. figure:: pictures/overview.png
+
+   Release 1.0, run signoff-4: macros, cell density and pins.
+
+.. figure:: pictures/overview_signoff-5.png
+
+   Release 1.1, run signoff-5: macros, cell density and pins.
+
+The final DEF of run signoff-5 has the checksum
+0a5444916e78e29492329bb83f2c72d5, the same as trial F4's, built earlier from
+the same settings.
+
+Sign-off of release 1.1
+=======================
+
+.. figure-from: signoff-5
+
+Run signoff-5 is a clean clone of commit bf75522 beside the lock, with an empty
+build folder, and the command
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_ARGS=--record
+
+which built the layout (synthesis to GDS) and ran the whole sign-off:
+SIGNOFF PASS, 29 checks passed, 5 not applicable (frozen, rebuilt, levels,
+faults, and record, which wrote ``runs/signoff.csv``). The project's own checks
+that ``make signoff`` runs after it passed on the same layout: floorplan and
+scan targets (utilization of the L 52.6%; 1,778 ties for 6,737 tied inputs,
+farthest input 37.9 um, bounds 8 and 60 um), clock gating (94.79% of 6,772
+flops in two levels), the scan shift of every chain, the four-state reset check
+of the RTL and the final netlist, power (53.51 mW of cells; idle 7.7%, partial
+27.2%), IR at 1.25 times full load (0.78% VDD, 0.64% VSS) and the clock gate
+enable checker (12 of 12 bench runs). ``make equiv EQUIV_STAGE=final`` proved
+the final netlist equal to the RTL (exit 0). ``make handoff check-handoff``
+then built every hand-off view and passed every check: 530 Liberty arcs at each
+corner, the largest differences from sign-off 42.6, 24.9 and 15.1 ps at slow,
+typical and fast, within tolerances of 59, 38 and 25 ps for ``core_clk``.
+
+Release 1.0 stays buildable: ``make final THREADS=8`` at commit 7ae4124, in a
+clean clone with an empty build folder, rebuilt a final DEF with run
+signoff-4's checksum (4a66a2f89e0fa3a88eeb589c43b295f0).

@@ -421,3 +421,98 @@ typical and fast, within tolerances of 59, 38 and 25 ps for ``core_clk``.
 Release 1.0 stays buildable: ``make final THREADS=8`` at commit 7ae4124, in a
 clean clone with an empty build folder, rebuilt a final DEF with run
 signoff-4's checksum (4a66a2f89e0fa3a88eeb589c43b295f0).
+
+Timing of release 1.1
+=====================
+
+.. figure-from: signoff-5
+
+Written by ``make timing-record`` (``scripts/timing_record.py``) from the sign-off run.
+
+Figures from the sign-off run in ``full`` (``report.json``, and ``timing/func/CORNER/sta.tsv``, ``setup.rpt`` and ``hold.rpt``), mode func, with the gate levels traced in the final netlist. Slacks are in ns.
+
+Worst setup paths at slow_1p08V_125C:
+
+===============================================  ======================================================  =====  ==========  ====================
+Startpoint                                       Endpoint                                                Slack  Path group  Clocks
+===============================================  ======================================================  =====  ==========  ====================
+u_cluster0.u_pair_mass.angle_c6[0]$_DFF_P_       u_cluster0.channels[0].mass_copy_c7[40]$_DFF_P_/D       1.062  core_clk    core_clk to core_clk
+u_cluster0.u_pair_mass.angle_c6[0]$_DFF_P_       u_cluster0.channels[1].mass_copy_c7[40]$_DFF_P_/D       1.073  core_clk    core_clk to core_clk
+u_cluster1.u_pair_mass.angle_c6[3]$_DFF_P_       u_cluster1.channels[1].mass_copy_c7[40]$_DFF_P_/D       1.112  core_clk    core_clk to core_clk
+u_cluster1.channels[0].mass_copy_c7[37]$_DFF_P_  u_cluster1.units[0].u_unit.mass_saturated_c8$_DFF_P_/D  1.128  core_clk    core_clk to core_clk
+u_regs.access_address[15]$_DFF_P_                u_regs.response_data[5]$_DFF_P_/D                       1.141  core_clk    core_clk to core_clk
+===============================================  ======================================================  =====  ==========  ====================
+
+Worst hold paths at fast_1p32V_m40C:
+
+=======================================  ========================================  =====  ==========  ====================
+Startpoint                               Endpoint                                  Slack  Path group  Clocks
+=======================================  ========================================  =====  ==========  ====================
+u_apb_reset.stage1$_DFF_P_               u_apb_reset.stage2$_DFF_P_/D              0.073  apb_clk     apb_clk to apb_clk
+u_apb_reset.catch_stage$_DFF_PN0_        u_apb_reset.stage1$_DFF_P_/D              0.073  apb_clk     apb_clk to apb_clk
+u_regs.u_link_sync.stage1$_DFF_PP1_      u_regs.u_link_sync.stage2$_DFF_PP1_/D     0.075  core_clk    core_clk to core_clk
+u_apb.u_link_sync.catch_stage$_DFF_PP0_  u_apb.u_link_sync.stage1$_DFF_P_/D        0.075  apb_clk     apb_clk to apb_clk
+u_regs.u_request_sync.stage1$_DFF_PP0_   u_regs.u_request_sync.stage2$_DFF_PP0_/D  0.076  core_clk    core_clk to core_clk
+=======================================  ========================================  =====  ==========  ====================
+
+Clock gate enables (GATE pins of sg13g2_slgcp_1). Level 1 gates sit on the root clock, level 2 gates behind one gate. Setup is at slow_1p08V_125C, hold at fast_1p32V_m40C.
+
+========  =============  =====  ======  ============================================  =====  ======================================
+Clock     Level          Gates  Setup   Worst setup gate                              Hold   Worst hold gate
+========  =============  =====  ======  ============================================  =====  ======================================
+apb_clk   1              1      18.671  u_apb.u_held_gate.u_cell                      0.340  u_apb.u_held_gate.u_cell
+core_clk  1              20     4.378   u_cluster0.u_operand_gate.u_cell              0.293  u_regs.counters[2].u_count_gate.u_cell
+core_clk  2              131    1.886   u_regs.reduce_words[20].u_reduce_gate.u_cell  0.332  u_cluster0.u_stage3_gate.u_cell
+core_clk  cluster gates  2      5.041   u_cluster0.u_cluster_gate.u_cell              0.610  u_cluster1.u_cluster_gate.u_cell
+========  =============  =====  ======  ============================================  =====  ======================================
+
+Slew of scan_en on its buffer tree. Sign-off's reports give the slew of the design's worst pin only, and the enable is held constant in both modes, so the final DEF was re-timed for this query with sign-off's parasitics, libraries and functional constraints as its timer held them (effective.sdc), less the case analysis on scan_en. Times are in ns.
+
+===============  ====  ==============  =====  =====  =====  ============
+Corner           Pins  Worst pin       Slew   Limit  Slack  Largest slew
+===============  ====  ==============  =====  =====  =====  ============
+slow_1p08V_125C  9603  rebuffer6747/A  0.682  0.750  0.068  0.682
+typ_1p20V_25C    9603  rebuffer6747/A  0.411  0.750  0.339  0.411
+fast_1p32V_m40C  9603  rebuffer6747/A  0.247  0.750  0.503  0.247
+===============  ====  ==============  =====  =====  =====  ============
+
+Cells of release 1.1
+====================
+
+.. figure-from: signoff-5
+
+Written by ``make cell-breakdown`` (``scripts/cell_breakdown.py``) from the final database.
+
+Cells of ``build/final/final.def`` by the step that added them, against the synthesized netlist. The stage is the first whose DEF holds the cell.
+
+====================================================================  =========  ======
+Kind                                                                  Stage      Cells
+====================================================================  =========  ======
+SRAMs                                                                 synthesis      13
+synthesized cells kept                                                synthesis   25692
+clock tree: trunk and delay cells (flow/cts.tcl)                      cts            16
+clock tree: delay cells on early leaves after routing (flow/eco.tcl)  eco           206
+clock tree: tree builder's buffers and inverters                      cts          1872
+port buffers (buffer_ports)                                           cts           266
+repair buffers: slew, load and fanout                                 place        4450
+repair buffers: slew, load and fanout                                 route         382
+repair buffers: slew, load and fanout                                 eco             4
+repair buffers: timing-driven placement's rebuffering                 place         366
+repair: single inverters in place of the placement's inverter trees   place         611
+tie cells, shared within the fanout and distance bounds               place        1778
+timing repair: setup rebuffering and restructuring                    cts          2280
+hold buffers                                                          cts            35
+hold buffers                                                          route         894
+hold buffers                                                          eco           696
+fill                                                                  route      102502
+fill                                                                  eco          1656
+clock tree: buffers on long clock wires                               -               0
+antenna diodes                                                        -               0
+tap cells                                                             -               0
+Total                                                                            143719
+====================================================================  =========  ======
+
+Synthesized netlist: 27868 cells, of which 2163 were removed (2081 in place, 82 in cts) and 25705 kept.
+Kept cells: 6757 flops swapped for scan flops, 622 others resized after the floorplan.
+Added and kept: 118014, added and later removed: 3651.
+Final layout: 143719 cells, 39548 placed cells without fill and SRAMs.

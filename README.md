@@ -36,8 +36,8 @@ and the trials behind the settings are in [runs/release_1_1.rst](runs/release_1_
 | SRAM clock lead over capture registers | 0.85 to 1.2 ns | 0.77 to 1.02 ns (clock stage) | 0.90 to 1.02 ns (clock stage) | met |
 | Standard-cell power at full load, own script | at most 49.9 mW | 52.5 mW | 53.5 mW | **missed**, pending (below) |
 | Idle and partial power | within 15% and 55% | 7.9% and 27.2% | 7.7% and 27.2% | met |
-| Setup at slow, `func` | at least +0.375 ns | +1.307 ns | SETUP11 ns | met |
-| Hold at fast | at least +0.05 ns beyond the uncertainty | +0.069 ns | HOLD11 ns | met |
+| Setup at slow, `func` | at least +0.375 ns | +1.307 ns | +1.062 ns | met |
+| Hold at fast | at least +0.05 ns beyond the uncertainty | +0.069 ns | +0.073 ns | met |
 | Every target of 1.0 | as in the table below | met | met | met |
 
 Two targets of 1.1 are missed, and `signoff/pending` lists them as the project's own rows:

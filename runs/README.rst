@@ -160,3 +160,23 @@ every such gcell edge still had free tracks.
      - 0
      - 750,164
      - release_1_1.rst
+   * - signoff-5r
+     - ca6f057 (layout of signoff-5)
+     - release sign-off, SIGNOFF PASS (30 passed, record included)
+     - +1.062
+     - 0
+     - +0.073 (fast)
+     - 3,278 over the kept-back share after repair, all with free tracks
+     - 0
+     - 750,164
+     - release_1_1.rst
+   * - signoff-6
+     - 60e0362, clean checkout, empty build folder
+     - stopped in the ECO stage: one memory clock net at 0.44 ns against 0.30 ns
+     - +0.899 (flow, extracted)
+     - 0
+     - +0.073 (fast, flow)
+     - 3,059 over the kept-back share, all with free tracks
+     - 0 (ECO stage)
+     - not measured
+     - release_1_1.rst

@@ -11,16 +11,21 @@ Runs named here:
 
 * signoff-4: release 1.0's layout and whole sign-off (commit 790070c, clean
   checkout), as recorded in ``closing_signoff.rst``.
-* Trials T1, F1 to F4 and C1 to C15: stages run in build folders of their own
+* Trials T1, F1 to F4, C1 to C15 and P1 to P10: stages run in build folders of their own
   from the commits' files with the changes described, judged at placement, at
   the clock-tree stage or at global routing. Trials C1 to C15 start from the
   placed database of run signoff-4 (run route-2, the same layout); trials T1 and
-  F1 to F4 start from the floorplan and place again.
+  F1 to F4 start from the floorplan and place again; trials P1 to P10 start from
+  the placement of trial F4 or redo it with the same settings.
 * signoff-5: release 1.1's layout and whole sign-off, ``make signoff
   THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit bf75522 with an
   empty build folder.
 * signoff-5r: ``signoff run signoff/hodder_gtl.toml --release`` on the layout of
   signoff-5, at the release commit.
+* signoff-6: ``make signoff`` on a clean checkout of commit 60e0362, which built
+  the register trees from smaller cells (trial P8 below); it stopped in the ECO
+  stage on a memory clock net over its transition limit, and the flow went back
+  to that of commit bf75522 (commits 30a2345 and ac5f492).
 
 Where release 1.0's cells stood
 ===============================
@@ -218,7 +223,53 @@ over the capture registers; the specification's window is 0.85 to 1.2 ns.
      - 0.19
      - 1.96
      - 0.90 to 1.02
-     - the release 1.1 settings
+     - the release 1.1 settings, the layout of run signoff-5
+   * - P4
+     - F4 with the register trees built from cells of at most eight times
+       the smallest drive
+     - 0.13
+     - 1.74
+     - 0.81 to 0.96
+     - 2.8 mW less in the clock network (Power below), but the far SRAMs'
+       leads fell under the window
+   * - P5
+     - cells of at most four times the smallest drive
+     - 0.09
+     - 2.49
+     - —
+     - slower, and global routing went over its bound (4,477 tracks)
+   * - P7
+     - P4 with the memory trees' cells made one size larger
+     - 0.13
+     - 1.74
+     - 0.84 to 0.96
+     - not enough: the far SRAMs' trees are limited by their wires
+   * - P8
+     - P4 with the memory trees built after the registers' from every cell
+       size, and the registers made later at their taps until every SRAM
+       leads by 0.87 ns
+     - 0.14
+     - 1.87
+     - 0.97 to 1.02
+     - after routing, one memory clock net of the second build reached
+       0.44 ns against its 0.30 ns limit, with its driver at the largest
+       size; run signoff-6, built from these settings, stopped in the ECO
+       stage
+   * - P9
+     - P8 with the memory trees' buffers at most 250 um apart
+     - 0.13
+     - 2.23
+     - 0.91 to 0.97
+     - the memory trees became 0.35 ns slower and the registers were made
+       later by four delay cells
+   * - P10
+     - P4 with the registers made later at their taps until every SRAM
+       leads by 0.87 ns, the memory trees as in P4
+     - 0.14
+     - 1.87
+     - 0.86 to 1.02
+     - global routing of the same placement as signoff-6 went over its bound
+       (4,766 tracks against 3,059); not carried further in this release
 
 After routing, the extracted spread of trial F3 was 0.28 ns, with a few leaf
 nets well before the rest; the ECO stage now delays such leaves on the routed
@@ -266,9 +317,22 @@ check-power``) on the final layout of each trial, with the locked workload:
      - 28.36 / 12.11 / 13.05
      - 0.256
      - 39,533
+   * - P4
+     - F4 with the register trees built from cells of at most eight times
+       the smallest drive
+     - 50.64
+     - 28.34 / 12.10 / 10.20
+     - 0.241
+     - 39,064
+   * - P6
+     - P4 with the ECO stage's trim cells of the smallest drive
+     - 50.60
+     - 28.34 / 12.10 / 10.17
+     - 0.241
+     - 39,064
 
 The flops and logic together draw the same in release 1.0 and in every trial
-(40.5 to 40.8 mW): the flops of the next drive move the power of their output
+(40.4 to 40.8 mW): the flops of the next drive move the power of their output
 wires from the buffers that they replace to themselves, and power recovery
 found nothing to give back. The flops' own power is that of their clock pins,
 whose energy per edge in the cells' Liberty is flat over the clock slews that
@@ -277,9 +341,14 @@ gating of the RTL. The clock network draws 0.7 to 1.1 mW more than in release
 1.0: the trees that start at the corner drive longer upper nets and the tree
 builder sized them up (97 buffers and 184 inverters of the largest drive,
 against 54 and 69), and the ECO stage's 206 trim cells add 0.4 mW. The target
-of 49.9 mW is 2.6 mW under release 1.0's figure; no flow setting tried here
-comes near it, and the RTL, whose clock gating sets most of the power, stays
-frozen in this release.
+of 49.9 mW is 2.6 mW under release 1.0's figure. Building the register trees
+from cells of at most eight times the smallest drive (P4) took the clock
+network from 13.0 to 10.2 mW, 1.7 mW under release 1.0's, and the trim cells of
+the smallest drive (P6) saved only 0.04 mW more; but those trees clocked the far
+SRAMs too late, and neither cure tried (P8 to P10, Clock tree above) gave a
+layout that passed the flow's own checks, so release 1.1 keeps the trees of run
+signoff-5. The rest of the gap lies in the flops' clock pins, set by the clock
+gating of the RTL, which stays frozen in this release.
 
 Release 1.0 and release 1.1
 ===========================

@@ -24,8 +24,9 @@ release 1.0 and changes the flow: tie cells are shared within derived bounds, th
 taken out once the cells stand so that repair buffers for the limits alone, the SRAMs' timing comes from the
 kit's own Liberty views, the clock tree starts every branch at the corner without a separate long-wire pass,
 and the ECO stage keeps the routed tree balanced. Its layout is that of run signoff-5, which `make signoff`
-built and signed off from a clean checkout of commit bf75522 with an empty build folder; the commits after
-bf75522 change documents, records and the pending list only. The comparison with release 1.0, figure by figure,
+built and signed off from a clean checkout of commit bf75522 with an empty build folder. Between bf75522 and
+the release commit, three commits tried smaller clock tree cells and two took them back (30a2345, ac5f492); the
+release commit differs from bf75522 in documents, records and the pending list only (`git diff bf75522 v1.1`). The comparison with release 1.0, figure by figure,
 and the trials behind the settings are in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 | Target of release 1.1 | Limit | 1.0 (signoff-4) | 1.1 (signoff-5) | State |
@@ -48,11 +49,14 @@ Two targets of 1.1 are missed, and `signoff/pending` lists them as the project's
   drive) and 1,625 hold cells remain. Three attempts are recorded: placement without its own buffering (trial
   T1, not routable), flops of the next drive in place of single buffers (F1), and the placement's buffers taken
   out after placement (F3, and F4, the release settings).
-* Standard-cell power: 53.5 mW against 49.9 mW, up from 52.5 mW in release 1.0. Three layouts were measured
-  (trials F4, P1 and P3): the flops and the logic draw together what they drew in release 1.0, and the clock
-  network 0.7 to 1.1 mW more, since the trees that start at the corner drive longer upper nets with larger cells
-  and the ECO stage's trim cells add 0.4 mW. The target lies 2.6 mW under release 1.0's figure; the flops' power
-  is that of their clock pins, set by the RTL's clock gating, and the RTL stays frozen in this release.
+* Standard-cell power: 53.5 mW against 49.9 mW, up from 52.5 mW in release 1.0. The flops and the logic draw
+  together what they drew in release 1.0; the clock network draws 1.1 mW more, since the trees that start at the
+  corner drive longer upper nets with larger cells, and the ECO stage's trim cells add 0.4 mW. Trees built from
+  cells of at most eight times the smallest drive took the clock network to 10.2 mW and the whole to 50.6 mW
+  (trial P4), but clocked the far SRAMs too late; neither cure tried gave a layout that passed the flow's own
+  checks (trials P8 to P10; run signoff-6 stopped in the ECO stage), so release 1.1 keeps the trees of run
+  signoff-5. The rest of the gap lies in the flops' clock pins, set by the RTL's clock gating, and the RTL stays
+  frozen in this release.
 
 ## Release 1.0
 

@@ -180,3 +180,13 @@ every such gcell edge still had free tracks.
      - 0 (ECO stage)
      - not measured
      - release_1_1.rst
+   * - signoff-5r2
+     - ee1b858, release 1.1 (layout of signoff-5)
+     - release sign-off, SIGNOFF PASS (30 passed, record included)
+     - +1.062
+     - 0
+     - +0.073 (fast)
+     - 3,278 over the kept-back share after repair, all with free tracks
+     - 0
+     - 750,164
+     - release_1_1.rst

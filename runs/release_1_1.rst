@@ -21,7 +21,9 @@ Runs named here:
   THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit bf75522 with an
   empty build folder.
 * signoff-5r: ``signoff run signoff/hodder_gtl.toml --release`` on the layout of
-  signoff-5, at the release commit.
+  signoff-5, at commit ca6f057.
+* signoff-5r2: the same at the release commit ee1b858 (tag ``v1.1``), after
+  ``make handoff check-handoff`` there.
 * signoff-6: ``make signoff`` on a clean checkout of commit 60e0362, which built
   the register trees from smaller cells (trial P8 below); it stopped in the ECO
   stage on a memory clock net over its transition limit, and the flow went back
@@ -585,3 +587,24 @@ Synthesized netlist: 27868 cells, of which 2163 were removed (2081 in place, 82 
 Kept cells: 6757 flops swapped for scan flops, 622 others resized after the floorplan.
 Added and kept: 118014, added and later removed: 3651.
 Final layout: 143719 cells, 39548 placed cells without fill and SRAMs.
+
+Release run
+===========
+
+.. figure-from: signoff-5
+
+In the clean checkout of run signoff-5, brought to the release commit ee1b858
+(tag ``v1.1``; documents, records and the pending list differ from bf75522, the
+build inputs do not), ``make handoff check-handoff`` found its inputs unchanged
+and passed every check again, and
+
+.. code-block:: text
+
+   signoff run signoff/hodder_gtl.toml --release --out build/signoff/release -j 8
+
+gave run signoff-5r2: SIGNOFF PASS, 30 checks passed, 4 not applicable
+(frozen, rebuilt, levels, faults), the record check included (20 of 20 items:
+every figure of ``runs/signoff.csv`` measured again and equal). The project's
+own pending rows for the two missed targets of release 1.1 did not stop the
+release bars, which judge sign-off's own checks. The same command at commit
+ca6f057 (run signoff-5r) had given the same verdict.

@@ -19,7 +19,7 @@ table is [doc/design_review.rst](doc/design_review.rst). Runs and their records 
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It keeps the RTL, bench, outline, pins, taps and targets of
+Release 1.1 is commit ee1b858, tagged `v1.1`. It keeps the RTL, bench, outline, pins, taps and targets of
 release 1.0 and changes the flow: tie cells are shared within derived bounds, the placement's own buffers are
 taken out once the cells stand so that repair buffers for the limits alone, the SRAMs' timing comes from the
 kit's own Liberty views, the clock tree starts every branch at the corner without a separate long-wire pass,
@@ -77,8 +77,10 @@ Release 1.1 is **signed off**, with two of its own targets missed and listed. Ru
 sign-off of the layout that `make signoff` built from a clean checkout of commit bf75522 with an empty build
 folder, ended with SIGNOFF PASS (29 checks passed, 5 not applicable: frozen, rebuilt, levels, faults and record,
 which wrote `runs/signoff.csv`), and the project's own checks that `make signoff` runs after it all pass on the
-same layout, as do the checks of the hand-off views. The release run on the same layout (signoff-5r) is recorded
-in [runs/release_1_1.rst](runs/release_1_1.rst). The release 1.1 targets for placed cells and standard-cell
+same layout, as do the checks of the hand-off views. The release run, `signoff run signoff/hodder_gtl.toml
+--release` on the same layout at the release commit ee1b858 (run signoff-5r2), gave SIGNOFF PASS with 30 checks
+passed, every release bar and the record check included ([runs/release_1_1.rst](runs/release_1_1.rst)). Later
+commits add the release run's record and documents only. The release 1.1 targets for placed cells and standard-cell
 power are missed and stand in `signoff/pending` (section Release 1.1); every other target is met.
 
 Every figure below comes from run signoff-5 unless the row names another run. Power and IR figures rest on the

@@ -47,6 +47,18 @@ placement-buffers:
 	    OUTPUT_TSV=$(abspath $(RECORDS_DIR)/placement_buffers.tsv) \
 	    $(PNR) scripts/placement_buffers.tcl 2>&1 | tee $(RECORDS_DIR)/placement_buffers.txt
 
+# Full-load power of the final layout's cells by kind, and the clock activity of each block's flops
+# It reads the power check's netlist, parasitics and workload activity (make check-power) as they stand.
+power-breakdown:
+	$(call need_file,$(BUILD)/final/final.def)
+	$(call need_file,$(POWER_BUILD)/activity/workload.vcd)
+	@echo "make: full-load power of $(BUILD)/final/final.def by kind of cell"
+	@mkdir -p $(RECORDS_DIR)
+	$(PYTHON) scripts/power_breakdown.py $(BUILD) --power-build $(POWER_BUILD) --sdc $(SDC_FUNC) \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --cell-liberty $(CELL_LIB_TYP) \
+	    $(addprefix --macro-liberty ,$(MACRO_LIBS_TYP)) --wire-rc $(PLATFORM_DIR)/setRC.tcl --threads $(THREADS) \
+	    --name $(RUN_NAME) --rst $(RECORDS_DIR)/power_breakdown.rst 2>&1 | tee $(RECORDS_DIR)/power_breakdown.txt
+
 records: overview timing-record cell-breakdown
 
-.PHONY: overview timing-record cell-breakdown placement-buffers records
+.PHONY: overview timing-record cell-breakdown placement-buffers power-breakdown records

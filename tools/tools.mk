@@ -11,6 +11,8 @@ PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -n 1)
 PNR = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 # Bound the skew that this router's tree builder would otherwise spend on timing
 PNR_CTS_OPTIONS := -max_skew 0.1
+# Procedures for the steps that this router takes its own way: its setup repair option and its overflow verdict
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Simulation, compiled and run at once
 SIM_TOOL := poppy

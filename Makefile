@@ -105,7 +105,7 @@ LAYOUT_ENV = DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM
     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
     CELL_LIB_SLOW=$(CELL_LIB_SLOW) CELL_LIB_TYP=$(CELL_LIB_TYP) CELL_LIB_FAST=$(CELL_LIB_FAST) \
     MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)" MACRO_LIBS_TYP="$(MACRO_LIBS_TYP)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" \
-    CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
+    CTS_OPTIONS="$(PNR_CTS_OPTIONS)" PNR_HOOKS=$(abspath $(PNR_HOOKS))
 
 # Settings that reach the scripts from make's command line, such as CORE_SIDE=area, and decide a stage
 LAYOUT_KNOBS := CORE_SIDE END_MARGIN UNIT_CHANNEL BACK_GAP PLACE_DENSITY GRT_ADJUSTMENTS
@@ -114,7 +114,7 @@ LAYOUT_SETTINGS = $(foreach knob,$(LAYOUT_KNOBS),$(knob)=$($(knob))) $(PNR_CTS_O
 # One stage: $(1) stage, $(2) the database it starts from, empty for the netlist
 define LAYOUT_STAGE
 $(BUILD)/$(1)/inputs.md5: $(or $(2),$(NETLIST)) FORCE
-	@$$(STAMP) $$@ $(or $(2),$(NETLIST)) flow/setup.tcl $$($(1)_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$$(STAMP) $$@ $(or $(2),$(NETLIST)) flow/setup.tcl $$(PNR_HOOKS) $$($(1)_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    --settings "$$(PNR_VERSION) $$(KIT_VIEWS) $$(LAYOUT_SETTINGS)"
 
 $(BUILD)/$(1)/$(1).odb $(BUILD)/$(1)/$(1).def &: $(BUILD)/$(1)/inputs.md5
@@ -199,7 +199,7 @@ ci:
 	$(MAKE) equiv EQUIV_STAGE=place
 	$(MAKE) early
 	@echo "make: tests of the project's own scripts"
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests tools
 
 # Constraints and taps before routing, judged by sign-off
 early: $(BUILD)/place/place.def

@@ -445,9 +445,7 @@ report_corner_slack "cts before repair"
 
 # Repair setup at the slow corner first, then hold at both corners
 estimate_parasitics -placement
-set_opt_config -spend_slack 1
-repair_timing -setup -setup_margin $setup_margin
-set_opt_config -spend_slack 0
+hook_repair_setup $setup_margin
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]

@@ -62,25 +62,22 @@ proc worst_slack {scene_name check} {
 
 # Route globally and judge the overflow that the global router reports
 # It reports the gcell edges over the capacity left after the kept-back share, and whether all of them still have
-# free tracks. An edge short of tracks, a report that can't be read, or more overflow than the bound stops the stage.
+# free tracks; the tool layer's hook reads that verdict. An edge short of tracks, a report that can't be read, or
+# more overflow than the bound stops the stage.
 proc route_globally {label args} {
     global kept_back_overflow_bound
     with_output_to_variable text {
         global_route {*}$args
     }
     puts -nonewline $text
-    set verdicts [lsearch -all -inline [split $text "\n"] {*GRT-9010*}]
-    if {[llength $verdicts] == 0} {
-        if {[regexp {Overflow:\s*[1-9]} $text]} {
-            error "route: $label: global routing reported overflow without its verdict"
-        }
+    if {[catch {hook_global_route_overflow $text} overflow]} {
+        error "route: $label: $overflow, so detailed routing is not started"
+    }
+    if {[llength $overflow] == 0} {
         puts "route: $label: no gcell edge over its capacity"
         return 0
     }
-    set verdict [lindex $verdicts end]
-    if {![regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} $verdict -> edges tracks]} {
-        error "route: $label: global routing left edges short of tracks, so detailed routing is not started: $verdict"
-    }
+    lassign $overflow edges tracks
     if {$tracks > $kept_back_overflow_bound} {
         error "route: $label: $tracks tracks over the kept-back share on $edges gcell edges, above the bound of $kept_back_overflow_bound"
     }

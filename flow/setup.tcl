@@ -19,6 +19,15 @@ foreach {name default} $view_defaults {
 set design_top hodder_gtl
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
+# Procedures for the steps that the router takes its own way, from the tool layer (PNR_HOOKS)
+if {![info exists ::env(PNR_HOOKS)] || $::env(PNR_HOOKS) eq ""} {
+    set ::env(PNR_HOOKS) [file normalize [file join [file dirname [info script]] .. tools pnr_hooks.tcl]]
+}
+if {![file exists $::env(PNR_HOOKS)]} {
+    error "setup: no file of the router's procedures at $::env(PNR_HOOKS)"
+}
+source $::env(PNR_HOOKS)
+
 # Scan flop for each plain flop, with the same pins plus SCD and SCE
 set scan_flop_map {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1

@@ -9,8 +9,14 @@ SYNTH_CMD = $(SYNTH) tools/synth.tcl
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -n 1)
 PNR = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
-# Bound the skew that this router's tree builder would otherwise spend on timing
-PNR_CTS_OPTIONS := -max_skew 0.1
+# Bound the skew that this router's tree builder would otherwise spend on timing, and build the register trees from
+# cells of at most eight times the smallest drive: with the largest cells the trees that start at the corner drew
+# 2.8 mW more in the clock network and took 0.23 ns more insertion delay (trials F4 and P4 in runs/release_1_1.rst),
+# and with at most four times the delay rose by 0.75 ns and global routing went over its bound (trial P5)
+PNR_CTS_OPTIONS := -max_skew 0.1 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+# The memory taps' trees take every cell size, the same skew bound, and aim at a slew of 0.18 ns, 60% of the clock
+# limit of 0.30 ns: aimed at the limit, a memory tree's net came out of routing at 0.44 ns (trial P8)
+PNR_MEMORY_CTS_OPTIONS := -max_skew 0.1 -max_slew 0.18
 # Procedures for the steps that this router takes its own way: its setup repair option and its overflow verdict
 PNR_HOOKS := tools/pnr_hooks.tcl
 

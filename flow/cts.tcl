@@ -211,12 +211,51 @@ create_clock -name branch_apb -period 20.0 [sta::find_pin clock_apb_root/X]
 foreach branch $branches {
     create_clock -name branch_$branch -period 7.5 [sta::find_pin clock_tap_$branch/X]
 }
-foreach branch $memory_branches {
-    create_clock -name memory_$branch -period 7.5 [sta::find_pin clock_memory_$branch/X]
-}
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$tree_options
 report_cts -out_file [file join $reports cts.txt]
+
+# Build the memory taps' trees after the registers', with every size of buffer and inverter and the tool layer's
+# options for them: each SRAM must be clocked well before its registers, and the trees built from the register
+# trees' smaller cells gave leads down to 0.81 ns against the window's lower end of 0.85 ns (trial P4)
+set memory_nets {}
+foreach branch $memory_branches {
+    create_clock -name memory_$branch -period 7.5 [sta::find_pin clock_memory_$branch/X]
+    lappend memory_nets [[$memory_tap($branch) findITerm X] getNet]
+}
+set memory_tree_options [expr {[info exists ::env(MEMORY_CTS_OPTIONS)] ? $::env(MEMORY_CTS_OPTIONS) : ""}]
+clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$memory_tree_options -clk_nets [lmap net $memory_nets {$net getName}]
+report_cts -out_file [file join $reports cts_memory.txt]
+
+# Repeat each memory tap's own net towards its far loads
+# The tree builder starts a memory tree at its tap and leaves the tap's net as it is, and that net runs from the
+# corner to the far SRAMs' first tree buffers: in trial P11 one tap's net held 2 mm of wire and reached 0.37 ns at a
+# buffer input after routing, against the 0.30 ns limit. A load more than the reach away gets a trunk buffer halfway.
+set memory_reach 450.0
+foreach branch $memory_branches {
+    set memory_net [[$memory_tap($branch) findITerm X] getNet]
+    lassign [$memory_tap($branch) getLocation] tap_x tap_y
+    set far_loads {}
+    foreach iterm [$memory_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+        if {$reach > $memory_reach} {
+            lappend far_loads [list $iterm $x $y $reach]
+        }
+    }
+    foreach load $far_loads {
+        lassign $load iterm x y reach
+        set middle_x [microns [expr {($x + $tap_x) / 2}]]
+        set middle_y [microns [expr {($y + $tap_y) / 2}]]
+        insert_buffer -buffer_cell $trunk_cell -load_pins [list [timer_pin $iterm]] -location [list $middle_x $middle_y] \
+            -buffer_name clock_memory_repeater -net_name clock_memory_repeater
+        puts [format "cts: memory tap %s: repeater at (%.0f, %.0f) for %s, %.0f um away" $branch $middle_x $middle_y \
+            [[$iterm getInst] getName] $reach]
+    }
+}
 
 # The tree builder buffers long clock wires itself. A later pass of long-wire buffering with a bound of 600 um, as in
 # run signoff-4, put buffers on the trees' upper nets where its own placement chose, far from the nets' loads, and
@@ -394,6 +433,24 @@ foreach iterm $sram_clock_pins {
     if {[llength $capture_pins($iterm)] == 0} {
         error "cts: no capture register found behind [[$iterm getInst] getName]"
     }
+}
+
+# Hold every SRAM's lead at the lower end of its window at least: the lower end comes from hold at the SRAM inputs
+# (specification, Clock tree). Where the farthest SRAMs' trees cannot be made earlier, the registers are made later
+# all alike, by a delay cell ahead of each branch's tap, which keeps their skew.
+set sram_lead_floor 0.85
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set least_lead [tcl::mathfunc::min {*}[lmap iterm $sram_clock_pins {sram_lead $iterm}]]
+    puts [format "cts: least SRAM lead %.3f ns at slow" $least_lead]
+    if {$least_lead >= $sram_lead_floor + 0.02} {
+        break
+    }
+    foreach branch $branches {
+        lassign [$tap($branch) getLocation] x y
+        insert_buffer -buffer_cell $delay_cell -load_pins [list [timer_pin [$tap($branch) findITerm A]]] \
+            -location [list [microns $x] [microns $y]] -buffer_name clock_delay_$branch -net_name clock_delay_$branch
+    }
+    estimate_parasitics -placement
 }
 
 # Bring each memory tap's SRAMs to the advance by delay cells ahead of the tap, then trim each SRAM at its pin

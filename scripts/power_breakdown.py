@@ -319,13 +319,14 @@ def main():
     say(f"at least {100.0 * idle_edges / all_edges:.0f}% of the flops' clock edges change no output")
     if arguments.rst:
         run = f"run {arguments.name}" if arguments.name else "the final layout"
-        lines = [f"Full-load power of {run} by kind of cell", "-" * (len(run) + 36), "",
+        title = f"Full-load power of {run} by kind of cell"
+        activity_title = f"Clock activity of the flops of {run}"
+        lines = [title, "-" * len(title), "",
                  f"Standard cells of ``{arguments.build.name}/final/final.def`` in the full-load workload's window "
                  f"({start_ns:.1f} to {end_ns:.1f} ns, {cycles:.0f} cycles of {period_ns} ns), typical corner, "
                  f"parasitics extracted from the routed layout, kinds as in the cell breakdown. The cells' sum is "
                  f"{cells_total * 1e3:.2f} mW, {gap_pct:.3f}% from the timer's groups.", ""]
-        lines += kind_table + ["", f"Clock activity of the flops of {run}",
-                               "-" * (len(run) + 26), "",
+        lines += kind_table + ["", activity_title, "-" * len(activity_title), "",
                                "Rising clock edges and output changes of each block's flops in the same window, "
                                "mean per flop and cycle. At least "
                                f"{100.0 * idle_edges / all_edges:.0f}% of all clock edges change no flop output.", ""]

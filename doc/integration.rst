@@ -13,13 +13,13 @@ straps cross its outline.
 This document gives what you need to place the block in the chip and to close the
 chip around it. What you see at the ports and registers is in the interface
 document, and the reasons behind the floorplan, clocks and budgets are in the
-specification. Every figure below comes from run signoff-5, the layout of
-release 1.1 (commit bf75522): the whole sign-off of the layout built from a clean
+specification. Every figure below comes from run signoff-7, the layout of
+release 1.1 (commit f1189e5): the whole sign-off of the layout built from a clean
 checkout of that commit with the sign-off configuration of that commit, unless
 the text names another run. The outline, pins, taps and macro places are set by
-the layout scripts, and those given are the layout's of run signoff-5, which
-keeps those of run signoff-4 (the outline, rows, pins, macro places and
-TopMetal1 supply shapes of their final DEF files are the same). Coordinates are
+the layout scripts, and those given are the layout's of run signoff-7, which
+keeps those of runs signoff-4 and signoff-5 (the outline, rows, pins, macro places
+and TopMetal1 supply shapes of their final DEF files are the same). Coordinates are
 in micrometres from the block's southwest corner, with the block placed in R0
 (notch to the northeast).
 
@@ -66,7 +66,7 @@ The block's own database holds a placement blockage over the notch and routing
 obstructions on every layer over it, 2 um clear of its edges. The hand-off abstract
 leaves the notch free for the receiver bank and for the chip's wiring.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 Nothing of the block lies in the notch (the project's floorplan check found
 0 cells, 0 rows and 0 wires there).
@@ -86,10 +86,10 @@ Beside the notch each arm keeps a column 198 um wide free of macros, and at the
 arm's far side the SRAMs stand 58 um from the core's edge. The instruction SRAM
 lies in the corner square, south of the register file.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 These are the floorplan's settings. Placing the SRAMs on the row grid moves each
-by up to half a row (1.89 um) north or south, so in the layout of run signoff-5 the
+by up to half a row (1.89 um) north or south, so in the layout of run signoff-7 the
 unit channels are 145.8 um high in the north arm and 149.6 um in the east arm,
 and the SRAM backs stand 13.5 and 9.7 um apart.
 
@@ -129,13 +129,13 @@ short wire of its own, at least 0.5 um long, on the pin's layer and track. Candi
 2k arrive on the vertical edge and candidates 2k+1 on the horizontal one, as the
 interface document packs them into ``obj_data``.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-Behind each object pin there is one input cell, a buffer on 59 of them and a
-delay cell (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` or
-``sg13g2_dlygate4sd3_1``) on the other 23, then hold cells on 51 of them
-(77 ``sg13g2_buf_1`` and 13 ``sg13g2_dlygate4sd3_1`` cells in all, one to four
-per pin) and a pair of inverters on ``obj_event[13]``, and then the pin
+Behind each object pin there is one input cell, a buffer on 69 of them and a
+delay cell (``sg13g2_dlygate4sd2_1`` or ``sg13g2_dlygate4sd3_1``) on the other 13,
+then hold cells on 69 of them (92 ``sg13g2_buf_1`` and 2 ``sg13g2_dlygate4sd1_1``
+cells in all, one to three per pin) and a pair of inverters on each of
+``obj_event[7]``, ``obj_event[9]`` and ``obj_event[13]``, and then the pin
 register, with no logic between them.
 
 
@@ -231,33 +231,34 @@ linear in the load current, so the block's share at its own full load is
 chip's drop from its supply to the taps adds to this, so the chip's own grid must
 keep its drop within what the chip's budget leaves after the block's 1.6%.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Static drop (run signoff-5)
+   * - Static drop (run signoff-7)
      - VDD
      - VSS
-   * - Sign-off, at the workload's 120.1 mW
-     - 0.63% (7.52 mV)
-     - 0.52% (6.18 mV)
-   * - Project's IR map, at 1.25 times the workload's 118.5 mW
-     - 0.78% (9.31 mV)
-     - 0.64% (7.66 mV)
+   * - Sign-off, at the workload's 117.3 mW
+     - 0.61% (7.27 mV)
+     - 0.49% (5.93 mV)
+   * - Project's IR map, at 1.25 times the workload's 115.7 mW
+     - 0.75% (8.98 mV)
+     - 0.61% (7.34 mV)
    * - Limit at full load, the block's share
      - 1.6% (19.2 mV)
      - 1.6% (19.2 mV)
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-The worst point is in the corner square near its north edge, at (428, 1029) in
-sign-off and at (423, 1029) in the project's IR map, far from the south taps and
-the notch tap. At full load each rail carries about 100 mA (120.1 mW at 1.20 V is
-100.1 mA) through its five taps. The share of each tap was not measured. Most of
-the current is the SRAMs', whose power rests on their typical-corner Liberty, so
-these figures are estimates.
+The worst point of VDD is in the west leg near its west edge, at (34, 1587) in
+sign-off and at (12, 1588) in the project's IR map, and that of VSS is just north
+of the corner square, at (405, 1160) and (398, 1160). All of them lie far from the
+south taps and the notch tap. At full load each rail carries about 100 mA
+(117.3 mW at 1.20 V is 97.7 mA) through its five taps. The share of each tap was
+not measured. Most of the current is the SRAMs', whose power rests on their
+typical-corner Liberty, so these figures are estimates.
 
 
 Layers
@@ -285,11 +286,11 @@ Layers
      - Not used.
      - the whole die, including the straps that feed the taps
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 Sign-off found 0 signal nets above Metal5 and 0 supply nets above TopMetal1. The
-routed signal wire is 563 mm on Metal2, 1,047 mm on Metal3, 969 mm on Metal4 and
-1,005 mm on Metal5, with none on Metal1. The notch is outside the die, so every layer
+routed signal wire is 558 mm on Metal2, 1,050 mm on Metal3, 982 mm on Metal4 and
+1,012 mm on Metal5, with none on Metal1. The notch is outside the die, so every layer
 there is the chip's.
 
 
@@ -300,39 +301,44 @@ Clocks
 the centre of the L. Its root buffer sits at the inner corner and feeds, beside it,
 one tap for the corner square and one for each cluster, so that every branch's
 tree starts at the corner. Each branch is balanced on its own below its gates,
-and the branches are evened by delay cells ahead of their taps. The SRAMs hang on
-memory taps, also at the corner, that clock them about 0.9 ns before their
-registers (specification, section
-*Clock tree*). ``apb_clk`` enters on the west edge and has its own small tree on
-the west side. The two clocks are asynchronous, with any phase relation.
+and the branches are evened by delay cells ahead of their taps. The register trees
+are built from buffers and inverters of at most eight times the smallest drive.
+The SRAMs hang on memory taps, also at the corner, that clock them about 0.9 ns
+before their registers (specification, section *Clock tree*). Their trees are
+built after the registers', from every cell size and to a sharper slew aim, and
+the net of each memory tap gets a trunk buffer halfway to each load more than
+450 um away. Where an SRAM would lead its capture registers by less than 0.87 ns,
+every branch tap gets a delay cell. ``apb_clk`` enters on the west edge and has
+its own small tree on the west side. The two clocks are asynchronous, with any
+phase relation.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Insertion delay from the clock pin to the register clock pins, min /
-       mean / max (ns), run signoff-5
+       mean / max (ns), run signoff-7
      - slow (1.08 V, 125 C)
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``core_clk``, 6,629 registers
-     - 1.868 / 1.968 / 2.112
-     - 1.178 / 1.253 / 1.384
-     - 0.790 / 0.846 / 0.970
+     - 1.765 / 1.856 / 1.989
+     - 1.096 / 1.166 / 1.255
+     - 0.725 / 0.776 / 0.840
    * - ``apb_clk``, 143 registers
-     - 1.458 / 1.470 / 1.491
-     - 0.905 / 0.913 / 0.923
-     - 0.595 / 0.600 / 0.605
+     - 2.020 / 2.034 / 2.039
+     - 1.253 / 1.264 / 1.271
+     - 0.844 / 0.852 / 0.860
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-The skew of the ``core_clk`` registers is 0.244 ns at the slow corner. The port
-registers, which the budgets below count from, lie within 0.087 ns of their mean on
-``core_clk`` and within 0.021 ns on ``apb_clk`` at the slow corner, against the
+The skew of the ``core_clk`` registers is 0.223 ns at the slow corner. The port
+registers, which the budgets below count from, lie within 0.076 ns of their mean on
+``core_clk`` and within 0.014 ns on ``apb_clk`` at the slow corner, against the
 limits of 0.5 and 0.6 ns that sign-off sets. The clock pins load the chip's clock
-with 40.2 fF (``core_clk``) and 33.3 fF (``apb_clk``) at the slow corner, the net
+with 37.8 fF (``core_clk``) and 32.7 fF (``apb_clk``) at the slow corner, the net
 from the pin to a root buffer (``sg13g2_buf_16``).
 
 The block was signed off with 0.2 ns of setup uncertainty and 50 ps of hold
@@ -340,8 +346,8 @@ uncertainty on both clocks, with every input driven like an ``sg13g2_buf_4``.
 Jitter of your clock at the pins must stay within that uncertainty.
 
 Every port budget counts from a reference edge, which is the clock edge at the
-block's pin delayed by the mean insertion delay to the port registers (1.968 ns for
-``core_clk`` and 1.470 ns for ``apb_clk`` at the slow corner, as in the table).
+block's pin delayed by the mean insertion delay to the port registers (1.856 ns for
+``core_clk`` and 2.034 ns for ``apb_clk`` at the slow corner, as in the table).
 Your clock tree must therefore treat the block's clock pin as a sink with that
 insertion delay and clock the receiver's launching flops, the final-decision
 block's capture flops and the APB master in step with the reference edge. The skew
@@ -406,11 +412,11 @@ specification (section *Resets*) gives these edges.
 At power-up, hold both resets low with both clocks running, then release them in
 either order.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 The project's four-state check held both resets for 101.3 ns (about
 five ``apb_clk`` and 13 ``core_clk`` cycles) from an unknown start, and no control
-output of the final netlist was unknown after the release (run signoff-5). After a
+output of the final netlist was unknown after the release (run signoff-7). After a
 core reset the block is stopped, with both clusters enabled and menu 0 selected.
 A core reset keeps the tables, but after power-up they are unknown, so you must
 load them over APB before you set the run bit.
@@ -428,20 +434,20 @@ registers (see `Scan test`_).
 Scan test
 =========
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 Every flip-flop except the 15 synchronizer and reset-synchronizer stages is a scan
 flop, 6,757 in all. The chains are stitched by place after the first global
 placement.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 .. list-table::
    :header-rows: 1
 
    * - Chain (``scan_in`` and ``scan_out`` bit)
      - Clock
-     - Flops, run signoff-5
+     - Flops, run signoff-7
    * - 0 to 5
      - ``core_clk``
      - 828 each
@@ -474,9 +480,9 @@ and wherever in the cycle the release falls. In the RTL of run signoff-3 (commit
 registers and added 1 to each counter. Commit 1262fed keeps the clock gates of
 these registers shut for a test-mode reset, and the bench run ``test_reset``
 checks it with releases at three phases of the core cycle (run bench-2). The
-layouts of runs route-2, signoff-4 and signoff-5 are built from that RTL.
+layouts of runs route-2, signoff-4, signoff-5 and signoff-7 are built from that RTL.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 The project's shift simulation of the final netlist ran both clocks in phase at
 40 ns with both resets released and ``scan_in`` changed at the falling edge, and
@@ -498,7 +504,7 @@ sign-off limits. The scan budgets are a quarter of their clock's period in each
 mode. Each budget counts from the reference edge given under `Clocks`_, and the
 minimum delay is 0 at every port in both directions.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 .. list-table::
    :header-rows: 1
@@ -507,42 +513,42 @@ minimum delay is 0 at every port in both directions.
    * - Ports
      - Clock
      - Outside budget, maximum (``func``)
-     - Worst setup slack at slow, run signoff-5 (ns)
-     - Worst hold slack at fast, run signoff-5 (ns)
+     - Worst setup slack at slow, run signoff-7 (ns)
+     - Worst hold slack at fast, run signoff-7 (ns)
    * - ``obj_*`` in
      - ``core_clk``
      - 2.7 ns input delay, driven like an ``sg13g2_buf_4``
-     - 2.770 (``obj_event[13]``)
-     - 0.158 (``obj_data[19]``)
+     - 2.692 (``obj_event[13]``)
+     - 0.137 (``obj_data[23]``)
    * - ``dec_*`` out
      - ``core_clk``
      - 3.8 ns output delay, 20 fF load
-     - 2.369 (``dec_event[6]``)
-     - 0.207 (``dec_word[35]``)
+     - 2.356 (``dec_event[6]``)
+     - 0.218 (``dec_event[1]``)
    * - APB requests in
      - ``apb_clk``
      - 9 ns input delay
-     - 9.896 (``apb_pwrite``)
-     - 0.088 (``apb_pwdata[16]``)
+     - 9.796 (``apb_paddr[13]``)
+     - 0.084 (``apb_pwdata[5]``)
    * - APB responses out
      - ``apb_clk``
      - 9 ns output delay, 10 fF load
-     - 10.071 (``apb_prdata[20]``)
-     - 0.142 (``apb_prdata[8]``)
+     - 10.093 (``apb_prdata[20]``)
+     - 0.140 (``apb_prdata[15]``)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
      - 1.875 ns each way in ``func``, 10 ns in ``shift``, 10 fF load
-     - 28.136 in ``shift``, 3.761 in ``func`` (``scan_out[3]``)
-     - 0.160 (``scan_in[4]``)
+     - 28.159 in ``shift``, 3.784 in ``func`` (``scan_out[1]``)
+     - 0.133 (``scan_in[7]``)
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``apb_clk``
      - 5 ns each way in ``func``, 10 ns in ``shift``, 10 fF load
-     - 28.917 in ``shift``, 13.917 in ``func`` (``scan_in[8]``)
-     - 0.121 (``scan_in[8]``)
+     - 28.800 in ``shift``, 13.800 in ``func`` (``scan_in[8]``)
+     - 0.112 (``scan_in[8]``)
    * - ``core_rst_n``, ``apb_rst_n``
      - asynchronous
      - no budget, bounded inside by 7.5 ns and 20 ns from the pin
-     - recovery at the catch flops, 4.803 and 18.069
+     - recovery at the catch flops, 4.947 and 17.458
      -
 
 The slack is the block's margin beyond the budget. Keep your paths within the
@@ -585,13 +591,13 @@ the slow and the fast corner (specification, section *Hold target*). The target
 also holds at every port, with the data changing no earlier than the reference
 edge, so from the layout of run route-2 on each port has at least 0.05 ns of
 hold margin in the flow's timing. The margins in the table under
-`Port timing budgets`_ are sign-off's on the layout of run signoff-5. The
+`Port timing budgets`_ are sign-off's on the layout of run signoff-7. The
 target covers the error of the block's own extraction and clock arrivals, and
 the skew of your flops against the reference edge is yours, as under `Clocks`_.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-The ECO stage of run signoff-5 ended, on the flow's own extraction, with a worst
+The ECO stage of run signoff-7 ended, on the flow's own extraction, with a worst
 hold slack of 0.241 ns at the slow corner and 0.073 ns at the fast corner over
 all paths, and with no pin over its transition, load or fanout limit. Sign-off
 of that layout measured 0.240 ns at the slow corner and 0.073 ns at the fast
@@ -608,53 +614,53 @@ a window of its steady state. Full load runs both clusters, every unit and a
 tables loaded, the run bit set and no events. Partial load has cluster 1 disabled
 and an eight-instruction menu, with events every 32 cycles.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 .. list-table::
    :header-rows: 1
 
-   * - Load, run signoff-5
+   * - Load, run signoff-7
      - Standard cells (mW)
      - SRAMs (mW)
      - Total (mW)
      - Standard cells, share of full load
      - Limit
    * - Full
-     - 53.51
+     - 50.71
      - 65.03
-     - 118.54
+     - 115.74
      - 100%
      -
    * - Partial
-     - 14.57
+     - 14.00
      - 2.60
-     - 17.17
-     - 27.2%
+     - 16.60
+     - 27.6%
      - 55%
    * - Idle
-     - 4.14
+     - 4.04
      - 0.002
-     - 4.14
-     - 7.7%
+     - 4.04
+     - 8.0%
      - 15%
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 These are the project's own figures. Sign-off's own measure of the full load is
-120.1 mW, 65.4 mW of it the SRAMs', 13.0 mW the clock network and 0.012 mW leakage.
+117.3 mW, 65.4 mW of it the SRAMs', 10.3 mW the clock network and 0.011 mW leakage.
 The SRAM figures rest on the SRAMs' typical-corner Liberty, which has one energy per
 access, and the activity comes from a simulation without cell delays, so glitch
 power is left out. All of them are estimates. Power at the slow and fast corners was
 not measured. For the supply plan take about 100 mA per rail at full load, about
-14 mA at partial load and about 3.5 mA idle.
+14 mA at partial load and about 3.4 mA idle.
 
 
 What the block leaves to the chip
 =================================
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-* Fill and density. The rows hold 104,158 filler cells and no decoupling cells.
+* Fill and density. The rows hold 105,281 filler cells and no decoupling cells.
   The flow adds no metal fill to the GDS, and sign-off's DRC did not check density,
   so the chip's fill and density checks must cover the block's area as well.
 * Antennas at the boundary. Sign-off found 0 antenna violations on the block's own
@@ -733,12 +739,12 @@ and are not checked. Sign-off scales the wire capacitance of the extraction by
 says so. To use the SPEF at those corners, scale its ``*C_UNIT`` by the same
 factors.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-On the layout of run signoff-5 every view passed its check. The largest
-differences between a Liberty arc and sign-off's port timing were 43, 25 and
-15 ps at the slow, typical and fast corners, against tolerances of 59 ps
-(``core_clk``) and 44 ps (``apb_clk``) at the slow corner.
+On the layout of run signoff-7 every view passed its check. The largest
+differences between a Liberty arc and sign-off's port timing were 39, 25 and
+14 ps at the slow, typical and fast corners, against tolerances of 56 ps
+(``core_clk``) and 61 ps (``apb_clk``) at the slow corner.
 
 
 Using the Liberty views
@@ -763,29 +769,29 @@ input budget and subtract it from each output budget, scaled by the late derate
 (1.05) for the setup budgets (``-max``) and by the early derate (0.95) for the
 hold budgets (``-min``).
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival at the registers (ns), run signoff-5
+   * - Mean arrival at the registers (ns), run signoff-7
      - slow
      - typical
      - fast
    * - ``core_clk``
-     - 1.968
-     - 1.253
-     - 0.846
+     - 1.856
+     - 1.166
+     - 0.776
    * - ``apb_clk``
-     - 1.470
-     - 0.913
-     - 0.600
+     - 2.034
+     - 1.264
+     - 0.852
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 For example, at the slow corner the setup budget of ``obj_*`` becomes an input
-delay of 2.7 + 1.05 x 1.968 = 4.766 ns from the ``core_clk`` edge at the pin,
-and that of ``dec_*`` an output delay of 3.8 - 1.05 x 1.968 = 1.734 ns.
+delay of 2.7 + 1.05 x 1.856 = 4.649 ns from the ``core_clk`` edge at the pin,
+and that of ``dec_*`` an output delay of 3.8 - 1.05 x 1.856 = 1.851 ns.
 
 The views leave out the reset bounds. The block's constraints bound every path
 from ``core_rst_n`` by 7.5 ns (``set_max_delay``) and every path from
@@ -797,11 +803,11 @@ left for your path to the pin. The timer counts each reset input from the mean
 clock arrival at the registers (the reference of the port budgets), so the part
 inside the block includes that arrival, and on the path to the catch flop also the
 flop's recovery time; the wire and buffers from the pin to the catch flop alone
-take about 0.40 ns at the slow corner. At every corner the worst path from
+take about 0.38 ns at the slow corner. At every corner the worst path from
 ``core_rst_n`` is the one into a gate of the test-mode reset bypass, which takes
-3 to 9 ps more of the bound than the one to the catch flop.
+3 to 8 ps more of the bound than the one to the catch flop.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 .. list-table::
    :header-rows: 1
@@ -809,16 +815,16 @@ take about 0.40 ns at the slow corner. At every corner the worst path from
 
    * - Reset
      - Bound (ns)
-     - Inside the block, slow / typical / fast (ns), run signoff-5
+     - Inside the block, slow / typical / fast (ns), run signoff-7
      - Left to the chip at slow (ns)
    * - ``core_rst_n``
      - 7.5
-     - 2.70 / 1.70 / 1.13
-     - 4.80
+     - 2.56 / 1.59 / 1.05
+     - 4.94
    * - ``apb_rst_n``
      - 20
-     - 1.93 / 1.19 / 0.78
-     - 18.07
+     - 2.54 / 1.57 / 1.05
+     - 17.46
 
 The crossings between ``core_clk`` and ``apb_clk`` are bounded and closed inside
 the block, and no port path crosses, so the chip needs no exception for them.

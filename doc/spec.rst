@@ -14,10 +14,10 @@ Everything that you see at the ports and registers, with every encoding, is in
 the interface document. The design review table lists the faults found in this
 plan and the runs that cover them.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-The block is implemented flat, as the single level ``hodder_gtl``. At 39,548
-placed cells (run signoff-5, release 1.1; 1,778 of them tie cells, section
+The block is implemented flat, as the single level ``hodder_gtl``. At 39,164
+placed cells (run signoff-7, release 1.1; 1,778 of them tie cells, section
 *Tie cells*) and 13 macros, a hardened partition would add views, budgets and a
 flat-timing step and would save no run time.
 
@@ -105,7 +105,7 @@ because the mass compare moved to C9 and the table read-back is registered, and
 scan, the clock trees, the port buffers and repair add cells after synthesis. The
 measured size is as follows.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ measured size is as follows.
      - Planned
      - Measured, run signoff-3
      - Measured, run signoff-4 (release 1.0)
-     - Measured, run signoff-5 (release 1.1)
+     - Measured, run signoff-7 (release 1.1)
    * - Cells after synthesis
      - not estimated
      - 27,807
@@ -129,12 +129,12 @@ measured size is as follows.
      - about 30,000
      - 38,438
      - 45,769
-     - 39,548
+     - 39,164
    * - Standard-cell area, routed, without fill (um2)
      - about 618,000
      - 726,878
      - 781,843
-     - 750,164
+     - 737,911
    * - Macro area, 13 SRAMs (um2)
      - 951,133
      - 951,133
@@ -146,12 +146,12 @@ Cells added after synthesis, by kind
 
 ``scripts/cell_breakdown.py`` (``make cell-breakdown``) counts the cells of the
 final layout by the step that added them, against the synthesized netlist, and
-fails on a cell that no rule explains. In run signoff-5, 2,163 of the 27,868
+fails on a cell that no rule explains. In run signoff-7, 2,165 of the 27,868
 cells of the synthesized netlist were removed by repair (27,855 standard cells
 and 13 SRAMs), 6,757 kept flip-flops became scan flops, and the flow added the
 following; run signoff-4 (release 1.0) is beside it.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 .. list-table::
    :header-rows: 1
@@ -159,15 +159,16 @@ following; run signoff-4 (release 1.0) is beside it.
    * - Kind
      - Stage
      - Cells, signoff-4
-     - Cells, signoff-5
-   * - Clock tree: trunk, memory taps and delay cells of the tree stage
+     - Cells, signoff-7
+   * - Clock tree: trunk, memory taps, their repeaters and delay cells of the
+       tree stage
      - clock tree
      - 27
-     - 16
+     - 21
    * - Clock tree: the tree builder's buffers and inverters
      - clock tree
      - 2,025
-     - 1,872
+     - 2,072
    * - Clock tree: buffers on clock wires over 600 um
      - clock tree
      - 15
@@ -175,7 +176,7 @@ following; run signoff-4 (release 1.0) is beside it.
    * - Clock tree: delay cells on early leaves after routing
      - ECO
      - none
-     - 206
+     - 33
    * - Port buffers
      - clock tree
      - 265
@@ -183,15 +184,15 @@ following; run signoff-4 (release 1.0) is beside it.
    * - Repair of slew, load and fanout
      - placement, routing, ECO
      - 656, 414, 23
-     - 4,450, 382, 4
+     - 4,441, 385, 6
    * - Single inverters in place of the placement's inverter trees
      - placement
      - none
-     - 611
+     - 615
    * - Rebuffering of the timing-driven placement
      - placement
      - 7,097
-     - 366 (on trees with a port, left as they are)
+     - 409 (on trees with a port, left as they are)
    * - Tie cells
      - placement
      - 6,746, one for each tied input
@@ -199,21 +200,22 @@ following; run signoff-4 (release 1.0) is beside it.
    * - Setup repair: rebuffering and restructuring
      - clock tree
      - 2,251
-     - 2,280
+     - 2,345
    * - Hold buffers
      - clock tree, routing, ECO
      - 142, 479, 646
-     - 35, 894, 696
+     - 40, 299, 764
    * - Fill (not counted as placed cells)
      - routing, ECO
      - 102,769, 786
-     - 102,502, 1,656
+     - 103,930, 1,351
 
-With the 25,692 synthesized standard cells kept, that makes the 39,548 placed
-cells of run signoff-5. The release 1.1 goal of at most 36,000 is missed: the
-buffers that the transition, load and fanout limits need (about 6,200, of which
-936 to 1,157 on ``scan_en``, whose 6,900 loads the fanout limit of 8 splits) and
-about 1,600 hold cells remain (runs/release_1_1.rst).
+With the 25,690 synthesized standard cells kept, that makes the 39,164 placed
+cells of run signoff-7. The release 1.1 goal of at most 36,000 is still missed,
+because the buffers that the transition, load and fanout limits need and the
+1,103 hold cells remain. By the count of run signoff-5 those buffers were about
+6,200, of which 936 to 1,157 on ``scan_en``, whose 6,900 loads the fanout limit
+of 8 splits. The run record of release 1.1 gives the attempts.
 
 Data formats
 ------------
@@ -650,7 +652,7 @@ gate of their own on the free-running clock, because the cluster gate opens a
 cycle too late for the C2 capture. Its enable is the AND of the sequencer's
 issue valid and the cluster's enable flop, so one gate level lies between the
 flip-flops and the gate. Sign-off's gating check at the slow corner passes on
-it, with 4.38 ns of setup slack on the enable (run signoff-5; 4.08 ns in run signoff-4).
+it, with 4.43 ns of setup slack on the enable (run signoff-7; 4.08 ns in run signoff-4).
 
 The decision output registers are not gated. They clear from the early reset at
 the edge at which the core enters reset, and no enable flop could open a gate in
@@ -846,12 +848,12 @@ The present die keeps the first cut, a core of a 2,080 um square with a
 1,040 um notch. Its bounding box is 2,100 x 2,192 um, or 4,603,200 um2 (runs
 signoff-3 and signoff-4), which is 156,800 um2 (3.3%) under the goal.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 The rows of the present L cover 3,234,879 um2, and the routed cells and macros
-use 52.6% of them without fill (750,164 + 951,133 um2; the project's own
-utilization check, run signoff-5; 53.6% in run signoff-4), inside the check's
-band of 45% to 55%. Sign-off reports 39.3%, because it divides by the core's
+use 52.2% of them without fill (737,911 + 951,133 um2; the project's own
+utilization check, run signoff-7; 53.6% in run signoff-4), inside the check's
+band of 45% to 55%. Sign-off reports 39.1%, because it divides by the core's
 bounding rectangle of 4,323,987 um2 and not by the L.
 
 Regions
@@ -1144,12 +1146,13 @@ along it, which gives half of the current times the resistance. TopMetal1 has
 The estimate leaves a margin of almost two times, which covers the error of
 the power estimate.
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-On the routed layout of run signoff-5, sign-off measured a drop of 7.52 mV
-(0.63%) on VDD and 6.18 mV (0.52%) on VSS at the workload's 120.1 mW, with the
-worst point in the west leg near the corner square (7.50 and 6.11 mV at
-119.2 mW in run signoff-4). The grid was drawn by the
+On the routed layout of run signoff-7, sign-off measured a drop of 7.27 mV
+(0.61%) on VDD and 5.93 mV (0.49%) on VSS at the workload's 117.3 mW (7.50 and
+6.11 mV at 119.2 mW in run signoff-4). The worst point on VSS lies in the west
+leg near the corner square, as in run signoff-4, and that on VDD at the west
+edge of the north arm. The grid was drawn by the
 same script as now. These figures rest on the SRAMs' typical-corner Liberty and
 are estimates.
 
@@ -1159,15 +1162,18 @@ Clock tree
 
 ``core_clk`` enters at the notch's inner corner, the centre of the L. The trunk
 branches there, in three taps beside the root, to the corner square and to the
-two clusters; each branch's tree starts at the corner and is balanced on its
-own, the branches are evened by delay cells ahead of their taps, and leaf nets
-that end well before the rest get a delay cell. The targets at the slow corner
-are a register clock skew of at most 0.25 ns and a mean insertion delay of at
-most 2.0 ns, as sign-off reports them; the ECO stage keeps the routed tree to
-the skew target, and a clock driver that it resizes is kept only within it. The object pin
-registers hang from the top of the tree, which keeps their clock latency and so
-the hold fix on the 82 object inputs small. ``apb_clk`` has its own small tree on
-the west side.
+two clusters. Each branch's tree starts at the corner and is balanced on its
+own. The tree builder builds the register trees from buffers and inverters of at
+most eight times the smallest drive. These trees drive long upper nets from the
+corner, and with the largest cells the clock network drew 2.8 mW more (trials F4
+and P4). The branches are evened by delay cells ahead of their taps, and leaf
+nets that end well before the rest get a delay cell. The targets at the slow
+corner are a register clock skew of at most 0.25 ns and a mean insertion delay
+of at most 2.0 ns, as sign-off reports them. The ECO stage keeps the routed tree
+to the skew target, and a clock driver that it resizes is kept only within it.
+The object pin registers hang from the top of the tree, which keeps their clock
+latency and so the hold fix on the 82 object inputs small. ``apb_clk`` has its
+own small tree on the west side.
 
 Every SRAM is clocked about 0.9 ns before the registers that drive and capture
 it. The SRAM clock pins hang on memory taps at the corner, with that much less
@@ -1179,6 +1185,20 @@ least 0.83 ns. Without the lead about 2,800 delay cells would be needed on the
 SRAM inputs. The upper end keeps the input setup comfortable. The same lead adds
 its margin to every SRAM read path, where the 5.2 ns clock-to-output leaves
 little.
+
+The memory taps' trees are built after the register trees, in a build of their
+own from buffers and inverters of every size, so that the SRAMs at the far ends
+of the arms can still be clocked that early. The tree builder aims them at a
+clock transition of 0.18 ns, 60% of the 0.30 ns limit, because a memory tree
+aimed at the limit came out of routing at 0.44 ns (trial P8). It leaves each
+memory tap's own net as it is, and that net runs from the corner to the first
+buffers of the far trees. Every load of that net more than 450 um from its tap
+therefore gets a trunk buffer halfway to it (six in run signoff-7). Where an
+SRAM would still lead its capture registers by less than 0.87 ns, 0.02 ns above
+the window's lower end, every branch tap gets a delay cell. This makes all the
+registers later alike and keeps their skew. An SRAM that leads by more than
+about 1.03 ns is taken back towards 0.95 ns by delay cells ahead of its memory
+tap or at its clock pin.
 
 
 Timing budget
@@ -1282,8 +1302,9 @@ constraints:
        typical one in these cells, so every pin of the clock network is held
        to 0.30 ns at every corner, twice the typical bar. The registers' clock
        pins in the tree of run signoff-3 reached 0.16 ns at the slow corner.
-       The memory clock taps stand at the corner, and their trees are built
-       and buffered by the tree builder, which keeps them within the limit.
+       The memory clock taps stand at the corner. Their trees are aimed at
+       0.18 ns, 60% of the limit, and each tap's own net is buffered towards
+       its far loads (section *Clock tree*).
 
 Sign-off's electrical check holds every net to these limits at every corner,
 and its configuration names the data limit as ``max_slew_ns``, so that the
@@ -1474,7 +1495,7 @@ Figures
 =======
 
 These figures come from the runs named beside them, whose records are in
-``runs/``. The final layout is run signoff-5 (release 1.1, commit bf75522, RTL
+``runs/``. The final layout is run signoff-7 (release 1.1, commit f1189e5, RTL
 of commit 1262fed).
 
 .. list-table::
@@ -1488,11 +1509,11 @@ of commit 1262fed).
        about 30,000 and 5,900 planned. The frozen RTL has 6,772 flip-flops,
        because the mass compare moved to C9 and the read-back is registered.
    * - Cell area
-     - 493,688 um2 after synthesis (synth-1), 750,164 um2 routed without fill
-       (signoff-5; 781,843 in signoff-4), against 0.62 mm2 planned
+     - 493,688 um2 after synthesis (synth-1), 737,911 um2 routed without fill
+       (signoff-7; 781,843 in signoff-4), against 0.62 mm2 planned
    * - Outline side and notch
      - 2,080 and 1,040 um kept. The outline rule on the placed area gives a
-       side of 2,061 um (place-1), and the routed L is 52.6% used (signoff-5).
+       side of 2,061 um (place-1), and the routed L is 52.2% used (signoff-7).
    * - Stages added to the event path (E)
      - 1 at 12 and 16 units, 2 at 20 units (bench at commit 3ec5d39)
    * - Latency inside the contract
@@ -1503,18 +1524,18 @@ of commit 1262fed).
    * - Throughput
      - 32.00 cycles per event (bench at commit 3ec5d39)
    * - Clock-gating coverage
-     - 94.8% of 6,772 flip-flops, in two levels (final netlist, signoff-5)
+     - 94.8% of 6,772 flip-flops, in two levels (final netlist, signoff-7)
    * - Chain lengths
-     - 828 (six chains), 827 (two chains) and 135 (signoff-5)
+     - 828 (six chains), 827 (two chains) and 135 (signoff-7)
    * - SRAM clock lead
-     - 0.90 to 1.02 ns at the slow corner at the clock-tree stage (trial F4,
-       the layout of signoff-5)
+     - 0.87 to 1.00 ns at the slow corner at the end of the clock-tree stage
+       (signoff-7)
    * - Full-load power
-     - 53.5 mW of standard cells and 65.0 mW of SRAMs at the typical corner
-       (signoff-5; 52.5 mW of cells in signoff-4). The SRAM figure rests on the
+     - 50.7 mW of standard cells and 65.0 mW of SRAMs at the typical corner
+       (signoff-7; 52.5 mW of cells in signoff-4). The SRAM figure rests on the
        SRAMs' typical Liberty and is an estimate.
    * - Idle and partial-load power
-     - 7.7% and 27.2% of full-load standard-cell power (signoff-5)
+     - 8.0% and 27.6% of full-load standard-cell power (signoff-7)
    * - Static IR drop at 1.25 times full load
-     - 0.78% on VDD and 0.64% on VSS, an estimate for the same reason
-       (signoff-5)
+     - 0.75% on VDD and 0.61% on VSS, an estimate for the same reason
+       (signoff-7)

@@ -11,8 +11,8 @@ Cell area excludes the 13 macros (951,133 um2).
 
 ``signoff.csv`` is written by the sign-off command itself
 (``make signoff SIGNOFF_ARGS=--record``, which runs ``signoff run
-signoff/hodder_gtl.toml --record``) from run signoff-5 (release 1.1; from run
-signoff-4 before it), and its record check holds later runs to those figures. Runs up to signoff-3r were held to the
+signoff/hodder_gtl.toml --record``) from run signoff-7 (release 1.1; from run
+signoff-5, the first cut of release 1.1, and from run signoff-4 before it), and its record check holds later runs to those figures. Runs up to signoff-3r were held to the
 figures of signoff-3. From run route-2 on, the overflow column gives the tracks
 over the share of each layer that global routing keeps back, and it says when
 every such gcell edge still had free tracks.
@@ -189,4 +189,24 @@ every such gcell edge still had free tracks.
      - 3,278 over the kept-back share after repair, all with free tracks
      - 0
      - 750,164
+     - release_1_1.rst
+   * - trials P11 to P14
+     - 60e0362 flow (f1189e5 for P14) with the changes of release_1_1.rst
+     - final layout (P11, P12), global routing (P13, stopped) or clock tree (P14, stopped)
+     - +0.986 (P11), +0.930 (P12), flow's extraction
+     - 0
+     - +0.073 (fast, flow)
+     - 2,884 (P11), 3,266 (P12), 5,944 (P13, stopped)
+     - 0 where routed
+     - 737,911 (P11), 735,525 (P12)
+     - release_1_1.rst
+   * - signoff-7
+     - f1189e5, clean checkout, empty build folder (release 1.1)
+     - whole sign-off, SIGNOFF PASS (29 passed, 5 not applicable)
+     - +1.085
+     - 0
+     - +0.073 (fast)
+     - 2,894 over the kept-back share after repair, all with free tracks
+     - 0
+     - 737,911
      - release_1_1.rst

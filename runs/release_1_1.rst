@@ -11,15 +11,21 @@ Runs named here:
 
 * signoff-4: release 1.0's layout and whole sign-off (commit 790070c, clean
   checkout), as recorded in ``closing_signoff.rst``.
-* Trials T1, F1 to F4, C1 to C15 and P1 to P10: stages run in build folders of their own
+* Trials T1, F1 to F4, C1 to C15 and P1 to P14: stages run in build folders of their own
   from the commits' files with the changes described, judged at placement, at
   the clock-tree stage or at global routing. Trials C1 to C15 start from the
   placed database of run signoff-4 (run route-2, the same layout); trials T1 and
-  F1 to F4 start from the floorplan and place again; trials P1 to P10 start from
-  the placement of trial F4 or redo it with the same settings.
-* signoff-5: release 1.1's layout and whole sign-off, ``make signoff
+  F1 to F4 start from the floorplan and place again; trials P1 to P12 start from
+  the placement of trial F4 (the same as that of runs signoff-5 and signoff-6)
+  or redo it with the same settings; trial P13 places again; trial P14 starts
+  from the placement of run signoff-7, the same again.
+* signoff-5: the first layout of release 1.1 and its whole sign-off, ``make signoff
   THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit bf75522 with an
-  empty build folder.
+  empty build folder. Release 1.1 was first cut from it, at commit ee1b858.
+* signoff-7: release 1.1's layout and whole sign-off, with the clock trees of
+  trial P11: ``make final THREADS=8`` and then ``make signoff THREADS=8
+  SIGNOFF_ARGS=--record`` on a clean checkout of commit f1189e5 with an empty
+  build folder.
 * signoff-5r: ``signoff run signoff/hodder_gtl.toml --release`` on the layout of
   signoff-5, at commit ca6f057.
 * signoff-5r2: the same at the release commit ee1b858 (tag ``v1.1``), after
@@ -121,8 +127,8 @@ stops above 4,000).
      - 2,593
      - the baseline
    * - T1
-     - ties shared; placement keeps none of its own buffering
-       (``-keep_resize_below_overflow 0``)
+     - ties shared; placement keeps none of its own buffering (the
+       router's own placement option)
      - 36,474
      - 8,222 (stopped)
      - 4,000 fewer ties, but repair gave each tied SRAM input its own tie again,
@@ -272,6 +278,58 @@ over the capture registers; the specification's window is 0.85 to 1.2 ns.
      - 0.86 to 1.02
      - global routing of the same placement as signoff-6 went over its bound
        (4,766 tracks against 3,059); not carried further in this release
+   * - P11
+     - P8 with the memory trees aimed at a slew of 0.18 ns, 60% of the clock
+       limit (``PNR_MEMORY_CTS_OPTIONS``)
+     - 0.13
+     - 1.87
+     - 0.86 to 0.97
+     - the tree builder's own nets stayed within the limit, but it leaves the
+       memory tap's own net as it is: one tap drove 2 mm of wire to four
+       buffers, and after routing one buffer input read 0.37 ns against
+       0.30 ns, so the ECO stage stopped again
+   * - P11, second run
+     - a trunk buffer halfway to each load of a memory tap's net more than
+       450 um from the tap (six, on three taps)
+     - 0.13
+     - 1.87
+     - 0.87 to 1.00
+     - the release 1.1 settings, the layout of run signoff-7: global routing
+       2,884 tracks, ECO stage clean, flow's register skew 0.237 ns, setup
+       +0.986 ns at slow (flow's extraction)
+   * - P12
+     - P11 without setup repair at this stage where the worst slack already
+       meets its margin (+0.613 ns against 0.6 ns)
+     - 0.13
+     - 1.87
+     - 0.87 to 1.00
+     - 528 fewer cells and 0.18 mW less (Power below), but the ECO stage's
+       last round left a register skew of 0.262 ns (flow's extraction),
+       over the 0.25 ns target; not taken
+   * - P13
+     - P12 with the router's power pricing in placement, which lines the
+       registers up by their clocks
+     - 0.13
+     - 2.01
+     - 0.95 to 1.02
+     - the register trees' wire fell by 1.4% (285.7 against 289.7 mm), the
+       latency rose by 0.14 ns, and global routing went over its bound (5,944
+       tracks); not carried further
+   * - P14
+     - P11 with the ``apb_clk`` tree built alone, after the others, from
+       every cell size
+     - 0.12
+     - 2.08
+     - 1.18 (least)
+     - stopped before routing: built without the ``apb_clk`` tree beside
+       them, the register trees came out 0.13 to 0.25 ns later at every
+       branch (mean 2.08 ns, over the 2.0 ns target), and the ``apb_clk``
+       tree left a clock slew of 1.34 ns at a register; the cause was not
+       traced, and ``apb_clk`` keeps the register trees' cells
+
+The SRAM leads of trials up to P10 are those of the stage's log before repair;
+from P11 on they are those of the stage's end-of-stage report (for trial F4, the
+layout of run signoff-5, the report gives 0.93 to 1.02 ns).
 
 After routing, the extracted spread of trial F3 was 0.28 ns, with a few leaf
 nets well before the rest; the ECO stage now delays such leaves on the routed
@@ -332,120 +390,238 @@ check-power``) on the final layout of each trial, with the locked workload:
      - 28.34 / 12.10 / 10.17
      - 0.241
      - 39,064
+   * - P11, second run
+     - P4's register trees, with the memory trees of trial P11 (Clock tree
+       above); the layout of run signoff-7
+     - 50.71
+     - 28.33 / 12.13 / 10.25
+     - 0.237
+     - 39,164
+   * - P12
+     - P11 without setup repair at the clock-tree stage where the slack
+       already meets its margin
+     - 50.53
+     - 28.83 / 11.33 / 10.38
+     - 0.262
+     - 38,636
 
 The flops and logic together draw the same in release 1.0 and in every trial
-(40.4 to 40.8 mW): the flops of the next drive move the power of their output
-wires from the buffers that they replace to themselves, and power recovery
-found nothing to give back. The flops' own power is that of their clock pins,
-whose energy per edge in the cells' Liberty is flat over the clock slews that
-the tree gives (0.011 pJ from 0.02 to 0.33 ns), so it is fixed by the clock
-gating of the RTL. The clock network draws 0.7 to 1.1 mW more than in release
-1.0: the trees that start at the corner drive longer upper nets and the tree
-builder sized them up (97 buffers and 184 inverters of the largest drive,
-against 54 and 69), and the ECO stage's 206 trim cells add 0.4 mW. The target
-of 49.9 mW is 2.6 mW under release 1.0's figure. Building the register trees
-from cells of at most eight times the smallest drive (P4) took the clock
-network from 13.0 to 10.2 mW, 1.7 mW under release 1.0's, and the trim cells of
-the smallest drive (P6) saved only 0.04 mW more; but those trees clocked the far
-SRAMs too late, and neither cure tried (P8 to P10, Clock tree above) gave a
-layout that passed the flow's own checks, so release 1.1 keeps the trees of run
-signoff-5. The rest of the gap lies in the flops' clock pins, set by the clock
-gating of the RTL, which stays frozen in this release.
+(40.4 to 40.8 mW, 40.2 in P12): the flops of the next drive move the power of
+their output wires from the buffers that they replace to themselves, and power
+recovery found nothing to give back. The flops' energy per clock edge in the
+cells' Liberty is flat over the clock slews that the tree gives (0.011 pJ from
+0.02 to 0.33 ns), so the tree cannot lower it. The clock network of run
+signoff-5 drew 1.1 mW more than release 1.0's: the trees that start at the
+corner drive longer upper nets and the tree builder sized them up (97 buffers
+and 184 inverters of the largest drive, against 54 and 69), and the ECO
+stage's 206 trim cells added 0.4 mW. Building the register trees from cells of
+at most eight times the smallest drive (P4) took the clock network from 13.0 to
+10.2 mW, but clocked the far SRAMs too late; the memory trees of trial P11,
+built after the registers' from every cell size, aimed at a sharper slew and
+repeated towards the far SRAMs, keep the SRAMs in their window and the ECO
+stage clean, and release 1.1 now takes them (run signoff-7: 50.71 mW, 2.80 mW
+under run signoff-5 and 1.77 mW under release 1.0). The target of 49.9 mW
+stays 0.8 mW away; what is left is set by the workload and the RTL (Where the
+power goes, below).
+
+Where the power goes
+--------------------
+
+.. figure-from: signoff-7
+
+Written by ``make power-breakdown`` (``scripts/power_breakdown.py``) from the
+power check's netlist, parasitics and full-load activity of run signoff-7 (the
+clone's build folder, ``rel13_build``). The clock network is found by walking it
+from the clock ports, and its sum equals the timer's clock group.
+
+Full-load power of run signoff-7 by kind of cell
+------------------------------------------------
+
+Standard cells of ``rel13_build/final/final.def`` in the full-load workload's window (166473.8 to 178181.3 ns, 1561 cycles of 7.5 ns), typical corner, parasitics extracted from the routed layout, kinds as in the cell breakdown. The cells' sum is 50.71 mW, 0.001% from the timer's groups.
+
+====================================================================  ======  =============  ==============  ==========
+Kind                                                                   Cells  Internal (mW)  Switching (mW)  Total (mW)
+====================================================================  ======  =============  ==============  ==========
+synthesized flops (sg13g2_sdfrbpq_1)                                    6108          21.06            1.85       22.92
+clock tree: tree builder's buffers and inverters                        2072           2.61            6.69        9.30
+synthesized logic                                                      18766           1.93            3.96        5.89
+synthesized flops (sg13g2_sdfrbpq_2)                                     649           3.79            1.54        5.33
+repair buffers: slew, load and fanout                                   4832           0.63            2.78        3.42
+timing repair: setup rebuffering and restructuring                      2345           0.18            1.92        2.10
+repair: single inverters in place of the placement's inverter trees      615           0.05            0.55        0.60
+clock tree: trunk and delay cells (flow/cts.tcl)                          21           0.28            0.20        0.48
+synthesized clock gates                                                  152           0.24            0.13        0.37
+clock tree: delay cells on early leaves after routing (flow/eco.tcl)      33           0.06            0.03        0.10
+synthesized flops (sg13g2_dfrbpq_1)                                       15           0.08            0.00        0.08
+hold buffers                                                            1103           0.04            0.02        0.07
+port buffers (buffer_ports)                                              266           0.01            0.04        0.05
+repair buffers: timing-driven placement's rebuffering                    409           0.00            0.01        0.01
+tie cells, shared within the fanout and distance bounds                 1778           0.00            0.00        0.00
+fill                                                                  105281           0.00            0.00        0.00
+Total                                                                 144445          30.97           19.73       50.71
+of which in the clock network                                           2278           3.19            7.05       10.25
+====================================================================  ======  =============  ==============  ==========
+
+Clock activity of the flops of run signoff-7
+--------------------------------------------
+
+Rising clock edges and output changes of each block's flops in the same window, mean per flop and cycle. At least 68% of all clock edges change no flop output.
+
+============  =====  ===================  ======================  ==============================
+Block         Flops  Clock edges a cycle  Output changes a cycle  Flops clocked in 90% of cycles
+============  =====  ===================  ======================  ==============================
+u_cluster0     1445                 0.94                   0.343                            1381
+u_cluster1     1445                 0.94                   0.328                            1381
+u_seq           241                 0.73                   0.107                             177
+u_reduce        314                 0.47                   0.062                              83
+u_obj_in        139                 0.85                   0.083                             107
+u_object_rf    1639                 0.04                   0.012                              15
+u_apb           140                 0.25                   0.000                               0
+u_regs         1403                 0.02                   0.000                              23
+u_core_reset      3                 1.00                   0.000                               3
+u_apb_reset       3                 0.37                   0.000                               0
+Total          6772                 0.49                   0.155                            3170
+============  =====  ===================  ======================  ==============================
+
+The flops are 56% of the standard-cell power, and their clock pins and their
+output changes are the workload's: at full load the two clusters' pipelines
+load every cycle (2,762 of their 2,890 flops are clocked in over 90% of cycles,
+and a bit changes in about a third of the cycles), and the cells' energy per
+clock edge does not depend on the tree's slew. The clock network is the rest
+that the flow sets, 10.25 mW, most of it the switching of the register trees'
+wires and of the flops' clock pins (7.05 mW). The 49.9 mW target would need
+0.8 mW more off, for example a sixth of the trees' wire (290 mm by the tree
+builder's report at the clock-tree stage of run signoff-7); lining the registers up by their clocks in
+placement took 1.4% off it and did not route (trial P13). Clocking the
+pipelines' registers only when their data moves is a change of the RTL's clock
+gating, which stays frozen in this release.
 
 Release 1.0 and release 1.1
 ===========================
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-Figures of run signoff-4 (release 1.0) and run signoff-5 (release 1.1), each the
-whole sign-off of its layout from a clean checkout; sign-off's figures unless
-the row names the project's script. Slacks and clock figures are in ns at the
-slow corner, mode ``func``, unless named.
+Figures of run signoff-4 (release 1.0), run signoff-5 (the first cut of release
+1.1) and run signoff-7 (release 1.1), each the whole sign-off of its layout from
+a clean checkout; sign-off's figures unless the row names the project's script
+or a stage. Slacks and clock figures are in ns at the slow corner, mode
+``func``, unless named.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - signoff-4 (1.0)
-     - signoff-5 (1.1)
+     - signoff-5 (first cut)
+     - signoff-7 (1.1)
      - Target of 1.1
    * - Placed cells without fill and SRAMs
      - 45,769
      - 39,548
+     - 39,164
      - at most 36,000: missed
    * - of which tie cells / the placement's buffers / setup repair / hold cells
      - 6,746 / 7,097 / 2,251 / 1,267
      - 1,778 / 366 / 2,280 / 1,625
+     - 1,778 / 409 / 2,345 / 1,103
      -
    * - of which repair for the limits / clock tree cells
      - 1,093 / 2,067
      - 5,447 (with the 611 single inverters) / 2,094 (206 of them ECO trim)
+     - 5,447 (with the 615 single inverters) / 2,126 (33 of them ECO trim, 6 memory repeaters)
      -
    * - Cell area without fill (um2)
      - 781,843
      - 750,164
+     - 737,911
      -
    * - Utilization of the L, own script
      - 53.6%
      - 52.6%
+     - 52.2%
      - reported; outline goal met (4,603,200 um2)
    * - ``core_clk`` register skew
      - 0.635
      - 0.244
+     - 0.223
      - at most 0.25: met
    * - ``core_clk`` mean insertion delay
      - 2.300
      - 1.968
+     - 1.856
      - at most 2.0: met
+   * - ``apb_clk`` mean insertion delay
+     - —
+     - 1.470
+     - 2.034
+     -
+   * - SRAM leads over their capture registers, end of the clock-tree stage
+     - 0.77 to 1.02
+     - 0.93 to 1.02
+     - 0.87 to 1.00
+     - 0.85 to 1.2: met
    * - Port skew of ``core_clk``; clock slew at typical
      - 0.234; 69 ps
      - 0.087; 54 ps
+     - 0.076; 65 ps
      -
    * - Setup slack, ``func`` / ``shift``
      - +1.307 / +28.17
      - +1.062 / +28.14
+     - +1.085 / +28.16
      - at least +0.375 in ``func``: met
    * - Hold slack, slow / typical / fast
      - +0.239 / +0.133 / +0.069
+     - +0.240 / +0.135 / +0.073
      - +0.240 / +0.135 / +0.073
      - fast at least +0.05: met
    * - ``scan_en`` worst pin at slow (limit 0.75)
      - 0.699
      - 0.682
+     - 0.667
      - within the limit: met
    * - Standard-cell power at full load, own script (mW)
      - 52.48
      - 53.51
+     - 50.71
      - at most 49.9: missed
    * - Clock / flops / logic, own script (mW)
      - 11.89 / 27.50 / 13.09
      - 13.00 / 28.38 / 12.13
+     - 10.25 / 28.33 / 12.13
      -
    * - Idle and partial power, own script
      - 7.9% and 27.2%
      - 7.7% and 27.2%
+     - 8.0% and 27.6%
      - within 15% and 55%: met
    * - Power over the sustained window, sign-off (mW)
      - 119.2
      - 120.1
+     - 117.3
      -
    * - Static IR drop at full load, sign-off
      - 0.62% VDD, 0.51% VSS
      - 0.63% VDD, 0.52% VSS
+     - 0.61% VDD, 0.49% VSS
      -
    * - Static IR drop at 1.25 x full load, own script
      - 0.77% VDD, 0.63% VSS
      - 0.78% VDD, 0.64% VSS
+     - 0.75% VDD, 0.61% VSS
      -
    * - Wire length (mm); vias
      - 3,610; 369,894
      - 3,584; 356,442
+     - 3,602; 356,984
      -
    * - Global routing, tracks over the kept-back share
      - 2,593
      - 3,278
+     - 2,894
      - at most 4,000 (routing stage)
    * - DRC, LVS, router markers, antennas
+     - clean
      - clean
      - clean
      -
@@ -456,38 +632,94 @@ slow corner, mode ``func``, unless named.
 
 .. figure:: pictures/overview_signoff-5.png
 
-   Release 1.1, run signoff-5: macros, cell density and pins.
+   The first cut of release 1.1, run signoff-5: macros, cell density and pins.
 
-The final DEF of run signoff-5 has the checksum
-0a5444916e78e29492329bb83f2c72d5, the same as trial F4's, built earlier from
-the same settings.
+.. figure:: pictures/overview_signoff-7.png
+
+   Release 1.1, run signoff-7: macros, cell density and pins.
+
+The final DEF of run signoff-5 has the checksum 0a5444916e78e29492329bb83f2c72d5,
+the same as trial F4's, built earlier from the same settings; that of run
+signoff-7 has the checksum 3516383092106a594befcc7c3eb5b542, the same as the
+second run of trial P11, built at four threads where run signoff-7 used eight.
+
+The two layouts of release 1.1 share their placement; the clock trees and what
+follows them differ. The ``apb_clk`` tree, built from the register trees' smaller
+cells too, became 0.56 ns slower; no target bounds it.
 
 Sign-off of release 1.1
 =======================
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
-Run signoff-5 is a clean clone of commit bf75522 beside the lock, with an empty
-build folder, and the command
+Run signoff-7 is a clean clone of commit f1189e5 beside the lock, with an empty
+build folder, and the commands
 
 .. code-block:: text
 
+   make final THREADS=8
    make signoff THREADS=8 SIGNOFF_ARGS=--record
 
-which built the layout (synthesis to GDS) and ran the whole sign-off:
-SIGNOFF PASS, 29 checks passed, 5 not applicable (frozen, rebuilt, levels,
-faults, and record, which wrote ``runs/signoff.csv``). The project's own checks
-that ``make signoff`` runs after it passed on the same layout: floorplan and
-scan targets (utilization of the L 52.6%; 1,778 ties for 6,737 tied inputs,
-farthest input 37.9 um, bounds 8 and 60 um), clock gating (94.79% of 6,772
-flops in two levels), the scan shift of every chain, the four-state reset check
-of the RTL and the final netlist, power (53.51 mW of cells; idle 7.7%, partial
-27.2%), IR at 1.25 times full load (0.78% VDD, 0.64% VSS) and the clock gate
-enable checker (12 of 12 bench runs). ``make equiv EQUIV_STAGE=final`` proved
-the final netlist equal to the RTL (exit 0). ``make handoff check-handoff``
-then built every hand-off view and passed every check: 530 Liberty arcs at each
-corner, the largest differences from sign-off 42.6, 24.9 and 15.1 ps at slow,
-typical and fast, within tolerances of 59, 38 and 25 ps for ``core_clk``.
+The first built the layout (synthesis to GDS) and let its figures be read
+before the whole sign-off; the second found every stage's inputs unchanged and
+ran the whole sign-off: SIGNOFF PASS, 29 checks passed, 5 not applicable
+(frozen, rebuilt, levels, faults, and record, which wrote ``runs/signoff.csv``).
+The project's own checks that ``make signoff`` runs after it passed on the same
+layout: floorplan and scan targets (utilization of the L 52.2%; 1,778 ties for
+6,737 tied inputs, farthest input 35.3 um, bounds 8 and 60 um), clock gating
+(94.79% of 6,772 flops in two levels), the scan shift of every chain, the
+four-state reset check of the RTL and the final netlist, power (50.71 mW of
+cells; idle 8.0%, partial 27.6%), IR at 1.25 times full load (0.75% VDD, 0.61%
+VSS) and the clock gate enable checker (12 of 12 bench runs). ``make equiv
+EQUIV_STAGE=final`` proved the final netlist equal to the RTL (exit 0). ``make
+handoff check-handoff`` then built every hand-off view and passed every check:
+530 Liberty arcs at each corner, the largest differences from sign-off 39.5,
+25.2 and 14.1 ps at slow, typical and fast, within tolerances of 56, 35 and
+23 ps for ``core_clk``.
+
+Sign-off's verdict lines of run signoff-7 (its notes left out):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  placement    3 of 3 items passed, 48 s
+   PASS  grid         7 of 7 items passed, 100 s
+   PASS  antenna      1 of 1 items passed, 114 s
+   PASS  coverage     3 of 3 items passed, 146 s
+   PASS  crossings    8 of 8 items passed, 150 s
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  parasitics   3 of 3 items passed, 221 s
+   PASS  electrical   19 of 19 items passed, 221 s
+   PASS  slack        39 of 39 items passed, 252 s
+   PASS  corners      12 of 12 items passed, 254 s
+   PASS  macros       11 of 11 items passed, 262 s
+   PASS  constrained  19 of 19 items passed, 420 s
+   PASS  clocks       16 of 16 items passed, 421 s
+   PASS  exceptions   3 of 3 items passed, 421 s
+   PASS  sdc          23 of 23 items passed, 422 s
+   PASS  power        4 of 4 items passed, 654 s
+   PASS  routing      6 of 6 items passed, 742 s
+   PASS  gatesim      24 of 24 items passed, 798 s
+   PASS  rtl          7 of 7 items passed, 806 s
+   PASS  ir           2 of 2 items passed, 808 s
+   PASS  mutants      2 of 2 items passed, 968 s
+   PASS  lvs          11 of 11 items passed, 1164 s
+   PASS  drc          3 of 3 items passed, 2886 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hodder_gtl: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Run signoff-5, the first cut of release 1.1 (a clean clone of commit bf75522,
+``make signoff THREADS=8 SIGNOFF_ARGS=--record``), had given SIGNOFF PASS with
+the same checks, and its own checks and hand-off checks had passed too.
 
 Release 1.0 stays buildable: ``make final THREADS=8`` at commit 7ae4124, in a
 clean clone with an empty build folder, rebuilt a final DEF with run
@@ -496,7 +728,7 @@ signoff-4's checksum (4a66a2f89e0fa3a88eeb589c43b295f0).
 Timing of release 1.1
 =====================
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 Written by ``make timing-record`` (``scripts/timing_record.py``) from the sign-off run.
 
@@ -504,15 +736,15 @@ Figures from the sign-off run in ``full`` (``report.json``, and ``timing/func/CO
 
 Worst setup paths at slow_1p08V_125C:
 
-===============================================  ======================================================  =====  ==========  ====================
-Startpoint                                       Endpoint                                                Slack  Path group  Clocks
-===============================================  ======================================================  =====  ==========  ====================
-u_cluster0.u_pair_mass.angle_c6[0]$_DFF_P_       u_cluster0.channels[0].mass_copy_c7[40]$_DFF_P_/D       1.062  core_clk    core_clk to core_clk
-u_cluster0.u_pair_mass.angle_c6[0]$_DFF_P_       u_cluster0.channels[1].mass_copy_c7[40]$_DFF_P_/D       1.073  core_clk    core_clk to core_clk
-u_cluster1.u_pair_mass.angle_c6[3]$_DFF_P_       u_cluster1.channels[1].mass_copy_c7[40]$_DFF_P_/D       1.112  core_clk    core_clk to core_clk
-u_cluster1.channels[0].mass_copy_c7[37]$_DFF_P_  u_cluster1.units[0].u_unit.mass_saturated_c8$_DFF_P_/D  1.128  core_clk    core_clk to core_clk
-u_regs.access_address[15]$_DFF_P_                u_regs.response_data[5]$_DFF_P_/D                       1.141  core_clk    core_clk to core_clk
-===============================================  ======================================================  =====  ==========  ====================
+================================================  ======================================================  =====  ==========  ====================
+Startpoint                                        Endpoint                                                Slack  Path group  Clocks
+================================================  ======================================================  =====  ==========  ====================
+u_cluster1.channels[0].mass_copy_c7[36]$_DFF_P_   u_cluster1.units[0].u_unit.mass_saturated_c8$_DFF_P_/D  1.085  core_clk    core_clk to core_clk
+u_cluster1.u_pair_mass.pt_product_c6[15]$_DFF_P_  u_cluster1.channels[0].mass_copy_c7[40]$_DFF_P_/D       1.113  core_clk    core_clk to core_clk
+u_cluster0.u_pair_mass.angle_c6[8]$_DFF_P_        u_cluster0.channels[0].mass_copy_c7[40]$_DFF_P_/D       1.117  core_clk    core_clk to core_clk
+u_cluster0.u_pair_mass.angle_c6[8]$_DFF_P_        u_cluster0.channels[1].mass_copy_c7[40]$_DFF_P_/D       1.126  core_clk    core_clk to core_clk
+u_regs.access_address[14]$_DFF_P_                 u_regs.response_data[14]$_DFF_P_/D                      1.127  core_clk    core_clk to core_clk
+================================================  ======================================================  =====  ==========  ====================
 
 Worst hold paths at fast_1p32V_m40C:
 
@@ -528,75 +760,75 @@ u_regs.u_request_sync.stage1$_DFF_PP0_   u_regs.u_request_sync.stage2$_DFF_PP0_/
 
 Clock gate enables (GATE pins of sg13g2_slgcp_1). Level 1 gates sit on the root clock, level 2 gates behind one gate. Setup is at slow_1p08V_125C, hold at fast_1p32V_m40C.
 
-========  =============  =====  ======  ============================================  =====  ======================================
+========  =============  =====  ======  ============================================  =====  =====================================
 Clock     Level          Gates  Setup   Worst setup gate                              Hold   Worst hold gate
-========  =============  =====  ======  ============================================  =====  ======================================
-apb_clk   1              1      18.671  u_apb.u_held_gate.u_cell                      0.340  u_apb.u_held_gate.u_cell
-core_clk  1              20     4.378   u_cluster0.u_operand_gate.u_cell              0.293  u_regs.counters[2].u_count_gate.u_cell
-core_clk  2              131    1.886   u_regs.reduce_words[20].u_reduce_gate.u_cell  0.332  u_cluster0.u_stage3_gate.u_cell
-core_clk  cluster gates  2      5.041   u_cluster0.u_cluster_gate.u_cell              0.610  u_cluster1.u_cluster_gate.u_cell
-========  =============  =====  ======  ============================================  =====  ======================================
+========  =============  =====  ======  ============================================  =====  =====================================
+apb_clk   1              1      18.662  u_apb.u_held_gate.u_cell                      0.334  u_apb.u_held_gate.u_cell
+core_clk  1              20     4.431   u_cluster0.u_operand_gate.u_cell              0.283  u_cluster0.u_table_output_gate.u_cell
+core_clk  2              131    1.607   u_regs.reduce_words[38].u_reduce_gate.u_cell  0.338  u_cluster0.u_stage3_gate.u_cell
+core_clk  cluster gates  2      4.855   u_cluster0.u_cluster_gate.u_cell              0.744  u_cluster1.u_cluster_gate.u_cell
+========  =============  =====  ======  ============================================  =====  =====================================
 
 Slew of scan_en on its buffer tree. Sign-off's reports give the slew of the design's worst pin only, and the enable is held constant in both modes, so the final DEF was re-timed for this query with sign-off's parasitics, libraries and functional constraints as its timer held them (effective.sdc), less the case analysis on scan_en. Times are in ns.
 
-===============  ====  ==============  =====  =====  =====  ============
-Corner           Pins  Worst pin       Slew   Limit  Slack  Largest slew
-===============  ====  ==============  =====  =====  =====  ============
-slow_1p08V_125C  9603  rebuffer6747/A  0.682  0.750  0.068  0.682
-typ_1p20V_25C    9603  rebuffer6747/A  0.411  0.750  0.339  0.411
-fast_1p32V_m40C  9603  rebuffer6747/A  0.247  0.750  0.503  0.247
-===============  ====  ==============  =====  =====  =====  ============
+===============  ====  ====================================================  =====  =====  =====  ============
+Corner           Pins  Worst pin                                             Slew   Limit  Slack  Largest slew
+===============  ====  ====================================================  =====  =====  =====  ============
+slow_1p08V_125C  9649  u_object_rf.banks[1].u_bank_gate.u_cell/SCE           0.667  0.750  0.083  0.667
+typ_1p20V_25C    9649  u_object_rf.banks[0].words[5].u_word_gate.u_cell/SCE  0.399  0.750  0.351  0.399
+fast_1p32V_m40C  9649  u_object_rf.banks[0].words[5].u_word_gate.u_cell/SCE  0.241  0.750  0.509  0.241
+===============  ====  ====================================================  =====  =====  =====  ============
 
 Cells of release 1.1
 ====================
 
-.. figure-from: signoff-5
+.. figure-from: signoff-7
 
 Written by ``make cell-breakdown`` (``scripts/cell_breakdown.py``) from the final database.
 
-Cells of ``build/final/final.def`` by the step that added them, against the synthesized netlist. The stage is the first whose DEF holds the cell.
+Cells of ``rel13_build/final/final.def`` by the step that added them, against the synthesized netlist. The stage is the first whose DEF holds the cell.
 
 ====================================================================  =========  ======
 Kind                                                                  Stage      Cells
 ====================================================================  =========  ======
 SRAMs                                                                 synthesis      13
-synthesized cells kept                                                synthesis   25692
-clock tree: trunk and delay cells (flow/cts.tcl)                      cts            16
-clock tree: delay cells on early leaves after routing (flow/eco.tcl)  eco           206
-clock tree: tree builder's buffers and inverters                      cts          1872
+synthesized cells kept                                                synthesis   25690
+clock tree: trunk and delay cells (flow/cts.tcl)                      cts            21
+clock tree: delay cells on early leaves after routing (flow/eco.tcl)  eco            33
+clock tree: tree builder's buffers and inverters                      cts          2072
 port buffers (buffer_ports)                                           cts           266
-repair buffers: slew, load and fanout                                 place        4450
-repair buffers: slew, load and fanout                                 route         382
-repair buffers: slew, load and fanout                                 eco             4
-repair buffers: timing-driven placement's rebuffering                 place         366
-repair: single inverters in place of the placement's inverter trees   place         611
+repair buffers: slew, load and fanout                                 place        4441
+repair buffers: slew, load and fanout                                 route         385
+repair buffers: slew, load and fanout                                 eco             6
+repair buffers: timing-driven placement's rebuffering                 place         409
+repair: single inverters in place of the placement's inverter trees   place         615
 tie cells, shared within the fanout and distance bounds               place        1778
-timing repair: setup rebuffering and restructuring                    cts          2280
-hold buffers                                                          cts            35
-hold buffers                                                          route         894
-hold buffers                                                          eco           696
-fill                                                                  route      102502
-fill                                                                  eco          1656
+timing repair: setup rebuffering and restructuring                    cts          2345
+hold buffers                                                          cts            40
+hold buffers                                                          route         299
+hold buffers                                                          eco           764
+fill                                                                  route      103930
+fill                                                                  eco          1351
 clock tree: buffers on long clock wires                               -               0
 antenna diodes                                                        -               0
 tap cells                                                             -               0
-Total                                                                            143719
+Total                                                                            144458
 ====================================================================  =========  ======
 
-Synthesized netlist: 27868 cells, of which 2163 were removed (2081 in place, 82 in cts) and 25705 kept.
-Kept cells: 6757 flops swapped for scan flops, 622 others resized after the floorplan.
-Added and kept: 118014, added and later removed: 3651.
-Final layout: 143719 cells, 39548 placed cells without fill and SRAMs.
+Synthesized netlist: 27868 cells, of which 2165 were removed (2081 in place, 84 in cts) and 25703 kept.
+Kept cells: 6757 flops swapped for scan flops, 589 others resized after the floorplan.
+Added and kept: 118755, added and later removed: 3205.
+Final layout: 144458 cells, 39164 placed cells without fill and SRAMs.
 
 Release run
 ===========
 
 .. figure-from: signoff-5
 
-In the clean checkout of run signoff-5, brought to the release commit ee1b858
-(tag ``v1.1``; documents, records and the pending list differ from bf75522, the
-build inputs do not), ``make handoff check-handoff`` found its inputs unchanged
-and passed every check again, and
+The first cut of release 1.1: in the clean checkout of run signoff-5, brought to
+commit ee1b858 (then tagged ``v1.1``; documents, records and the pending list
+differ from bf75522, the build inputs do not), ``make handoff check-handoff``
+found its inputs unchanged and passed every check again, and
 
 .. code-block:: text
 
@@ -608,3 +840,8 @@ every figure of ``runs/signoff.csv`` measured again and equal). The project's
 own pending rows for the two missed targets of release 1.1 did not stop the
 release bars, which judge sign-off's own checks. The same command at commit
 ca6f057 (run signoff-5r) had given the same verdict.
+
+.. figure-from: signoff-7
+
+Release 1.1 as cut again from run signoff-7: the release run on its layout is
+recorded here once it has run.

@@ -3,13 +3,13 @@
 Hodder-GTL is the trigger-condition processor of a Level-1 global trigger chip in IHP SG13G2. It takes the
 24 candidate objects of an event on a 64-bit stream, runs a microcoded menu of up to 32 instructions on two
 clusters of eight condition units, and folds the results into a 64-bit algorithm word that leaves with the
-event number. It accepts one event every 32 cycles of its 133 MHz core clock. It is one flat block of 39,548
-placed cells and 13 SRAMs (run signoff-5, release 1.1) on an L-shaped outline around the chip's link receiver
+event number. It accepts one event every 32 cycles of its 133 MHz core clock. It is one flat block of 39,164
+placed cells and 13 SRAMs (run signoff-7, release 1.1) on an L-shaped outline around the chip's link receiver
 bank, and is configured over APB while stopped.
 
-![Macros, cell density and pins of the layout of run signoff-5](runs/pictures/overview_signoff-5.png)
+![Macros, cell density and pins of the layout of run signoff-7](runs/pictures/overview_signoff-7.png)
 
-The picture shows the SRAMs, the cell density and the pins by interface of the final layout of run signoff-5,
+The picture shows the SRAMs, the cell density and the pins by interface of the final layout of run signoff-7,
 release 1.1; release 1.0's (run signoff-4) is [runs/pictures/overview.png](runs/pictures/overview.png), and its
 routed layout [runs/pictures/final.png](runs/pictures/final.png). The specification is
 [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the notes
@@ -19,44 +19,56 @@ table is [doc/design_review.rst](doc/design_review.rst). Runs and their records 
 
 ## Release 1.1
 
-Release 1.1 is commit ee1b858, tagged `v1.1`. It keeps the RTL, bench, outline, pins, taps and targets of
-release 1.0 and changes the flow: tie cells are shared within derived bounds, the placement's own buffers are
-taken out once the cells stand so that repair buffers for the limits alone, the SRAMs' timing comes from the
-kit's own Liberty views, the clock tree starts every branch at the corner without a separate long-wire pass,
-and the ECO stage keeps the routed tree balanced. Its layout is that of run signoff-5, which `make signoff`
-built and signed off from a clean checkout of commit bf75522 with an empty build folder. Between bf75522 and
-the release commit, three commits tried smaller clock tree cells and two took them back (30a2345, ac5f492); the
-release commit differs from bf75522 in documents, records and the pending list only (`git diff bf75522 v1.1`). The comparison with release 1.0, figure by figure,
-and the trials behind the settings are in [runs/release_1_1.rst](runs/release_1_1.rst).
+Release 1.1 is the commit tagged `v1.1`. It keeps the RTL, bench, outline, pins, taps and targets of release 1.0
+and changes the flow: tie cells are shared within derived bounds, the placement's own buffers are taken out once
+the cells stand so that repair buffers for the limits alone, the SRAMs' timing comes from the kit's own Liberty
+views, the clock tree starts every branch at the corner without a separate long-wire pass, the register trees
+are built from cells of at most eight times the smallest drive while the SRAMs' trees are built after them from
+every size and repeated towards the far SRAMs, and the ECO stage keeps the routed tree balanced. Its layout is
+that of run signoff-7, which `make final` and then `make signoff` built and signed off from a clean checkout of
+commit f1189e5 with an empty build folder; the commits after f1189e5 change records, documents and the pending
+list only (`git diff f1189e5 v1.1 -- rtl tb flow tools constraints scripts signoff/hodder_gtl.toml`).
 
-| Target of release 1.1 | Limit | 1.0 (signoff-4) | 1.1 (signoff-5) | State |
-|---|---|---|---|---|
-| Placed cells without fill and SRAMs | at most 36,000 | 45,769 | 39,548 | **missed**, pending (below) |
-| `core_clk` register skew at slow, sign-off | at most 0.25 ns | 0.635 ns | 0.244 ns | met |
-| `core_clk` mean insertion delay at slow, sign-off | at most 2.0 ns | 2.300 ns | 1.968 ns | met |
-| SRAM clock lead over capture registers | 0.85 to 1.2 ns | 0.77 to 1.02 ns (clock stage) | 0.90 to 1.02 ns (clock stage) | met |
-| Standard-cell power at full load, own script | at most 49.9 mW | 52.5 mW | 53.5 mW | **missed**, pending (below) |
-| Idle and partial power | within 15% and 55% | 7.9% and 27.2% | 7.7% and 27.2% | met |
-| Setup at slow, `func` | at least +0.375 ns | +1.307 ns | +1.062 ns | met |
-| Hold at fast | at least +0.05 ns beyond the uncertainty | +0.069 ns | +0.073 ns | met |
-| Every target of 1.0 | as in the table below | met | met | met |
+Release 1.1 was first cut at commit ee1b858 from the layout of run signoff-5 (commit bf75522), whose clock trees
+drew 13.0 mW. The trials that followed (P11 to P14 in [runs/release_1_1.rst](runs/release_1_1.rst)) found the
+cause of the far SRAMs' late clock with the smaller tree cells (a memory tap's own net, 2 mm long, that the tree
+builder leaves unbuffered) and cured it, so release 1.1 is cut again from run signoff-7: 2.80 mW less
+standard-cell power, 384 fewer cells, the register skew 0.223 ns and the mean insertion delay 1.856 ns. The
+comparison with release 1.0 and with the first cut, figure by figure, and the trials behind the settings are in
+[runs/release_1_1.rst](runs/release_1_1.rst).
+
+| Target of release 1.1 | Limit | 1.0 (signoff-4) | first cut (signoff-5) | 1.1 (signoff-7) | State |
+|---|---|---|---|---|---|
+| Placed cells without fill and SRAMs | at most 36,000 | 45,769 | 39,548 | 39,164 | **missed**, pending (below) |
+| `core_clk` register skew at slow, sign-off | at most 0.25 ns | 0.635 ns | 0.244 ns | 0.223 ns | met |
+| `core_clk` mean insertion delay at slow, sign-off | at most 2.0 ns | 2.300 ns | 1.968 ns | 1.856 ns | met |
+| SRAM clock lead over capture registers, end of the clock-tree stage | 0.85 to 1.2 ns | 0.77 to 1.02 ns | 0.93 to 1.02 ns | 0.87 to 1.00 ns | met |
+| Standard-cell power at full load, own script | at most 49.9 mW | 52.5 mW | 53.5 mW | 50.7 mW | **missed**, pending (below) |
+| Idle and partial power | within 15% and 55% | 7.9% and 27.2% | 7.7% and 27.2% | 8.0% and 27.6% | met |
+| Setup at slow, `func` | at least +0.375 ns | +1.307 ns | +1.062 ns | +1.085 ns | met |
+| Hold at fast | at least +0.05 ns beyond the uncertainty | +0.069 ns | +0.073 ns | +0.073 ns | met |
+| Every target of 1.0 | as in the table below | met | met | met | met |
+
+Sign-off's own figure `clock_latency_ns` is the larger of the two clocks' mean register arrivals: in run
+signoff-7 that is `apb_clk`'s, 2.034 ns at slow (1.470 ns in run signoff-5), since its tree is built from the
+same smaller cells; `core_clk`'s, which the target names, is 1.856 ns.
 
 Two targets of 1.1 are missed, and `signoff/pending` lists them as the project's own rows:
 
-* Placed cells: 39,548 against 36,000. Tie cells fell from 6,746 to 1,778 and the placement's own buffers from
-  7,097 to 366, but repair for the limits (5,447 cells: the libraries' fanout limit of 8, with 936 to 1,157
-  buffers on `scan_en` alone, and the 0.75 ns transition limit on a 2.2 mm die with flops of the smallest
-  drive) and 1,625 hold cells remain. Three attempts are recorded: placement without its own buffering (trial
-  T1, not routable), flops of the next drive in place of single buffers (F1), and the placement's buffers taken
-  out after placement (F3, and F4, the release settings).
-* Standard-cell power: 53.5 mW against 49.9 mW, up from 52.5 mW in release 1.0. The flops and the logic draw
-  together what they drew in release 1.0; the clock network draws 1.1 mW more, since the trees that start at the
-  corner drive longer upper nets with larger cells, and the ECO stage's trim cells add 0.4 mW. Trees built from
-  cells of at most eight times the smallest drive took the clock network to 10.2 mW and the whole to 50.6 mW
-  (trial P4), but clocked the far SRAMs too late; neither cure tried gave a layout that passed the flow's own
-  checks (trials P8 to P10; run signoff-6 stopped in the ECO stage), so release 1.1 keeps the trees of run
-  signoff-5. The rest of the gap lies in the flops' clock pins, set by the RTL's clock gating, and the RTL stays
-  frozen in this release.
+* Placed cells: 39,164 against 36,000. Tie cells fell from 6,746 to 1,778 and the placement's own buffers from
+  7,097 to 409, but repair for the limits (5,447 cells: the libraries' fanout limit of 8, whose largest tree is `scan_en`'s with 936
+  buffers in release 1.0's placement, and the 0.75 ns transition limit on a 2.2 mm die with flops of the smallest drive) and 1,103
+  hold cells remain. Three attempts are recorded: placement without its own buffering (trial T1, not routable),
+  flops of the next drive in place of single buffers (F1), and the placement's buffers taken out after placement
+  (F3, and F4, the release settings); trial P12 (no setup repair at the clock-tree stage) saved 528 more cells but
+  left the register skew over its target.
+* Standard-cell power: 50.7 mW against 49.9 mW (52.5 mW in release 1.0, 53.5 mW in the first cut). The clock
+  network now draws 10.25 mW (13.0 in the first cut, 11.9 in release 1.0). Of the rest, the 6,772 flops draw
+  28.3 mW: at full load the two clusters' pipelines load every cycle (2,762 of their 2,890 flops are clocked in
+  over 90% of cycles, and a bit changes in about a third of them), and the flops' energy per edge does not depend
+  on the tree's slew, so the gap lies in the workload and the frozen RTL's clock gating (power by kind of cell in
+  [runs/release_1_1.rst](runs/release_1_1.rst), section Where the power goes). Trial P12 reached 50.5 mW, and the
+  router's power pricing in placement (trial P13) did not route.
 
 ## Release 1.0
 
@@ -73,50 +85,49 @@ documents only.
 
 ## Status
 
-Release 1.1 is **signed off**, with two of its own targets missed and listed. Run signoff-5, the whole
-sign-off of the layout that `make signoff` built from a clean checkout of commit bf75522 with an empty build
-folder, ended with SIGNOFF PASS (29 checks passed, 5 not applicable: frozen, rebuilt, levels, faults and record,
-which wrote `runs/signoff.csv`), and the project's own checks that `make signoff` runs after it all pass on the
-same layout, as do the checks of the hand-off views. The release run, `signoff run signoff/hodder_gtl.toml
---release` on the same layout at the release commit ee1b858 (run signoff-5r2), gave SIGNOFF PASS with 30 checks
-passed, every release bar and the record check included ([runs/release_1_1.rst](runs/release_1_1.rst)). Later
-commits add the release run's record and documents only. The release 1.1 targets for placed cells and standard-cell
-power are missed and stand in `signoff/pending` (section Release 1.1); every other target is met.
+Release 1.1 is **signed off**, with two of its own targets missed and listed. Run signoff-7, the whole
+sign-off of the layout that `make final` and `make signoff` built from a clean checkout of commit f1189e5 with an
+empty build folder, ended with SIGNOFF PASS (29 checks passed, 5 not applicable: frozen, rebuilt, levels, faults
+and record, which wrote `runs/signoff.csv`), and the project's own checks that `make signoff` runs after it all
+pass on the same layout, as do the checks of the hand-off views. The release runs, `signoff run signoff/hodder_gtl.toml --release`, are recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst) (section Release run). The release 1.1 targets for
+placed cells and standard-cell power are missed and stand in `signoff/pending` (section Release 1.1); every other
+target is met.
 
-Every figure below comes from run signoff-5 unless the row names another run. Power and IR figures rest on the
+Every figure below comes from run signoff-7 unless the row names another run. Power and IR figures rest on the
 SRAMs' typical-corner Liberty, which has one energy per access, so they are estimates.
 
 | Target | Limit | Measured | Run | Checked by | State |
 |---|---|---|---|---|---|
-| Throughput | 32 cycles per event | 32.0 | signoff-5 | sign-off goals | met |
-| Latency inside the contract | at most 52 cycles | 48 worst, 46 in the workload | signoff-5 | sign-off goals | met |
-| Outline | die area at most 4,760,000 um2 | 4,603,200 um2 (2,100 x 2,192 um) | signoff-5 | sign-off goals | met |
-| Utilization of the L | 50%, within 5 points | 52.6% routed, without fill | signoff-5 | own script | met |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0; release 1.1: >= +0.375 ns in `func` | +1.062 (func), +28.14 (shift) ns | signoff-5 | sign-off slack | met |
-| Hold, every corner | WNS >= 0 | +0.240 ns at slow, +0.073 ns at fast | signoff-5 | sign-off slack | met |
-| Hold target of the ECO stage | 0.05 ns beyond the uncertainty | +0.073 ns at fast (0.043 before the ECO stage, flow's extraction) | signoff-5 | sign-off slack, ECO report | met |
-| Transitions | 0.75 ns data and static, 0.30 ns clock, every corner | no violation; `scan_en` worst pin 0.682 ns at slow | signoff-5 | sign-off electrical, own timing record | met |
-| Capacitance, fanout, port buffers | Liberty and SDC limits | no violation | signoff-5 | sign-off electrical | met |
-| Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | 54 ps; 0.087 ns | signoff-5 | sign-off clocks | met |
-| `core_clk` register skew and mean insertion delay at slow | at most 0.25 ns and 2.0 ns | 0.244 ns and 1.968 ns | signoff-5 | sign-off clocks figures | met |
-| Placed cells without fill and SRAMs | at most 36,000 | 39,548 | signoff-5 | sign-off size figure, own cell breakdown | **missed**, pending |
-| Standard-cell power at full load | at most 49.9 mW | 53.5 mW | signoff-5 | own script | **missed**, pending |
-| Clock gating | >= 92% of flops, two levels | 94.8% of 6,772 flops, two levels | signoff-5 | own script, final netlist | met |
-| Clock gate enables | open only when the specification says | no assertion fired in 12 runs | signoff-5 (`make sim-gates`) | own checker, four-state simulator | met |
-| Memory enables | none selected when idle or in a disabled cluster | no assertion fired in any bench run | signoff-5 | RTL assertions, sign-off bench | met |
-| Idle power | <= 15% of full load | 7.7% (4.14 of 53.5 mW of cells) | signoff-5 | own script, final netlist | met |
-| Partial-load power | <= 55% of full load | 27.2% (14.6 of 53.5 mW of cells) | signoff-5 | own script, final netlist | met |
-| Static IR drop | <= 2% per rail at 1.25 x full load | 0.78% VDD, 0.64% VSS | signoff-5 | own script | met |
-| Static IR drop at full load | <= 1.6% per rail | 0.63% VDD, 0.52% VSS at 120.1 mW | signoff-5 | sign-off ir | met |
-| Pins, taps, macros, notch, layers, ties | as specified; ties at most 8 inputs within 60 um | all pass; 1,778 ties, farthest input 37.9 um | signoff-5 | own script, sign-off placement, macros, routing | met |
-| Scan chains | 8 core chains within one flop, one APB chain | 828 x 6, 827 x 2, 135, each shifted clean | signoff-5 | own scan-shift simulation | met |
-| Reset | no control output unknown after reset | none unknown, RTL and final netlist | signoff-5 | own four-state simulation | met |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | 12 of 12 runs; 100% and 100%; 28 of 30 and 18 of 20 | signoff-5 | sign-off bench, coverage, mutants | met |
-| Equivalence | final netlist equal to the RTL | proved; 6,667 of 6,772 registers by sign-off's comparison, the rest on its random runs | signoff-5 | sign-off equiv and rtl, own equivalence job | met |
-| Routing, antennas | clean | 0 router markers, 0 antenna violations | signoff-5 | sign-off routing, antenna | met |
-| Global routing | usual layer adjustment, no edge short of tracks, at most 4,000 tracks over the kept-back share | 3,651 tracks over the share before repair and 3,278 after, all with free tracks | signoff-5 (route stage) | routing stage | met |
-| DRC, LVS | clean, no waiver | DRC clean (main and extra rules), LVS clean | signoff-5 | sign-off drc, lvs | met |
-| Hand-off views | each built and checked | all six built and checked; Liberty arcs within 43, 25 and 15 ps of sign-off at slow, typical and fast | signoff-5 | `make check-handoff` | met |
+| Throughput | 32 cycles per event | 32.0 | signoff-7 | sign-off goals | met |
+| Latency inside the contract | at most 52 cycles | 48 worst, 46 in the workload | signoff-7 | sign-off goals | met |
+| Outline | die area at most 4,760,000 um2 | 4,603,200 um2 (2,100 x 2,192 um) | signoff-7 | sign-off goals | met |
+| Utilization of the L | 50%, within 5 points | 52.2% routed, without fill | signoff-7 | own script | met |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0; release 1.1: >= +0.375 ns in `func` | +1.085 (func), +28.16 (shift) ns | signoff-7 | sign-off slack | met |
+| Hold, every corner | WNS >= 0 | +0.240 ns at slow, +0.073 ns at fast | signoff-7 | sign-off slack | met |
+| Hold target of the ECO stage | 0.05 ns beyond the uncertainty | +0.073 ns at fast (0.020 before the ECO stage, flow's extraction) | signoff-7 | sign-off slack, ECO report | met |
+| Transitions | 0.75 ns data and static, 0.30 ns clock, every corner | no violation; `scan_en` worst pin 0.667 ns at slow | signoff-7 | sign-off electrical, own timing record | met |
+| Capacitance, fanout, port buffers | Liberty and SDC limits | no violation | signoff-7 | sign-off electrical | met |
+| Clock slew and port skew | 150 ps at typical; port registers within 0.5 ns | 65 ps; 0.076 ns | signoff-7 | sign-off clocks | met |
+| `core_clk` register skew and mean insertion delay at slow | at most 0.25 ns and 2.0 ns | 0.223 ns and 1.856 ns | signoff-7 | sign-off clocks figures | met |
+| Placed cells without fill and SRAMs | at most 36,000 | 39,164 | signoff-7 | sign-off size figure, own cell breakdown | **missed**, pending |
+| Standard-cell power at full load | at most 49.9 mW | 50.7 mW | signoff-7 | own script | **missed**, pending |
+| Clock gating | >= 92% of flops, two levels | 94.8% of 6,772 flops, two levels | signoff-7 | own script, final netlist | met |
+| Clock gate enables | open only when the specification says | no assertion fired in 12 runs | signoff-7 (`make sim-gates`) | own checker, four-state simulator | met |
+| Memory enables | none selected when idle or in a disabled cluster | no assertion fired in any bench run | signoff-7 | RTL assertions, sign-off bench | met |
+| Idle power | <= 15% of full load | 8.0% (4.04 of 50.7 mW of cells) | signoff-7 | own script, final netlist | met |
+| Partial-load power | <= 55% of full load | 27.6% (14.0 of 50.7 mW of cells) | signoff-7 | own script, final netlist | met |
+| Static IR drop | <= 2% per rail at 1.25 x full load | 0.75% VDD, 0.61% VSS | signoff-7 | own script | met |
+| Static IR drop at full load | <= 1.6% per rail | 0.61% VDD, 0.49% VSS at 117.3 mW | signoff-7 | sign-off ir | met |
+| Pins, taps, macros, notch, layers, ties | as specified; ties at most 8 inputs within 60 um | all pass; 1,778 ties, farthest input 35.3 um | signoff-7 | own script, sign-off placement, macros, routing | met |
+| Scan chains | 8 core chains within one flop, one APB chain | 828 x 6, 827 x 2, 135, each shifted clean | signoff-7 | own scan-shift simulation | met |
+| Reset | no control output unknown after reset | none unknown, RTL and final netlist | signoff-7 | own four-state simulation | met |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, mutant bars | 12 of 12 runs; 100% and 100%; 28 of 30 and 18 of 20 | signoff-7 | sign-off bench, coverage, mutants | met |
+| Equivalence | final netlist equal to the RTL | proved; 6,668 of 6,772 registers by sign-off's comparison, the rest on its random runs | signoff-7 | sign-off equiv and rtl, own equivalence job | met |
+| Routing, antennas | clean | 0 router markers, 0 antenna violations | signoff-7 | sign-off routing, antenna | met |
+| Global routing | usual layer adjustment, no edge short of tracks, at most 4,000 tracks over the kept-back share | 2,884 tracks over the share before repair and 2,894 after, all with free tracks | signoff-7 (route stage) | routing stage | met |
+| DRC, LVS | clean, no waiver | DRC clean (main and extra rules), LVS clean | signoff-7 | sign-off drc, lvs | met |
+| Hand-off views | each built and checked | all six built and checked; Liberty arcs within 40, 25 and 14 ps of sign-off at slow, typical and fast | signoff-7 | `make check-handoff` | met |
 
 ## Hand-off views
 
@@ -157,41 +168,49 @@ redone only when the content of its inputs changes.
 
 ## Open items and known weaknesses
 
-Two targets of release 1.1 are open and listed in `signoff/pending`: placed cells (39,548 against 36,000) and
-standard-cell power at full load (53.5 mW against 49.9 mW); their causes and attempts are in section Release 1.1
+Two targets of release 1.1 are open and listed in `signoff/pending`: placed cells (39,164 against 36,000) and
+standard-cell power at full load (50.7 mW against 49.9 mW); their causes and attempts are in section Release 1.1
 and in [runs/release_1_1.rst](runs/release_1_1.rst). These weaknesses are known and written down:
 
-* Some margins stay small: the register skew of 0.244 ns is 6 ps inside its target of 0.25 ns, and the ECO
-  stage reaches it with 206 delay cells on early clock leaves after routing, which cost about 0.4 mW; hold at the
-  fast corner is 0.073 ns against the ECO stage's target of 0.05 ns; the worst `scan_en` pin reaches 0.682 ns
-  against its limit of 0.75 ns at the slow corner (run signoff-5).
-* Release 1.1 draws 1.0 mW more standard-cell power than release 1.0: its clock trees start at the corner and
-  the tree builder drives their longer upper nets with larger cells.
-* Hold repair adds 1,625 cells (1,267 in release 1.0), most after global routing, where the fast corner's hold
+* Some margins stay small: hold at the fast corner is 0.073 ns against the ECO stage's target of 0.05 ns; the
+  worst `scan_en` pin reaches 0.667 ns against its limit of 0.75 ns at the slow corner; the register skew of
+  0.223 ns is 27 ps inside its target of 0.25 ns (run signoff-7).
+* The SRAMs lead their capture registers by 0.866 to 1.000 ns at the end of the clock-tree stage, 0.016 ns above
+  the window's lower end of 0.85 ns at the nearest, and under the flow's own floor of 0.87 ns: the floor is
+  applied before each memory tap's trim towards 0.95 ns, which can lower a lead again (0.853 ns at the least in
+  the stage's log, before repair). No later stage measures the leads again; sign-off's hold checks at the SRAM
+  inputs pass at every corner.
+* `apb_clk`'s tree is built from the same smaller cells as the register trees, and its mean insertion delay rose
+  from 1.470 ns (run signoff-5) to 2.034 ns at slow; sign-off's figure `clock_latency_ns`, the larger of the two
+  clocks', reports it. No target bounds `apb_clk`'s latency, its port registers lie within 0.014 ns of their
+  mean, and the APB budgets of the integration notes count from it. Built alone from every cell size (trial
+  P14), it left a clock slew of 1.34 ns at a register and the register trees came out later, over their 2.0 ns
+  target; the cause was not traced.
+* Hold repair adds 1,103 cells (1,267 in release 1.0), most after global routing, where the fast corner's hold
   drops by up to 0.2 ns against the clock-tree stage's estimate.
 * The power and IR figures rest on the SRAMs' typical-corner Liberty and are estimates.
-* Sign-off's comparison with the RTL proves 6,667 of 6,772 registers' next states; the other 105, the
+* Sign-off's comparison with the RTL proves 6,668 of 6,772 registers' next states; the other 104, the
   pair-mass copies of the unit channels (`mass_copy_c7`), rest on its random runs because its solver does not
   decide them, though the project's equivalence job proves the whole final netlist equal to the RTL (run
-  signoff-5, `make equiv EQUIV_STAGE=final`, exit 0).
+  signoff-7, `make equiv EQUIV_STAGE=final`, exit 0).
 * Four mutants survive in sign-off's count, which still passes its bars (28 of 30 and 18 of 20): the first
   stage of the link synchronizer that is never reset, which no port can show (its reason is in the sign-off
   configuration); a unit clock gate that opens more often, which the clock gate enable checker catches
   (`make sim-gates`) but which sign-off's bench, running on the ports only, cannot; a write enable that the fix
   of the test-mode reset made redundant; and a lookup SRAM's read enable held during its own writes, which
   changes only the SRAM's pins while the block is stopped, and which sign-off set aside as such in run bench-2
-  but counted as a survivor in runs signoff-4, signoff-4r and signoff-5
+  but counted as a survivor in runs signoff-4, signoff-4r, signoff-5 and signoff-7
   ([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/closing_signoff.rst](runs/closing_signoff.rst)).
 * After a core reset released with `test_mode` at 1, the gates of the clusters, sequencer, register-file banks
   and reduction stage still open once at the first edge; they load no register that a port shows.
 * Each cluster's operand-register gate takes its enable through an AND of two flip-flops (issue valid and
-  cluster enable), not straight from one flip-flop as the plan asks. Its enable keeps 4.38 ns of setup slack at
-  the slow corner (run signoff-5).
-* Global routing keeps the kit's usual share of each layer back and still reports 3,278 tracks over that share
-  after repair, all on gcell edges with free tracks; detailed routing ends clean (run signoff-5). Placed without
+  cluster enable), not straight from one flip-flop as the plan asks. Its enable keeps 4.43 ns of setup slack at
+  the slow corner (run signoff-7).
+* Global routing keeps the kit's usual share of each layer back and still reports 2,894 tracks over that share
+  after repair, all on gcell edges with free tracks; detailed routing ends clean (run signoff-7). Placed without
   the room of the placement's own buffers, the logic gathered at the west arm's channel mouths and went over by
   7,613 tracks (trial T1), so the flow keeps that room and takes the buffers out afterwards.
-* 366 buffers and inverters of the timing-driven placement remain: buffers that buffer removal refused (next to
+* 409 buffers and inverters of the timing-driven placement remain: buffers that buffer removal refused (next to
   ports or constrained) and inverter trees that reach a port, which the flow leaves as they are.
-* Sign-off reports utilization over the rectangle of the core (39.3%); the project's own check measures it over
-  the L (52.6%), which is the figure in the table.
+* Sign-off reports utilization over the rectangle of the core (39.1%); the project's own check measures it over
+  the L (52.2%), which is the figure in the table.

@@ -210,3 +210,23 @@ every such gcell edge still had free tracks.
      - 0
      - 737,911
      - release_1_1.rst
+   * - signoff-8
+     - 3572b2f, release 1.1, clean checkout, empty build folder
+     - whole sign-off, SIGNOFF PASS (29 passed, 5 not applicable); the final DEF of signoff-7
+     - +1.085
+     - 0
+     - +0.073 (fast)
+     - 2,894 over the kept-back share after repair, all with free tracks
+     - 0
+     - 737,911
+     - release_1_1.rst
+   * - signoff-8r
+     - 3572b2f (layout of signoff-8)
+     - release sign-off, SIGNOFF PASS (30 passed, record included)
+     - +1.085
+     - 0
+     - +0.073 (fast)
+     - 2,894 over the kept-back share after repair, all with free tracks
+     - 0
+     - 737,911
+     - release_1_1.rst

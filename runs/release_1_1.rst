@@ -30,6 +30,11 @@ Runs named here:
   signoff-5, at commit ca6f057.
 * signoff-5r2: the same at the release commit ee1b858 (tag ``v1.1``), after
   ``make handoff check-handoff`` there.
+* signoff-8: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
+  checkout of the release commit 3572b2f with an empty build folder, on a new
+  machine; the same final DEF as run signoff-7.
+* signoff-8r: ``signoff run signoff/hodder_gtl.toml --release`` on the layout of
+  signoff-8, at commit 3572b2f, after ``make handoff check-handoff`` there.
 * signoff-6: ``make signoff`` on a clean checkout of commit 60e0362, which built
   the register trees from smaller cells (trial P8 below); it stopped in the ECO
   stage on a memory clock net over its transition limit, and the flow went back
@@ -843,5 +848,44 @@ ca6f057 (run signoff-5r) had given the same verdict.
 
 .. figure-from: signoff-7
 
-Release 1.1 as cut again from run signoff-7: the release run on its layout is
-recorded here once it has run.
+Release 1.1 as cut again from run signoff-7, at commit 3572b2f (tag ``v1.1``;
+its build inputs are those of f1189e5, with records, documents and the pending
+list changed). The release run was made on a new machine, from a clean checkout
+of 3572b2f with an empty build folder, in three steps:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_ARGS=--record
+   make handoff check-handoff THREADS=8
+   signoff run signoff/hodder_gtl.toml --release --out build/signoff/release -j 8
+
+* Run signoff-8, the first step: the flow rebuilt the layout from synthesis
+  on, and its final DEF has the checksum of run signoff-7's
+  (``3516383092106a594befcc7c3eb5b542``), so every figure of run signoff-7
+  stands for it. The whole sign-off gave SIGNOFF PASS, 29 checks passed and 5
+  not applicable (frozen, rebuilt, levels, faults, and record, which wrote
+  ``runs/signoff.csv`` again with no change to the committed file), and the
+  project's own checks that ``make signoff`` runs after it all passed.
+* The second step wrote the six hand-off views and passed every check: the
+  Liberty arcs lay within 39.5, 25.2 and 14.1 ps of sign-off's port timing at
+  slow, typical and fast (tolerances 56, 35 and 23 ps for ``core_clk``).
+* Run signoff-8r, the third step: SIGNOFF PASS, 30 checks passed and 4 not
+  applicable (frozen, rebuilt, levels, faults), the record check included (20
+  of 20 items: every figure of ``runs/signoff.csv`` measured again and equal).
+
+The last lines of run signoff-8r's log:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hodder_gtl: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The mutant check drew the same mutants in runs signoff-8 and signoff-8r and
+caught 29 of 30 (one more proved equivalent and one set aside by rule) and 18 of
+20 control mutants (two proved equivalent), against 28 of 30 and 18 of 20 in
+run signoff-7 on the same layout; the survivors named were the link
+synchronizer's first stage (never reset), the write enable that the test-mode
+reset fix made redundant (``u_regs.write_ok``), and the lookup SRAM's read
+enable during its own writes (``u_cluster1.u_cos_ram.read``).

@@ -19,7 +19,7 @@ table is [doc/design_review.rst](doc/design_review.rst). Runs and their records 
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It keeps the RTL, bench, outline, pins, taps and targets of release 1.0
+Release 1.1 is commit 3572b2f, tagged `v1.1`. It keeps the RTL, bench, outline, pins, taps and targets of release 1.0
 and changes the flow: tie cells are shared within derived bounds, the placement's own buffers are taken out once
 the cells stand so that repair buffers for the limits alone, the SRAMs' timing comes from the kit's own Liberty
 views, the clock tree starts every branch at the corner without a separate long-wire pass, the register trees
@@ -27,7 +27,12 @@ are built from cells of at most eight times the smallest drive while the SRAMs' 
 every size and repeated towards the far SRAMs, and the ECO stage keeps the routed tree balanced. Its layout is
 that of run signoff-7, which `make final` and then `make signoff` built and signed off from a clean checkout of
 commit f1189e5 with an empty build folder; the commits after f1189e5 change records, documents and the pending
-list only (`git diff f1189e5 v1.1 -- rtl tb flow tools constraints scripts signoff/hodder_gtl.toml`).
+list only (`git diff f1189e5 3572b2f -- rtl tb flow tools constraints scripts signoff/hodder_gtl.toml`).
+The release run at commit 3572b2f, on a new machine from a clean checkout with an empty build folder, rebuilt
+the layout with run signoff-7's final DEF checksum (run signoff-8: `make signoff SIGNOFF_ARGS=--record`, SIGNOFF
+PASS), passed `make handoff check-handoff`, and gave SIGNOFF PASS with 30 checks passed, its record check
+included, in `signoff run signoff/hodder_gtl.toml --release` (run signoff-8r). Later commits add the release
+run's record and documents only.
 
 Release 1.1 was first cut at commit ee1b858 from the layout of run signoff-5 (commit bf75522), whose clock trees
 drew 13.0 mW. The trials that followed (P11 to P14 in [runs/release_1_1.rst](runs/release_1_1.rst)) found the
@@ -89,7 +94,9 @@ Release 1.1 is **signed off**, with two of its own targets missed and listed. Ru
 sign-off of the layout that `make final` and `make signoff` built from a clean checkout of commit f1189e5 with an
 empty build folder, ended with SIGNOFF PASS (29 checks passed, 5 not applicable: frozen, rebuilt, levels, faults
 and record, which wrote `runs/signoff.csv`), and the project's own checks that `make signoff` runs after it all
-pass on the same layout, as do the checks of the hand-off views. The release runs, `signoff run signoff/hodder_gtl.toml --release`, are recorded in
+pass on the same layout, as do the checks of the hand-off views. The release run at the release commit 3572b2f
+(runs signoff-8 and signoff-8r: the same final DEF, SIGNOFF PASS with `--record`, the hand-off checks, and
+SIGNOFF PASS with 30 checks passed in `signoff run signoff/hodder_gtl.toml --release`) is recorded in
 [runs/release_1_1.rst](runs/release_1_1.rst) (section Release run). The release 1.1 targets for
 placed cells and standard-cell power are missed and stand in `signoff/pending` (section Release 1.1); every other
 target is met.

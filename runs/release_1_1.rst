@@ -501,6 +501,91 @@ placement took 1.4% off it and did not route (trial P13). Clocking the
 pipelines' registers only when their data moves is a change of the RTL's clock
 gating, which stays frozen in this release.
 
+Trials after the release run
+----------------------------
+
+.. figure-from: signoff-8
+
+Trials P15 to P20 came after run signoff-8, on the same machine and from the
+same synthesis netlist, each in a build folder of its own with ``make final
+THREADS=4`` and then ``make check-power`` and the cell breakdown. P15 to P18
+kept the placement of run signoff-8 (the placed DEF's checksum is the same) and
+changed the setup repair at the clock-tree stage, which gives slack beyond its
+0.6 ns margin back for area and power and, in run signoff-8, took out 1,564
+buffers and put in 2,287 although the worst slack before it was already
++0.613 ns. P19 and P20 changed the layers that the clock nets may use, so they
+placed again. Figures are the flow's (register skew and setup at the slow
+corner, on the ECO stage's extraction), the project's power script and the
+count of placed cells without fill and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Placed cells
+     - Cells (mW)
+     - Register skew, flow (ns)
+     - Outcome
+   * - signoff-8
+     - release 1.1
+     - 39,164
+     - 50.71
+     - 0.237
+     - the release layout
+   * - P15
+     - the clock-tree stage's setup repair told to add no buffers
+     - 39,164
+     - 50.71
+     - 0.237
+     - the same final DEF as run signoff-8: the repair that gives slack back
+       still took out 1,564 buffers and put in 2,287
+   * - P16
+     - the same repair told to add no buffers and to take none out
+     - 38,612
+     - 50.86
+     - 0.236
+     - the repair sized 3,979 cells, 1,785 of them up, and lifted the slack
+       to +1.094 ns; 552 fewer cells and 0.15 mW more; not taken
+   * - P17
+     - the same repair limited to sizing and buffer removal
+     - not routed
+     - not measured
+     - not measured
+     - the repair still put in 2,234 buffers, and global routing went over
+       its bound (4,678 tracks); stopped
+   * - P18
+     - the same repair limited to the cells of failing paths
+     - 38,587
+     - 50.45
+     - 0.268
+     - 4 cells resized; 577 fewer cells and 0.26 mW less, but the ECO
+       stage's last round left the register skew over its 0.25 ns target
+       (0.332 ns before it); not taken
+   * - P19
+     - clock nets routed on Metal3 to Metal5 only, to take them off the
+       lower layers
+     - 38,933
+     - 51.91
+     - 0.280
+     - hold at fast fell to -0.128 ns after global routing (-0.043 ns in
+       run signoff-8), the register skew rose over its target, and power
+       rose by 1.2 mW; not taken
+   * - P20
+     - clock nets routed on Metal4 and Metal5 only
+     - not finished
+     - not measured
+     - 0.280
+     - the ECO stage stopped with one pin over its limit after three rounds;
+       not carried further
+
+By the kit's wire values, only Metal5 carries less capacitance per length than
+the clock wires' estimate (0.086 against 0.145 fF/um; Metal2 to Metal4 carry
+0.166 to 0.183), so a clock range without Metal2 moves the leaves' wires up to
+Metal3 and Metal4, which cost more (P19). The best power of these trials,
+50.45 mW (P18), stays 0.55 mW over the 49.9 mW target and breaks the skew
+target, so none was taken and release 1.1 keeps the layout of run signoff-7.
+
 Release 1.0 and release 1.1
 ===========================
 

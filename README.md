@@ -66,14 +66,17 @@ Two targets of 1.1 are missed, and `signoff/pending` lists them as the project's
   hold cells remain. Three attempts are recorded: placement without its own buffering (trial T1, not routable),
   flops of the next drive in place of single buffers (F1), and the placement's buffers taken out after placement
   (F3, and F4, the release settings); trial P12 (no setup repair at the clock-tree stage) saved 528 more cells but
-  left the register skew over its target.
+  left the register skew over its target, as did trial P18 after the release run (that repair limited to the
+  cells of failing paths: 38,587 cells).
 * Standard-cell power: 50.7 mW against 49.9 mW (52.5 mW in release 1.0, 53.5 mW in the first cut). The clock
   network now draws 10.25 mW (13.0 in the first cut, 11.9 in release 1.0). Of the rest, the 6,772 flops draw
   28.3 mW: at full load the two clusters' pipelines load every cycle (2,762 of their 2,890 flops are clocked in
   over 90% of cycles, and a bit changes in about a third of them), and the flops' energy per edge does not depend
   on the tree's slew, so the gap lies in the workload and the frozen RTL's clock gating (power by kind of cell in
   [runs/release_1_1.rst](runs/release_1_1.rst), section Where the power goes). Trial P12 reached 50.5 mW, and the
-  router's power pricing in placement (trial P13) did not route.
+  router's power pricing in placement (trial P13) did not route. After the release run, trials P15 to P20 changed
+  the clock-tree stage's setup repair and the clock nets' layers: the best, P18, reached 50.45 mW with the
+  register skew over its target, and clock nets kept off Metal2 drew 1.2 mW more (P19).
 
 ## Release 1.0
 

@@ -230,13 +230,13 @@ every such gcell edge still had free tracks.
      - 0
      - 737,911
      - release_1_1.rst
-   * - trials P15 to P20
+   * - trials P15 to P23
      - 3572b2f flow with the changes of release_1_1.rst
-     - final layout (P15, P16, P18, P19), global routing (P17, stopped) or ECO stage (P20, stopped)
+     - final layout (P15, P16, P18, P19, P21), global routing (P17, P22, stopped) or ECO stage (P20, P23, stopped)
      - +0.927 to +1.025 where finished, flow's extraction
      - 0
      - +0.073 to +0.074 (fast, flow)
-     - 4,678 (P17, over the bound, stopped)
+     - 4,678 (P17) and 4,148 (P22), over the bound, stopped
      - not judged
      - not measured
      - release_1_1.rst

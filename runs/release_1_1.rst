@@ -506,15 +506,15 @@ Trials after the release run
 
 .. figure-from: signoff-8
 
-Trials P15 to P20 came after run signoff-8, on the same machine and from the
+Trials P15 to P23 came after run signoff-8, on the same machine and from the
 same synthesis netlist, each in a build folder of its own with ``make final
 THREADS=4`` and then ``make check-power`` and the cell breakdown. P15 to P18
 kept the placement of run signoff-8 (the placed DEF's checksum is the same) and
 changed the setup repair at the clock-tree stage, which gives slack beyond its
 0.6 ns margin back for area and power and, in run signoff-8, took out 1,564
 buffers and put in 2,287 although the worst slack before it was already
-+0.613 ns. P19 and P20 changed the layers that the clock nets may use, so they
-placed again. Figures are the flow's (register skew and setup at the slow
++0.613 ns. P19 and P20 changed the layers that the clock nets may use, and P21
+to P23 the slew that the register trees' leaves aim at, so they placed again. Figures are the flow's (register skew and setup at the slow
 corner, on the ECO stage's extraction), the project's power script and the
 count of placed cells without fill and SRAMs.
 
@@ -578,11 +578,35 @@ count of placed cells without fill and SRAMs.
      - 0.280
      - the ECO stage stopped with one pin over its limit after three rounds;
        not carried further
+   * - P21
+     - register trees aimed at a leaf slew of 0.12 ns (the tree builder's
+       own aim was 0.084 ns)
+     - 39,026
+     - 51.35
+     - 0.260
+     - 0.64 mW more and the register skew over its target; not taken
+   * - P22
+     - the same at 0.15 ns
+     - not routed
+     - not measured
+     - not measured
+     - global routing went over its bound (4,148 tracks); stopped
+   * - P23
+     - the same at 0.20 ns
+     - not finished
+     - not measured
+     - 0.302
+     - the ECO stage stopped with one pin over its limit after three rounds
 
 By the kit's wire values, only Metal5 carries less capacitance per length than
 the clock wires' estimate (0.086 against 0.145 fF/um; Metal2 to Metal4 carry
 0.166 to 0.183), so a clock range without Metal2 moves the leaves' wires up to
-Metal3 and Metal4, which cost more (P19). The best power of these trials,
+Metal3 and Metal4, which cost more (P19). The clock network's own cells draw
+most of its power below the clock gates (7.97 of 10.25 mW in run signoff-8, by
+the instance powers of ``make power-breakdown``), and their leaves are inverters
+of four and eight times the smallest drive; aiming the leaves at a slower slew,
+so that smaller cells could serve, cost 0.64 mW more instead (P21); where that
+power went was not traced. The best power of these trials,
 50.45 mW (P18), stays 0.55 mW over the 49.9 mW target and breaks the skew
 target, so none was taken and release 1.1 keeps the layout of run signoff-7.
 

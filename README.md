@@ -74,8 +74,8 @@ Two targets of 1.1 are missed, and `signoff/pending` lists them as the project's
   over 90% of cycles, and a bit changes in about a third of them), and the flops' energy per edge does not depend
   on the tree's slew, so the gap lies in the workload and the frozen RTL's clock gating (power by kind of cell in
   [runs/release_1_1.rst](runs/release_1_1.rst), section Where the power goes). Trial P12 reached 50.5 mW, and the
-  router's power pricing in placement (trial P13) did not route. After the release run, trials P15 to P20 changed
-  the clock-tree stage's setup repair and the clock nets' layers: the best, P18, reached 50.45 mW with the
+  router's power pricing in placement (trial P13) did not route. After the release run, trials P15 to P23 changed
+  the clock-tree stage's setup repair, the clock nets' layers and the leaves' slew: the best, P18, reached 50.45 mW with the
   register skew over its target, and clock nets kept off Metal2 drew 1.2 mW more (P19).
 
 ## Release 1.0

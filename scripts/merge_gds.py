@@ -92,7 +92,11 @@ def main():
     print(f"merge: {copied} port labels copied to the pin datatype")
 
     # Write the merged layout under its top cell
-    layout.write(arguments.out)
+    # The library and cell dates are left at zero, so that the same layout always gives the same file and its
+    # checksum can be recorded at a release.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"merge: wrote {arguments.out}")
     return 0
 

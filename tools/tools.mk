@@ -17,6 +17,10 @@ PNR_CTS_OPTIONS := -max_skew 0.1 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf
 # The memory taps' trees take every cell size, the same skew bound, and aim at a slew of 0.18 ns, 60% of the clock
 # limit of 0.30 ns: aimed at the limit, a memory tree's net came out of routing at 0.44 ns (trial P8)
 PNR_MEMORY_CTS_OPTIONS := -max_skew 0.1 -max_slew 0.18
+# The spare tap's tree takes the memory trees' options, and sink clusters of at most 100 um: its 60 loads lie about
+# 250 um apart over the die, and in clusters of eight its nets came out of routing at 0.40 ns (trial S6 in the
+# record of release 1.2)
+PNR_SPARE_CTS_OPTIONS := $(PNR_MEMORY_CTS_OPTIONS) -sink_clustering_max_diameter 100
 # Procedures for the steps that this router takes its own way: its setup repair option and its overflow verdict
 PNR_HOOKS := tools/pnr_hooks.tcl
 

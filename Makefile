@@ -93,7 +93,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 # flow/setup.tcl, the constraints or the settings changes, not their dates.
 STAGES := floorplan place cts route eco final
 floorplan_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
-place_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
+place_SCRIPTS := flow/place.tcl flow/spares.tcl flow/spare_plan.txt flow/scan_stitch.tcl
 cts_SCRIPTS := flow/cts.tcl
 route_SCRIPTS := flow/route.tcl
 eco_SCRIPTS := flow/eco.tcl
@@ -105,11 +105,13 @@ LAYOUT_ENV = DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM
     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
     CELL_LIB_SLOW=$(CELL_LIB_SLOW) CELL_LIB_TYP=$(CELL_LIB_TYP) CELL_LIB_FAST=$(CELL_LIB_FAST) \
     MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)" MACRO_LIBS_TYP="$(MACRO_LIBS_TYP)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" \
-    CTS_OPTIONS="$(PNR_CTS_OPTIONS)" MEMORY_CTS_OPTIONS="$(PNR_MEMORY_CTS_OPTIONS)" PNR_HOOKS=$(abspath $(PNR_HOOKS))
+    CTS_OPTIONS="$(PNR_CTS_OPTIONS)" MEMORY_CTS_OPTIONS="$(PNR_MEMORY_CTS_OPTIONS)" \
+    SPARE_CTS_OPTIONS="$(PNR_SPARE_CTS_OPTIONS)" PNR_HOOKS=$(abspath $(PNR_HOOKS))
 
 # Settings that reach the scripts from make's command line, such as CORE_SIDE=area, and decide a stage
 LAYOUT_KNOBS := CORE_SIDE END_MARGIN UNIT_CHANNEL BACK_GAP PLACE_DENSITY GRT_ADJUSTMENTS
-LAYOUT_SETTINGS = $(foreach knob,$(LAYOUT_KNOBS),$(knob)=$($(knob))) $(PNR_CTS_OPTIONS) $(PNR_MEMORY_CTS_OPTIONS)
+LAYOUT_SETTINGS = $(foreach knob,$(LAYOUT_KNOBS),$(knob)=$($(knob))) $(PNR_CTS_OPTIONS) $(PNR_MEMORY_CTS_OPTIONS) \
+    $(PNR_SPARE_CTS_OPTIONS)
 
 # One stage: $(1) stage, $(2) the database it starts from, empty for the netlist
 define LAYOUT_STAGE

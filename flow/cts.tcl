@@ -115,6 +115,20 @@ proc branch_of {inst} {
     return corner
 }
 
+# Take the spare modules' clock gates off the core clock before the tree is built
+# They lie all over the die, and a register branch built to reach them too had a latency 0.45 ns longer (trial S2
+# in the record of release 1.2). They get a branch of their own instead, built after the registers' trees.
+set spare_clock_pins {}
+foreach iterm [$core_clock_net getITerms] {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+        lappend spare_clock_pins $iterm
+    }
+}
+foreach iterm $spare_clock_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $spare_clock_pins] spare clock gates taken off core_clk"
+
 # Sort the core clock's loads into the branches
 foreach branch $branches {
     set branch_loads($branch) {}
@@ -167,6 +181,17 @@ foreach branch $branches {
     puts [format "cts: tap %s at (%.0f, %.0f) with %d loads" $branch $x $y [llength $branch_loads($branch)]]
 }
 
+# Give the spare clock gates a tap of their own beside the others
+# The tap's tree is first built with the registers' and then again with options of its own. Left unclocked while
+# the register trees were built, the spare flops on the chains made the corner branch's tree four levels deeper and
+# 0.3 ns later (trial S7 in the record of release 1.2).
+set tap(spare) [trunk_buffer clock_tap_spare [expr {$core_corner_x - 5.0}] [expr {$core_corner_y - 5.0}] $root_net]
+foreach iterm $spare_clock_pins {
+    $iterm connect [[$tap(spare) findITerm X] getNet]
+}
+puts "cts: tap spare with [llength $spare_clock_pins] loads"
+set register_branches [concat $branches spare]
+
 # Hang each branch's SRAMs on a memory tap of their own beside the branch's tap, at the corner, earlier than its
 # registers
 # The RTL clocks every SRAM from core_clk itself, so the SRAMs stay off every clock gate.
@@ -211,6 +236,7 @@ create_clock -name branch_apb -period 20.0 [sta::find_pin clock_apb_root/X]
 foreach branch $branches {
     create_clock -name branch_$branch -period 7.5 [sta::find_pin clock_tap_$branch/X]
 }
+create_clock -name branch_spare -period 7.5 [sta::find_pin clock_tap_spare/X]
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$tree_options
 report_cts -out_file [file join $reports cts.txt]
@@ -227,14 +253,19 @@ set memory_tree_options [expr {[info exists ::env(MEMORY_CTS_OPTIONS)] ? $::env(
 clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$memory_tree_options -clk_nets [lmap net $memory_nets {$net getName}]
 report_cts -out_file [file join $reports cts_memory.txt]
 
-# Repeat each memory tap's own net towards its far loads
+# Build the spare tap's tree again, from sink clusters of its own size and the tool layer's options for it
+set spare_tree_options [expr {[info exists ::env(SPARE_CTS_OPTIONS)] ? $::env(SPARE_CTS_OPTIONS) : ""}]
+clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$spare_tree_options -clk_nets [[$tap(spare) findITerm X] getNet]
+report_cts -out_file [file join $reports cts_spare.txt]
+
+# Repeat each memory tap's own net, and the spare tap's, towards its far loads
 # The tree builder starts a memory tree at its tap and leaves the tap's net as it is, and that net runs from the
 # corner to the far SRAMs' first tree buffers: in trial P11 one tap's net held 2 mm of wire and reached 0.37 ns at a
 # buffer input after routing, against the 0.30 ns limit. A load more than the reach away gets a trunk buffer halfway.
 set memory_reach 450.0
-foreach branch $memory_branches {
-    set memory_net [[$memory_tap($branch) findITerm X] getNet]
-    lassign [$memory_tap($branch) getLocation] tap_x tap_y
+foreach repeated_tap [concat [lmap branch $memory_branches {set memory_tap($branch)}] [list $tap(spare)]] {
+    set memory_net [[$repeated_tap findITerm X] getNet]
+    lassign [$repeated_tap getLocation] tap_x tap_y
     set far_loads {}
     foreach iterm [$memory_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -252,7 +283,7 @@ foreach branch $memory_branches {
         set middle_y [microns [expr {($y + $tap_y) / 2}]]
         insert_buffer -buffer_cell $trunk_cell -load_pins [list [timer_pin $iterm]] -location [list $middle_x $middle_y] \
             -buffer_name clock_memory_repeater -net_name clock_memory_repeater
-        puts [format "cts: memory tap %s: repeater at (%.0f, %.0f) for %s, %.0f um away" $branch $middle_x $middle_y \
+        puts [format "cts: %s: repeater at (%.0f, %.0f) for %s, %.0f um away" [$repeated_tap getName] $middle_x $middle_y \
             [[$iterm getInst] getName] $reach]
     }
 }
@@ -318,18 +349,18 @@ proc report_register_spread {stage} {
 
 # Even out the branches by delay cells ahead of the earlier taps
 # Each branch is balanced by the tree builder below its tap, but their depths differ with their gates and reach.
-foreach branch $branches {
+foreach branch $register_branches {
     set branch_pins($branch) [register_clock_pins [[$tap($branch) findITerm X] getNet]]
 }
 for {set round 0} {$round < $balance_rounds} {incr round} {
     set latest 0.0
-    foreach branch $branches {
+    foreach branch $register_branches {
         set latency($branch) [mean_arrival $branch_pins($branch)]
         set latest [expr {max($latest, $latency($branch))}]
     }
-    puts "cts: branch latencies at slow [join [lmap branch $branches {format {%s %.3f} $branch $latency($branch)}] {, }] ns"
+    puts "cts: branch latencies at slow [join [lmap branch $register_branches {format {%s %.3f} $branch $latency($branch)}] {, }] ns"
     set added 0
-    foreach branch $branches {
+    foreach branch $register_branches {
         if {$latest - $latency($branch) > $branch_tolerance} {
             lassign [$tap($branch) getLocation] x y
             set tap_input [$tap($branch) findITerm A]
@@ -343,7 +374,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     }
     estimate_parasitics -placement
 }
-set all_register_pins [concat {*}[lmap branch $branches {set branch_pins($branch)}]]
+set all_register_pins [concat {*}[lmap branch $register_branches {set branch_pins($branch)}]]
 report_register_spread "cts balanced"
 
 # Trim the early tail of the register clock arrivals, leaf net by leaf net
@@ -402,7 +433,7 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
     estimate_parasitics -placement
     report_register_spread "cts trim round $round"
 }
-set register_latency [mean_arrival [concat {*}[lmap branch $branches {set branch_pins($branch)}]]]
+set register_latency [mean_arrival [concat {*}[lmap branch $register_branches {set branch_pins($branch)}]]]
 puts [format "cts: mean register latency at slow %.3f ns" $register_latency]
 
 # Find the registers that capture an SRAM's output, at the first register behind each output pin
@@ -445,7 +476,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {$least_lead >= $sram_lead_floor + 0.02} {
         break
     }
-    foreach branch $branches {
+    foreach branch $register_branches {
         lassign [$tap($branch) getLocation] x y
         insert_buffer -buffer_cell $delay_cell -load_pins [list [timer_pin [$tap($branch) findITerm A]]] \
             -location [list [microns $x] [microns $y]] -buffer_name clock_delay_$branch -net_name clock_delay_$branch

@@ -162,13 +162,15 @@ proc net_pins {} {
     return $nets
 }
 
-# Clock pins over the clock limit: repair leaves the clock network alone, so the buffer that drives such a pin is
-# given the next larger size, which the round then routes again and whose timing the repair that follows takes in.
+# Clock pins over the clock limit: repair leaves the clock network alone, so the buffer or inverter that drives such
+# a pin is given the next larger size, which the round then routes again and whose timing the repair that follows
+# takes in.
 # A resize that takes the register skew over the target, and further than it stood, is taken back; the pin then
 # stays over its limit, and the stage fails on it.
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_inverter_sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 proc repair_clock_slews {} {
-    global block clock_buffer_sizes skew_target
+    global block clock_buffer_sizes clock_inverter_sizes skew_target
     with_output_to_variable report {
         report_check_types -max_slew -violators
     }
@@ -188,10 +190,14 @@ proc repair_clock_slews {} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
-                set index [lsearch -exact $clock_buffer_sizes [[$driver getMaster] getName]]
-                if {$index >= 0 && $index < [llength $clock_buffer_sizes] - 1} {
+                set sizes $clock_buffer_sizes
+                if {[string match *_inv_* [[$driver getMaster] getName]]} {
+                    set sizes $clock_inverter_sizes
+                }
+                set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+                if {$index >= 0 && $index < [llength $sizes] - 1} {
                     set smaller [[$driver getMaster] getName]
-                    set larger [lindex $clock_buffer_sizes [expr {$index + 1}]]
+                    set larger [lindex $sizes [expr {$index + 1}]]
                     set skew_before [register_skew]
                     replace_cell [$driver getName] $larger
                     set skew_after [register_skew]

@@ -170,6 +170,12 @@ foreach name [dict keys $placement_inverters] {
 }
 puts "place: $undone_inverters inverters of the placement in $undone_trees trees undone, $new_inverters single inverters in their place"
 
+# Place the spare-cell modules where the registers now stand, fixed from here on, and link their flops into the
+# chains
+# They come after both placements, so that these stand as without spares, and after the placement's buffers are
+# out, so that the chains link flop to flop. Legalization makes room for them.
+source [file join [file dirname [info script]] spares.tcl]
+
 # Share each tie cell among the tied inputs near it
 # The tie cells' Liberty views give their outputs no timing arc and no capacitance limit, so the timer takes a tie
 # as an ideal source: the wire alone sets the transition at the tied inputs, and the libraries' default fanout
@@ -328,7 +334,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set q [$inst findITerm Q]
-    if {$q eq "NULL" || [$q getNet] eq "NULL" || [$inst isDoNotTouch]} {
+    if {$q eq "NULL" || [$q getNet] eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed]} {
         continue
     }
     set buffer [single_repair_buffer [$q getNet]]

@@ -218,6 +218,7 @@ signoff: final
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/final/final.def 2>&1 | tee $(BUILD)/final/check_floorplan.log
 	$(MAKE) check-gating NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
 	$(MAKE) check-scan check-reset CHECK_STAGE=final
+	$(MAKE) check-spares check-leads
 	$(MAKE) check-power check-ir POWER_STAGE=final
 	$(MAKE) sim-gates
 

@@ -42,12 +42,41 @@ check-reset:
 	    | tee $(CHECKS_DIR)/reset_xcheck_netlist.log || status=1; \
 	exit $$status
 
+# Spare-cell modules of the placed and final layouts against the plan
+# SPARES_USED=1 lets used spares pass, for the layout of a metal-only ECO.
+SPARE_PLAN := flow/spare_plan.txt
+SPARE_LEFS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+SPARE_PLACED_DEF ?= $(BUILD)/place/place.def
+SPARE_FINAL_DEF ?= $(BUILD)/final/final.def
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "make: spare cells of $(SPARE_PLACED_DEF) and $(SPARE_FINAL_DEF)"
+	$(PYTHON) scripts/check_spares.py $(SPARE_PLACED_DEF) $(SPARE_FINAL_DEF) --plan $(SPARE_PLAN) \
+	    $(SPARE_LEFS) $(if $(SPARES_USED),--used-allowed) 2>&1 | tee $(CHECKS_DIR)/spares.log
+
+# SRAM clock leads of the final layout, judged against the specification's window at the slow corner
+LEAD_MIN ?= 0.85
+LEAD_MAX ?= 1.2
+LEADS_DB ?= $(BUILD)/final/final.odb
+LEADS_DEF ?= $(BUILD)/final/final.def
+
+check-leads:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "make: SRAM clock leads of $(LEADS_DB)"
+	@rm -f $(CHECKS_DIR)/sram_leads.txt
+	env $(LAYOUT_ENV) INPUT_DB=$(abspath $(LEADS_DB)) LEADS_REPORT=$(abspath $(CHECKS_DIR)/sram_leads.txt) \
+	    $(PNR) scripts/sram_leads.tcl 2>&1 | tee $(CHECKS_DIR)/sram_leads_measure.log
+	$(PYTHON) scripts/sram_leads.py $(CHECKS_DIR)/sram_leads.txt --def $(LEADS_DEF) \
+	    $(addprefix --macro ,$(MACROS)) --min $(LEAD_MIN) --max $(LEAD_MAX) 2>&1 | tee $(CHECKS_DIR)/sram_leads.log
+
 # Every check, with make -k to run the rest after a failure
-checks: check-gating check-scan check-reset
+checks: check-gating check-scan check-reset check-spares check-leads
 
 # The checks' own tests, each of which sees its check fail and pass
 test-checks:
 	@echo "make: tests of the project's checks"
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_gating_coverage.py tests/test_scan_shift.py tests/test_reset_xcheck.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_gating_coverage.py tests/test_scan_shift.py tests/test_reset_xcheck.py \
+	    tests/test_check_spares.py tests/test_spare_map.py tests/test_sram_leads.py
 
-.PHONY: check-gating check-scan check-reset checks test-checks
+.PHONY: check-gating check-scan check-reset check-spares check-leads checks test-checks

@@ -33,6 +33,10 @@ RULES = (
     ("fill", ("route", "eco"), r"^FILLER_", r"^sg13g2_(fill|decap)_"),
 )
 
+# Spare cells and their ties, matched before the rules above, whose tie rule would take the spare ties too
+SPARES = ("spare cells and their ties (flow/spares.tcl)", ("place",), r"^spare_\d{2}_[a-z0-9]+_\d+$", r"^sg13g2_")
+KINDS = [rule[0] for rule in RULES] + [SPARES[0]]
+
 
 class BreakdownError(Exception):
     """An input that can't be read or an instance that no rule explains."""
@@ -64,7 +68,7 @@ def read_synthesized(path):
 
 def classify(name, cell, stage):
     """The kind of an instance that synthesis didn't make, or None."""
-    for kind, stages, name_pattern, cell_pattern in RULES:
+    for kind, stages, name_pattern, cell_pattern in (SPARES,) + RULES:
         if stage in stages and re.search(name_pattern, name) and re.search(cell_pattern, cell):
             return kind
     return None
@@ -126,9 +130,9 @@ def main():
     kept = len(synthesized) - sum(removed.values())
     added = len(final) - kept
     order = [("SRAMs", "synthesis"), ("synthesized cells kept", "synthesis")]
-    order += sorted((key for key in counts if key not in order), key=lambda key: ([rule[0] for rule in RULES].index(key[0]), STAGES.index(key[1])))
+    order += sorted((key for key in counts if key not in order), key=lambda key: (KINDS.index(key[0]), STAGES.index(key[1])))
     rows = [(kind, stage, counts[(kind, stage)]) for kind, stage in order]
-    for kind, _, _, _ in RULES:
+    for kind in KINDS:
         if not any(row[0] == kind for row in rows):
             rows.append((kind, "-", 0))
     width = max(len(row[0]) for row in rows)

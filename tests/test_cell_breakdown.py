@@ -1,6 +1,7 @@
 """Cell breakdown on a small build."""
 
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -24,14 +25,15 @@ def components(cells):
 
 
 def small_build(folder, extra=()):
-    """A build whose flow swaps the flop, buffers the port, adds hold and fill, and drops a synthesized buffer."""
+    """A build whose flow swaps the flop, adds spares and a tie, buffers the port, adds hold and fill, and drops a synthesized buffer."""
     (folder / "synth").mkdir(parents=True)
     (folder / "synth" / "hodder_gtl.v").write_text(NETLIST)
     stages = {
         "floorplan": [("flop", "sg13g2_sdfrbpq_1"), ("_10_", "sg13g2_buf_1")],
-        "place": [("flop", "sg13g2_sdfrbpq_1"), ("fanout1", "sg13g2_buf_2")],
-        "cts": [("flop", "sg13g2_sdfrbpq_1"), ("fanout1", "sg13g2_buf_2"), ("input2", "sg13g2_buf_1"), ("clkbuf_0_clk", "sg13g2_buf_8"), ("hold3", "sg13g2_dlygate4sd3_1")],
+        "place": [("flop", "sg13g2_sdfrbpq_1"), ("fanout1", "sg13g2_buf_2"), ("spare_00_nand2_0", "sg13g2_nand2_1"),
+                  ("spare_00_tielo_0", "sg13g2_tielo"), ("u_tie_7", "sg13g2_tielo")],
     }
+    stages["cts"] = stages["place"] + [("input2", "sg13g2_buf_1"), ("clkbuf_0_clk", "sg13g2_buf_8"), ("hold3", "sg13g2_dlygate4sd3_1")]
     stages["route"] = stages["cts"] + [("FILLER_0_0", "sg13g2_fill_8"), ("ANTENNA_1", "sg13g2_antennanp")] + list(extra)
     stages["eco"] = stages["route"]
     stages["final"] = stages["eco"]
@@ -51,7 +53,15 @@ def test_small_build_reconciles(tmp_path):
     assert code == 0, output
     assert "1 flops swapped for scan flops" in output
     assert "of which 1 were removed (1 in place)" in output
-    assert "PASS all 7 cells classified" in output
+    assert "PASS all 10 cells classified" in output
+    assert re.search(r"^spare cells and their ties \(flow/spares.tcl\) +place +2$", output, re.M)
+    assert re.search(r"^tie cells, shared within the fanout and distance bounds +place +1$", output, re.M)
+
+
+def test_spare_added_late_fails(tmp_path):
+    code, output = run(small_build(tmp_path, extra=[("spare_01_inv_0", "sg13g2_inv_1")]))
+    assert code == 1
+    assert "spare_01_inv_0 (sg13g2_inv_1, from route)" in output
 
 
 def test_unknown_cell_fails(tmp_path):

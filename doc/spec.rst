@@ -1340,6 +1340,111 @@ shared as follows.
   floorplan check (``scripts/check_floorplan.py``) holds every tie net of the
   placed and the final layout to both bounds, pin to pin.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a fix found after tapeout needs only
+new metal and via masks. They stand in modules of a fixed mix, spread over the
+rows and denser where the control logic sits, and nothing in the flow uses,
+moves or resizes them until a metal-only ECO connects them (see the
+integration notes, section Metal-only ECOs).
+
+Each module holds the following cells, in two abutting rows about 35 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Cell
+     - For
+   * - 2
+     - ``sg13g2_nand2_1``
+     - any two-input function with the inverters, and a new term of an enable
+   * - 2
+     - ``sg13g2_nor2_1``
+     - the same in the other polarity
+   * - 2
+     - ``sg13g2_inv_1``
+     - an inverted condition
+   * - 1 each
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - a term added to or masked out of a condition, without a change of
+       polarity
+   * - 1
+     - ``sg13g2_xnor2_1``
+     - a compare bit, or a condition inverted by another signal
+   * - 1
+     - ``sg13g2_mux2_1``
+     - a changed select or constant
+   * - 1 each
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - a priority or hold term of a next-state or enable equation
+   * - 1
+     - ``sg13g2_buf_4``
+     - a long or heavily loaded new connection, or a hold fix
+   * - 1
+     - ``sg13g2_sdfrbpq_1``
+     - a state bit, with scan and asynchronous reset like the design's flops
+   * - 1
+     - ``sg13g2_slgcp_1``
+     - the spare flop's own clock gate
+
+A control-logic fix usually changes one condition or next-state equation: an
+inverted or added term, a changed constant or select, and at most one new
+state bit. One module covers such a fix with a few gates to spare, and a fix
+that spans units takes the modules nearest each of them. The count is 2% of
+the placed logic cells: 60 modules of 13 logic gates are 780 gates against
+the 39,164 placed cells of release 1.1. With their flops, clock gates and 5
+ties each, the modules add 1,200 cells.
+
+* Distance. The rows cover 3.34 mm2 (the core less its macros and their
+  halos). Spread evenly, N modules leave every point within
+  sqrt(3.34 mm2 / 2N) of one, Manhattan, which is 167 um for 60 modules. Every
+  register must lie within **200 um** of the centre of a module, measured on
+  the placed layout. The margin allows for the macros and channels and for
+  the modules kept among the control logic. 200 um of Metal2 or Metal3 add
+  about 34 fF, so a spare joined to the logic beside any register drives its
+  new wire in under 0.15 ns at the slow corner.
+* Density. 17 of the 60 modules are placed first among the registers of the
+  control logic: 4 in ``u_regs``, 3 each in ``u_seq``, ``u_reduce`` and
+  ``u_obj_in``, and 2 in each cluster's control (its valid, start, enable,
+  mask, address and table-read registers). The other 43 cover the rest: each
+  is seeded at the register farthest from every module so far, and every
+  module is then moved to the centre of the registers nearest it, a control
+  module by its own unit's registers only.
+* Placement. The modules are placed once both global placements are done,
+  so that these stand as they would without spares, and legalization makes
+  room around them. Every spare cell and tie is fixed (FIRM in the database,
+  so that no stage's unlocking moves it), and the gates and ties are marked
+  do-not-touch, so that repair, resizing and hold fixing leave them alone.
+* Gates. Every input of a spare gate is held low by one of the module's own
+  ties, within the bounds of *Tie cells*, and every output is left open.
+* Flops. The spare flop is an ordinary gated, scanned register. Its clock
+  gate takes the core clock, its test enable is ``scan_en``, and its enable
+  is the flop's own output: an enable held by a tie cell is a constant to the
+  timer, and with ``scan_en`` held low by the functional constraints the flop
+  would be unclocked there, which the constraint checks refuse. The flop's
+  data is held low and its reset pin high, so its output, and with it the
+  gate's enable, clears at the first clock edge after power-up or after a
+  shift, and the gate stays shut from then on. In the functional mode the
+  flop draws the gate's clock pin power and leakage only. Each spare flop is
+  linked into the core chain that it lengthens least, between two flops,
+  never after a chain's last flop, and the core chains stay within one flop of
+  each other. An ECO uses the flop by reconnecting its data input and its
+  gate's enable.
+* Clock. The spare clock gates hang on a tap of their own beside the register
+  branches' taps, whose tree is built from sink clusters of at most 100 um
+  and then evened out with the register branches like any branch.
+
+``scripts/check_spares.py`` (``make check-spares``) holds the placed and the
+final layout to all of this: the count and mix, the distance bound on the
+placed layout, each spare's cell, place and orientation through to the final
+layout, the tied inputs and open outputs, and the flops' gating, reset, data
+and chains. After a metal-only ECO it lets the used spares pass and lists
+them. The hand-off views hold a spare-cell map (``hodder_gtl_spares.csv``:
+instance, cell, place, module, chain and position for a flop, used or free),
+which ``make check-handoff`` compares with the final DEF.
+
 Hold target
 -----------
 

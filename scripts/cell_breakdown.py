@@ -22,7 +22,7 @@ RULES = (
     ("clock tree: tree builder's buffers and inverters", ("cts",), r"^clk(buf|inv|load)_", r"^sg13g2_(buf|inv)_"),
     ("clock tree: buffers on long clock wires", ("cts",), r"^wire\d+$", r"^sg13g2_buf_"),
     ("port buffers (buffer_ports)", ("cts",), r"^(input|output)\d+$", r"^sg13g2_(buf_|dlygate)"),
-    ("repair buffers: slew, load and fanout", ("place", "route", "eco"), r"^(load_slew|max_cap|fanout|max_length|wire)\d+$", r"^sg13g2_(buf|inv)_"),
+    ("repair buffers: slew, load and fanout", ("place", "route", "eco"), r"^(load_slew|max_cap|fanout|max_length|wire)\d+$", r"^sg13g2_(buf_|inv_|dlygate)"),
     ("repair buffers: timing-driven placement's rebuffering", ("place",), r"^(rebuffer|split)\d+$", r"^sg13g2_(buf_|inv_|dlygate)"),
     ("repair: single inverters in place of the placement's inverter trees", ("place",), r"^placement_inverter_\d+$", r"^sg13g2_inv_"),
     ("tie cells, shared within the fanout and distance bounds", ("place", "route", "eco"), r"_\d+$", r"^sg13g2_tie(lo|hi)$"),

@@ -14,6 +14,9 @@ TILE = 20.0
 PIN_MARK = 48.0
 SRAM = re.compile(r"^RM_IHPSG13_")
 SKIPPED_CELLS = re.compile(r"^sg13g2_(fill|decap|antenna)")
+SPARE = re.compile(r"^spare_(\d+)_")
+SPARE_MARK = 16.0
+SPARE_COLOUR = "#d81b60"
 
 # Interface groups of the ports, in legend order
 PIN_GROUPS = (
@@ -95,7 +98,7 @@ def read_def(path, sizes):
                 width, height = sizes[cell]
                 if orient in ("E", "W", "FE", "FW"):
                     width, height = height, width
-                instances.append((cell, x, y, width, height))
+                instances.append((cell, x, y, width, height, name.replace("\\", "")))
                 break
         else:
             raise PictureError(f"{path}: {name} is not placed")
@@ -140,7 +143,7 @@ def draw(points, rows, instances, ports, site_height, output, width, title):
 
     # Standard-cell density by tile, over the rows
     cell_area = collections.Counter()
-    for cell, x, y, w, h in instances:
+    for cell, x, y, w, h, _ in instances:
         if SRAM.match(cell) or SKIPPED_CELLS.match(cell):
             continue
         cell_area[(int((x + w / 2) // TILE), int((y + h / 2) // TILE))] += w * h
@@ -151,10 +154,21 @@ def draw(points, rows, instances, ports, site_height, output, width, title):
 
     # Memories
     sram_count = 0
-    for cell, x, y, w, h in instances:
+    for cell, x, y, w, h, _ in instances:
         if SRAM.match(cell):
             box("sram", x, y, x + w, y + h)
             sram_count += 1
+
+    # Spare-cell modules, each marked by a square larger than its cells so that it shows
+    modules = {}
+    for cell, x, y, w, h, name in instances:
+        match = SPARE.match(name)
+        if match:
+            x0, y0, x1, y1 = modules.get(match.group(1), (x, y, x + w, y + h))
+            modules[match.group(1)] = (min(x0, x), min(y0, y), max(x1, x + w), max(y1, y + h))
+    for x0, y0, x1, y1 in modules.values():
+        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+        box("spares", cx - SPARE_MARK, cy - SPARE_MARK, cx + SPARE_MARK, cy + SPARE_MARK)
 
     # Ports, marked larger than their shapes so that they show
     counts = collections.Counter()
@@ -178,6 +192,8 @@ def draw(points, rows, instances, ports, site_height, output, width, title):
     legend_x = bbox.right + 80 * scale
     entries = [(title, None, None)] if title else []
     entries += [("SRAM macros", "sram", MACRO_COLOUR)]
+    if modules:
+        entries += [(f"spare-cell modules ({len(modules)})", "spares", SPARE_COLOUR)]
     entries += [(f"{label} ({counts[index]})", f"pins{index}", hue) for index, (label, _, hue) in enumerate(PIN_GROUPS)]
     entries += [("cell area per 20 um tile:", None, None)]
     lower = 0.0
@@ -208,7 +224,7 @@ def draw(points, rows, instances, ports, site_height, output, width, title):
     view.clear_layers()
     styles = [("core", CORE_COLOUR, CORE_COLOUR, 0), ("rows", "#e6e6e6", "#e6e6e6", 0)]
     styles += [(f"density{step}", hue, hue, 0) for step, (_, hue) in enumerate(DENSITY_STEPS)]
-    styles += [("sram", MACRO_COLOUR, "#4a5563", 1)]
+    styles += [("sram", MACRO_COLOUR, "#4a5563", 1), ("spares", SPARE_COLOUR, SPARE_COLOUR, 0)]
     styles += [(f"pins{group}", hue, hue, 0) for group, (_, _, hue) in enumerate(PIN_GROUPS)]
     styles += [("die", None, DIE_COLOUR, 2), ("legend_text", "#202020", "#202020", 0)]
     for name, fill, frame, frame_width in styles:

@@ -315,7 +315,7 @@ Decisions leave in the order in which events were accepted. There is no ready
 and no back-pressure.
 
 ``dec_word`` bit 8g+b is algorithm bit b of fold group g. ``dec_error`` is 1 for
-a short event. ``EVENT_COUNT`` counts every decision.
+a short event. ``EVENT_COUNT`` counts every decision, modulo 2^16.
 
 
 APB interface
@@ -403,7 +403,7 @@ after power-up until you load them.
    * - ``0x000C``
      - ``INFO``
      - read only, always
-     - ``0x0000_0110``
+     - ``0x0000_0210``
    * - ``0x0010``
      - ``EVENT_COUNT``
      - read only, always
@@ -439,7 +439,7 @@ after power-up until you load them.
 
 Every other address is unmapped. For 16 units the parameter tables end at
 ``0xBFFC``, for 12 units at ``0xAFFC`` and for 20 units at ``0xCFFC``. ``INFO``
-reads ``0x0000_010C`` for 12 units and ``0x0000_0114`` for 20 units.
+reads ``0x0000_020C`` for 12 units and ``0x0000_0214`` for 20 units.
 
 Registers
 ---------
@@ -483,19 +483,20 @@ Registers
      - ``NUM_UNITS``.
    * -
      - [15:8]
-     - Version, ``0x01``.
+     - Version, ``0x02``. See `Counters and versions`_.
    * - ``EVENT_COUNT``
      - [15:0]
-     - Decisions issued, saturating at ``0xFFFF``.
+     - Decisions issued, modulo 2^16. It wraps from ``0xFFFF`` to
+       ``0x0000``.
    * - ``SHORT_COUNT``
      - [15:0]
-     - Accepted events closed short, saturating.
+     - Accepted events closed short, saturating at ``0xFFFF``.
    * - ``DROP_COUNT``
      - [15:0]
-     - Dropped events, saturating.
+     - Dropped events, saturating at ``0xFFFF``.
    * - ``STRAY_COUNT``
      - [15:0]
-     - Stray words, saturating.
+     - Stray words, saturating at ``0xFFFF``.
    * - ``REDUCE[k]``
      - [NUM_UNITS-1:0]
      - ``mask``, one bit per unit in global numbering.
@@ -504,6 +505,44 @@ Registers
      - ``all``. 0 gives the OR of the masked results, 1 the AND.
 
 Counters are cleared only by the core reset. Reading them has no side effect.
+
+Counters and versions
+---------------------
+
+``EVENT_COUNT`` wraps, so that you can take a decision rate from it. The error
+counters saturate, so that a value of ``0xFFFF`` still means at least 65,535
+events or words. ``INFO`` bits [15:8] tell the two behaviours apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 30 34
+
+   * - Version
+     - Releases
+     - ``EVENT_COUNT``
+     - ``SHORT_COUNT``, ``DROP_COUNT``, ``STRAY_COUNT``
+   * - ``0x01``
+     - 1.0 to 1.2
+     - Saturates at ``0xFFFF``.
+     - Saturate at ``0xFFFF``.
+   * - ``0x02``
+     - 1.2.1
+     - Wraps from ``0xFFFF`` to ``0x0000``.
+     - Saturate at ``0xFFFF``.
+
+With version ``0x02`` the number of decisions between two reads of
+``EVENT_COUNT`` is their difference modulo 2^16, under two conditions:
+
+1. The reads are less than one wrap apart, which is 65,536 decisions or
+   15.7 ms at one decision every 240 ns.
+2. No core reset came between them.
+
+A core reset clears ``EVENT_COUNT`` and ``CTRL.run`` together. Read ``CTRL`` in
+the same poll as ``EVENT_COUNT``, after it. If ``run`` reads 0 although you left
+it set, or either read ends with ``apb_pslverr``, a core reset may have come
+since the last poll, so discard the difference and take this poll's count as
+the new base. Because ``CTRL`` is read second, a reset before the count read
+always shows in that poll.
 
 Instruction table
 -----------------
@@ -786,7 +825,9 @@ Errors and mode changes
      - Ignored and not counted. The rest of an event whose opening word fell
        in the window arrives with no event open, so those words are stray and
        counted.
-   * - Any counter at ``0xFFFF``
+   * - ``EVENT_COUNT`` at ``0xFFFF``
+     - The next decision makes it ``0x0000``.
+   * - ``SHORT_COUNT``, ``DROP_COUNT`` or ``STRAY_COUNT`` at ``0xFFFF``
      - Stays at ``0xFFFF`` until a core reset.
 
 

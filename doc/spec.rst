@@ -446,6 +446,30 @@ half or its own entry. A register access takes about 8 ``apb_clk`` cycles from
 its setup phase and a table access about 10, within the bound of 16 that the
 interface gives.
 
+Counters
+--------
+
+``u_regs`` holds the four 16-bit counters of the interface. ``EVENT_COUNT``
+counts ``dec_valid``, and the others count the framer's short, drop and stray
+strobes. Each strobe is registered, and that register opens the counter's own
+clock gate for the next edge, so a counter takes a strobe at the second
+``core_clk`` edge after it and can count at every edge. From version ``0x02``
+(release 1.2.1) ``EVENT_COUNT`` adds one modulo 2^16 and wraps from ``0xFFFF``
+to ``0x0000``, while the other three stop at ``0xFFFF``. In version ``0x01``
+all four stop at ``0xFFFF``. The core's internal reset clears the counters
+and ``CTRL.run`` together, just after one edge. A read of a counter returns its
+value in the cycle in which the access executes, which is the cycle before the
+acknowledge rises.
+
+At full load one decision leaves every 32 cycles, so ``EVENT_COUNT`` wraps
+every 65,536 x 240 ns = 15.7 ms. The difference of two reads modulo 2^16 is
+therefore the number of decisions between them only when the reads are less
+than one wrap apart and no core reset came between them. Software sees a core
+reset because ``CTRL.run`` reads 0, and it reads ``CTRL`` in the same poll as
+``EVENT_COUNT``, after it, so that a reset before the count read always shows.
+The interface gives the rule for software and the behaviour of each version,
+section *Counters and versions*.
+
 
 Clocks, resets and modes
 ========================
@@ -1423,8 +1447,10 @@ passes at 12, 16 and 20 units at commit 3ec5d39.
      - Core reset alone in mid-traffic, a long one with events on both sides
        of the release edge, a pulse shorter than one APB cycle followed by a
        write, one asserted in mid-cycle while ``dec_valid`` is high, and one
-       at each phase of a table write.
-     - R2, R11, R12, S2
+       at each phase of a table write. Two polls of ``EVENT_COUNT`` and
+       ``CTRL`` with a core reset between them, where ``CTRL.run`` reads 0 in
+       the second one.
+     - R2, R11, R12, S2, R17
    * - apb_reset
      - APB reset alone while events flow, with an access right after the
        release, and at each phase of a table write. The written word reads
@@ -1442,6 +1468,40 @@ events inside the contract. The workload prints ``FIGURE cycles_per_event X``.
 Short and out-of-contract events are checked against the bound of 84 cycles and
 reported as ``FIGURE latency_malformed_cycles N``. The results at commit 3ec5d39
 are in the `Figures`_ table.
+
+A poll of ``EVENT_COUNT`` and ``CTRL`` in the bench checks the rate rule of
+section *Counters*. With no core reset since the previous poll, the difference
+of the two counts modulo 2^16 must equal the decisions that the bench saw in
+between. After a core reset ``CTRL.run`` must read 0.
+
+The wrap of ``EVENT_COUNT`` takes 65,536 decisions, at least 2,097,152 core
+cycles at the ports, far beyond the bench's budget. Two more runs therefore
+cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Run
+     - What it does and checks
+     - Where it runs
+   * - ``regs_tb``
+     - A unit bench of ``u_regs`` (``tb/regs_tb.sv``) that drives the four
+       count strobes in every cycle. ``EVENT_COUNT`` wraps at the same edge at
+       which the error counters would pass ``0xFFFF``, a counter read through
+       the request and acknowledge handshake executes in that cycle and in the
+       cycle after it, and a core reset falls at the wrap. Every read is
+       compared with the count of strobes that the bench drove, and ``INFO``
+       must give version ``0x02``.
+     - sign-off's coverage and mutants, as an extra bench
+   * - ``event_wrap``
+     - ``+test=event_wrap`` of the main bench, outside the regular set. The
+       bench makes 65,664 short events from the templates of its case file,
+       one every 32 cycles, compares every decision with the model, and polls
+       the counters in pauses: ``EVENT_COUNT`` reads ``0xFFFF``, ``0x0000``
+       and ``0x0001`` across the wrap while ``SHORT_COUNT`` stays at
+       ``0xFFFF``.
+     - ``make sim-wrap``, on the RTL or a netlist
 
 The layout items are covered by runs of the flow. R6 is covered by run place-1.
 R7 is covered by the sign-off grid and IR checks and R8 by hold after the clock

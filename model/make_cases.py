@@ -1888,6 +1888,14 @@ def self_test():
     third = m.Opening(3, 33, [0], [33], close=36, reason="idle")
     outcomes = m.schedule([first, second, third], lambda opening: 1, lambda start: 32)
     assert outcomes[2].reason == "banks"
+    # Counters wrap or saturate by kind, and a rate is a difference across the wrap
+    registers = m.Registers(16)
+    assert registers.read(m.INFO) == (0, 0x0210)
+    registers.counters.update({m.EVENT_COUNT: 0x10001, m.SHORT_COUNT: 0x10001, m.DROP_COUNT: 0xFFFF, m.STRAY_COUNT: 0x10000})
+    assert [registers.read(name)[1] for name in m.COUNTERS] == [0x0001, 0xFFFF, 0xFFFF, 0xFFFF]
+    registers.counters[m.EVENT_COUNT] = 0x10000
+    assert registers.read(m.EVENT_COUNT) == (0, 0)
+    assert m.decisions_between(0xF000, 0x2000) == 0x3000
 
 
 def watchdog_us(case):

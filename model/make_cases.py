@@ -417,6 +417,10 @@ class Case:
         for name in m.COUNTERS:
             self.registers.counters[name] = base[name]
 
+    def rate_poll(self):
+        """Emit a poll of EVENT_COUNT and then CTRL; the bench checks the difference to the poll before."""
+        self.line("rate_poll %d %s" % (self.registers.run, hex32(self.counters_since_reset[m.EVENT_COUNT])))
+
     def join_resets(self):
         """Wait until every background reset has been released."""
         self.line("join")
@@ -1425,6 +1429,35 @@ def build_core_reset(units):
     segment = case.start_segment()
     stream_events(case, segment, 4, 8, 32, words=later[11:19])
     finish(case, segment)
+
+    # Rate polls with a core reset in mid-traffic between two of them, where CTRL.run reads 0 in the second
+    case.write(m.CTRL, 0)
+    case.wait_stopped()
+    case.prepare(tables, reduce, menu, (1, 1), later[19:30])
+    case.write(m.CTRL, 1)
+    case.rate_poll()
+    segment = case.start_segment()
+    stream_events(case, segment, 4, 6, 32, words=later[19:25])
+    case.wait_cycle(segment, 150)
+    release = case.core_reset(segment, 170, 400, 2400)
+    case.join_resets()
+    case.after_core_reset()
+    segment.event(release + 12, random_words(rng, 8))
+    case.close_segment(segment)
+    case.settle(segment)
+    case.rate_poll()
+    case.check_counters()
+
+    # Run again, and the next difference counts the decisions since the second poll
+    case.load_reduce(reduce)
+    case.configure(menu, (1, 1))
+    case.write(m.CTRL, 1)
+    segment = case.start_segment()
+    stream_events(case, segment, 4, 5, 32, words=later[25:30])
+    case.close_segment(segment)
+    case.settle(segment)
+    case.rate_poll()
+    case.check_counters()
     return case
 
 
@@ -1901,7 +1934,7 @@ def self_test():
 def watchdog_us(case):
     accesses = sum(1 for text in case.control if text.split()[0] in (
         "write", "read", "poll", "write_when_stopped", "counter", "read_outcome", "read_old_or_new",
-        "read_written", "apb_reset_in_write", "core_reset_in_write"))
+        "read_written", "apb_reset_in_write", "core_reset_in_write", "rate_poll"))
     polls = sum(1 for text in case.control if text.split()[0] in ("poll", "write_when_stopped"))
     cycles = sum(segment.latest + 200 for segment in case.segments)
     return int(500 + 2 * accesses + 40 * polls + 0.05 * cycles)

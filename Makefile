@@ -277,6 +277,7 @@ help:
 	@echo "make equiv        equivalence of a stage's netlist with the RTL (EQUIV_STAGE=$(EQUIV_STAGE))"
 	@echo "make sim          one bench run (TEST=$(TEST), SIMULATOR=$(SIMULATOR))"
 	@echo "make sim-all      every bench run of design.json"
+	@echo "make sim-wrap     the full-length run past the wrap of EVENT_COUNT, on the RTL or NETLIST=FILE"
 	@echo "make cases        test cases from the reference model"
 	@echo "BUILD=$(BUILD) THREADS=$(THREADS)"
 

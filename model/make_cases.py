@@ -1739,6 +1739,34 @@ def build_readback(units):
     return case
 
 
+# The full-length run outside the regular set
+
+WRAP_TEMPLATES = 16
+
+
+def build_event_wrap(units):
+    """Tables and template events of the full-length run past the wrap of EVENT_COUNT.
+
+    The bench plays the segment's events over and over, one every 32 cycles, and
+    expects each template's decision from these files. The events are short by
+    one word, so SHORT_COUNT saturates while EVENT_COUNT wraps.
+    """
+    case = Case("event_wrap", units, 1)
+    rng = case.rng
+    tables = m.Tables(units)
+    fill_lookup_physical(tables)
+    build_menu(rng, tables, 0, 8, grid=8)
+    reduce = random_reduce(rng, units)
+    streams = [random_words(rng, 8, m.EVENT_WORDS - 1) for _ in range(WRAP_TEMPLATES)]
+    case.prepare(tables, reduce, 0, (1, 1), streams)
+    case.write(m.CTRL, 1)
+    case.rate_poll()
+    segment = case.start_segment()
+    stream_events(case, segment, 4, WRAP_TEMPLATES, 32, words=streams)
+    case.close_segment(segment)
+    return case
+
+
 RUNS = (
     ("workload", build_workload),
     ("idle", build_idle),
@@ -1752,6 +1780,11 @@ RUNS = (
     ("apb_reset", build_apb_reset),
     ("readback", build_readback),
     ("test_reset", build_test_reset),
+)
+
+# Runs outside the regular set
+EXTRA_RUNS = (
+    ("event_wrap", build_event_wrap),
 )
 
 
@@ -1954,7 +1987,7 @@ def main():
         folder = os.path.join(arguments.out, "u%d" % units)
         if not arguments.check:
             os.makedirs(folder, exist_ok=True)
-        for name, builder in RUNS:
+        for name, builder in RUNS + EXTRA_RUNS:
             case = builder(units)
             case.watchdog_us = watchdog_us(case)
             texts = case.files()

@@ -73,3 +73,28 @@ sim-gates: $(SIM_DIR)/files_gates.f
 	test $$failed -eq 0
 
 .PHONY: sim-gates
+
+# Full-length run past the wrap of EVENT_COUNT, outside the regular set: make sim-wrap, or with NETLIST=FILE
+# A netlist given on the command line runs in place of the RTL, with the kit's cell and SRAM models and no timing.
+WRAP_PLUSARGS := +test=event_wrap
+WRAP_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST))
+WRAP_NAME = event_wrap$(if $(WRAP_NETLIST),_$(basename $(notdir $(WRAP_NETLIST))))
+WRAP_BENCH_FILES = $(filter-out tb/models/%,$(BENCH_FILES))
+
+# Write the netlist's file list: kit models, netlist, bench
+$(SIM_DIR)/files_wrap_netlist.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@test -s "$(WRAP_NETLIST)" || { echo "make: netlist $(WRAP_NETLIST) not found"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(MACRO_MODELS) $(abspath $(WRAP_NETLIST)) $(WRAP_BENCH_FILES) > $@
+
+# Run it, print its run time, and judge its log
+sim-wrap: $(if $(WRAP_NETLIST),$(SIM_DIR)/files_wrap_netlist.f,$(SIM_DIR)/files.f)
+	@echo "make: full-length run $(WRAP_PLUSARGS) of $(or $(WRAP_NETLIST),the RTL) under the simulator"
+	@start=$$(date +%s); status=0; \
+	{ $(SIM_CMD) -f $< --top $(BENCH_TOP) --seed $(SEED) $(if $(WRAP_NETLIST),-nospecify) $(WRAP_PLUSARGS) \
+	    +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$(WRAP_NAME).log; } || status=$$?; \
+	echo "make: $(WRAP_NAME) took $$(( $$(date +%s) - start )) s, log $(SIM_DIR)/$(WRAP_NAME).log"; \
+	test $$status -eq 0 || { echo "make: the simulator exited with $$status"; exit 1; }
+	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(WRAP_NAME).log
+
+.PHONY: sim-wrap

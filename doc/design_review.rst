@@ -7,9 +7,10 @@ through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R12 come from the first review and rows S1 to S3 from a
 second one. Rows C1 to C10 come from a review of the first signed-off layout,
-run signoff-3, for hand-off. Each row gives the failing case, its severity, the
-fix now in the specification, the RTL or the flow, and the test or run that
-covers it. No requirement was eased.
+run signoff-3, for hand-off. Rows R16 and R17 come from the review of the
+release 1.2 plan and concern the counter change of release 1.2.1. Each row gives
+the failing case, its severity, the fix now in the specification, the RTL or
+the flow, and the test or run that covers it. No requirement was eased.
 
 The bench runs named below pass at 12, 16 and 20 units at commit 3ec5d39 and,
 with the ``test_reset`` run added, at 16 units at commit 1262fed (run
@@ -265,3 +266,27 @@ bench-2). The layout rows name the run that covers them.
        power, what the block leaves to the chip, and the hand-off views.
      - the document, with figures from runs signoff-3 and route-2, each named
        where it is given
+   * - R16
+     - The wrap of ``EVENT_COUNT`` takes 65,536 decisions at one every 32
+       cycles, at least 2,097,152 core cycles. That is far beyond the bench's
+       40 s and its 4,096 expected decisions, so a mutant of the wrap logic
+       would survive the regular bench set.
+     - medium
+     - A unit bench of ``u_regs`` that strobes its counters in every cycle
+       covers the wrap and the saturation at one edge, a read in that cycle
+       and a core reset at the wrap. It is in sign-off's bench set as an extra
+       bench. A full-length run at the ports with events made in the bench,
+       ``make sim-wrap``, stands outside the regular set.
+     - ``regs_tb`` in runs func-3 and mutant-1 to mutant-3, the full-length
+       run in runs wrap-1 and wrap-2 (``runs/release_1_2_1_function.rst``)
+   * - R17
+     - Software reads ``EVENT_COUNT`` = ``0xF000``, a core reset follows and
+       the run bit is set again, and 8,192 decisions later it reads
+       ``0x2000``. It takes 12,288 decisions and a wrong rate with no sign of
+       error.
+     - medium
+     - The interface states that a difference holds only for reads less than
+       one wrap apart with no core reset between them, and that software reads
+       ``CTRL`` after ``EVENT_COUNT`` in the same poll, since a core reset
+       clears ``CTRL.run``.
+     - the rate polls of the ``core_reset`` run, run func-2

@@ -208,12 +208,21 @@ early: $(BUILD)/place/place.def
 	@echo "make: early sign-off on $<"
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early -j $(THREADS) $(SIGNOFF_VARS)
 
-# Whole sign-off of the final layout, then the project's own checks of the targets that it does not measure
+# Whole sign-off of the release, the metal-only ECO of release 1.2.1 on release 1.2's base (eco.mk), with the project's
+# own checks of the targets that it does not measure
 # SIGNOFF_ARGS passes more options, such as --record, which writes runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-signoff: final
-	@echo "make: sign-off"
+signoff:
+	$(MAKE) eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# Whole sign-off of the layout that this tree's flow builds from its own RTL, with the same own checks
+signoff-layout: final
+	@echo "make: sign-off of the layout in $(BUILD)/final"
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS)
+	$(MAKE) final-checks
+
+# The project's own checks of a finished layout in $(BUILD)/final
+final-checks:
 	@echo "make: floorplan and scan targets of the final layout"
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/final/final.def 2>&1 | tee $(BUILD)/final/check_floorplan.log
 	$(MAKE) check-gating NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
@@ -224,6 +233,7 @@ signoff: final
 
 include handoff.mk
 include records.mk
+include eco.mk
 
 # Congestion of the clock-tree database at a layer adjustment, routed globally alone and drawn over the floorplan
 # GRT_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" sets the adjustment; the default is the routing stage's.
@@ -270,7 +280,8 @@ help:
 	@echo "make ci           what continuous integration runs"
 	@echo "make ci-flow      synthesis through placement, with both checks"
 	@echo "make early        early sign-off of the placed design"
-	@echo "make signoff      whole sign-off of the final layout"
+	@echo "make signoff      whole sign-off of release 1.2.1: base from the history, patch, sign-off, own checks"
+	@echo "make signoff-layout  whole sign-off of the layout that make final builds from this tree"
 	@echo "make handoff      hand-off views into $(HANDOFF_DIR): GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode"
 	@echo "make check-handoff  each hand-off view checked against the layout or the sign-off run"
 	@echo "make records      overview picture, timing figures and cells by kind of a finished run"
@@ -286,4 +297,4 @@ help:
 
 FORCE:
 
-.PHONY: congestion ci synth $(STAGES) check-synth check-place check-floorplan ci-flow early signoff handoff picture cases clean help FORCE equiv sim sim-all
+.PHONY: congestion ci synth $(STAGES) check-synth check-place check-floorplan ci-flow early signoff signoff-layout final-checks handoff picture cases clean help FORCE equiv sim sim-all

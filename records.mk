@@ -19,6 +19,19 @@ overview:
 	$(KLAYOUT_PYTHON) scripts/picture_overview.py $(OVERVIEW_DEF) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) \
 	    --out $(RECORDS_DIR)/overview.png --width $(OVERVIEW_WIDTH) --name $(RUN_NAME)
 
+# Picture of the nets that a metal-only patch changed, in a window round them
+PATCH_CONNECTIONS ?= $(BUILD)/final/reports/patch_connections.tsv
+NETS_WINDOW ?= 540,480,800,660
+nets-picture:
+	$(call need_file,$(OVERVIEW_DEF))
+	$(call need_file,$(PATCH_CONNECTIONS))
+	@echo "make: picture of the nets changed in $(OVERVIEW_DEF)"
+	@mkdir -p $(RECORDS_DIR)
+	$(KLAYOUT_PYTHON) scripts/picture_nets.py $(OVERVIEW_DEF) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) \
+	    $$(tail -n +2 $(PATCH_CONNECTIONS) | cut -f3,4 | tr '\t' '\n' | grep -v -e '^none$$' -e '_low_' | sort -u | \
+	    while read -r net; do grep -q -- "- $$net " $(OVERVIEW_DEF) && echo "--net $$net"; done) \
+	    --window $(NETS_WINDOW) --out $(RECORDS_DIR)/patch_nets.png
+
 # Timing figures of the whole sign-off run
 timing-record:
 	$(call need_file,$(BUILD)/signoff/full/report.json)
@@ -61,4 +74,4 @@ power-breakdown:
 
 records: overview timing-record cell-breakdown
 
-.PHONY: overview timing-record cell-breakdown placement-buffers power-breakdown records
+.PHONY: overview nets-picture timing-record cell-breakdown placement-buffers power-breakdown records

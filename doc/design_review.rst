@@ -7,8 +7,9 @@ through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R12 come from the first review and rows S1 to S3 from a
 second one. Rows C1 to C10 come from a review of the first signed-off layout,
-run signoff-3, for hand-off. Rows R16 and R17 come from the review of the
-release 1.2 plan and concern the counter change of release 1.2.1. Each row gives
+run signoff-3, for hand-off. Rows R13 to R17 come from the review of the
+release 1.2 plan: R13 to R15 concern the spare cells and the metal-only ECO, R16
+and R17 the counter change of release 1.2.1. Each row gives
 the failing case, its severity, the fix now in the specification, the RTL or
 the flow, and the test or run that covers it. No requirement was eased.
 
@@ -266,6 +267,44 @@ bench-2). The layout rows name the run that covers them.
        power, what the block leaves to the chip, and the hand-off views.
      - the document, with figures from runs signoff-3 and route-2, each named
        where it is given
+   * - R13
+     - A spare scan flop with its clock, reset and scan inputs tied is an
+       unclocked register to the placement stage's constraint check, stops the
+       clock-gating trace at a tie cell, and is a scan flop on no chain. Using
+       it later would need a new clock leaf on a tree built to the fanout
+       limit.
+     - high
+     - Each spare flop is clocked from the core tree through its own clock
+       gate, test enable on ``scan_en``, reset held inactive and data tied,
+       and is linked into a core chain with the chains kept within one flop.
+       The gate's enable is the flop's own output rather than a tie: a tied
+       enable is a constant to the timer, and with ``scan_en`` held low by the
+       functional constraints the flop was still unclocked there (trial S0 in
+       ``runs/release_1_2.rst``). The tied-low data clears the output at the
+       first edge, so the gate stays shut.
+     - the placement stage's checks, ``make check-gating``,
+       ``make check-scan`` and ``make check-spares`` in run signoff-9; the
+       spare map lists each flop's chain
+   * - R14
+     - The flow's only incremental routing sat inside the routed-database ECO
+       stage, whose rounds remove and refill fill, repair hold, resize clock
+       cells and legalize, none of it metal-only.
+     - high
+     - A patch script of its own (``flow/patch_1_2_1.tcl``) starts from the
+       base's final database, reconnects pins of existing, spare and tie
+       cells, destroys only the changed nets' wires and routes them on Metal2
+       and Metal3, with every other net held, and adds no cell, fill or
+       repair.
+     - sign-off's ``[frozen]`` check of release 1.2.1, run signoff-10
+   * - R15
+     - A clean checkout of release 1.2.1 synthesizes the new RTL, so a rebuilt
+       base has other names and the patch no longer applies, and a base
+       rebuilt another way is not the taped-out one.
+     - high
+     - ``make eco-base`` takes release 1.2's commit from the history, builds
+       it in a folder of its own, and stops unless its final DEF and GDS match
+       the checksums recorded at release 1.2 (``eco/base.txt``).
+     - the release run of 1.2.1, run signoff-10, and ``[frozen]``
    * - R16
      - The wrap of ``EVENT_COUNT`` takes 65,536 decisions at one every 32
        cycles, at least 2,097,152 core cycles. That is far beyond the bench's

@@ -732,6 +732,12 @@ that sign-off. Every view is final.
      - Timed as a chip would time them, each port arc agrees with sign-off's
        port timing within 20 ps or 3% of its clock's mean insertion delay,
        whichever is larger.
+   * - Spare-cell map
+     - ``hodder_gtl_spares.csv``
+     - Every spare cell and tie: instance, cell, place, orientation, module,
+       chain and position for a spare flop, used or free.
+     - Every spare and tie of the final DEF, row by row, with its state read
+       from the DEF's connections.
 
 The antenna figures on the LEF's pins are taken from the router's own abstract
 and are not checked. Sign-off scales the wire capacitance of the extraction by
@@ -831,3 +837,54 @@ the block, and no port path crosses, so the chip needs no exception for them.
 
 Shift mode is only in ``hodder_gtl_shift.sdc``. There both clocks run at 40 ns,
 ``test_mode`` and ``scan_en`` are 1, and both resets are bounded by 40 ns.
+
+
+Metal-only ECOs
+===============
+
+From release 1.2 on, the base layers carry 60 spare-cell modules, so that a
+fix found after tapeout needs new metal and via masks only. The specification
+(section Spare cells) gives the modules' mix, their places and the distance
+bound, and the spare-cell map among the hand-off views lists every spare with
+its place and state. Each module holds two NAND2, two NOR2 and two inverters,
+an AND2, an OR2, an XNOR2, a MUX2, an A21OI, an O21AI, a buffer of drive 4,
+and a scan flop behind a clock gate of its own, with five ties. Every register
+lies within 200 um of a module.
+
+To write a patch, work from the base's final database, never from a rebuild of
+a later RTL:
+
+1. Synthesize the new RTL and find, in the base's netlist, the smallest change
+   to the changed registers' next-state logic. Prefer a pin held at a constant
+   from a tie cell that still has room within the tie bounds (8 inputs, 60 um)
+   over a spare gate, and a spare gate of the nearest module over a far one.
+2. Choose connections whose nets run on Metal2 and Metal3 only in the base, and
+   keep new gates off critical paths, for example on the slack-rich inputs of
+   the gate that ends a path.
+3. Write the patch as a script of pin moves, like ``flow/patch_1_2_1.tcl``: it
+   checks each pin's net in the base first, so that it never lands on another
+   layout, and then disconnects and connects pins of existing, spare and tie
+   cells only.
+4. Route the changed nets alone. The script marks every other net special for
+   the routing, which the router then leaves alone, and routes on Metal2 and
+   Metal3 only. It removes no fill and runs no repair or legalization, since
+   each of these changes the base layers. A hold or transition fix is a
+   further hand-written rewiring of spares, routed the same way.
+5. Prove it with sign-off's own checks: ``[frozen]`` from the base's final DEF
+   (base layers, pins, ports, outline, and Metal4 to TopMetal2 with their
+   vias), ``equiv`` against the resynthesized RTL and ``rtl`` against the RTL,
+   then the whole sign-off as for any release.
+
+``make eco-signoff`` does all of it for release 1.2.1: it takes release 1.2's
+commit from the history into ``build/base``, builds it there and stops unless
+its final DEF and GDS match the checksums recorded at release 1.2
+(``eco/base.txt``), patches it, resynthesizes the RTL, and signs the patched
+layout off with ``signoff/hodder_gtl_1_2_1.toml``, then runs the project's own
+checks on it with the used spares allowed, and the full-length run of
+``EVENT_COUNT`` on its netlist.
+
+A patch routed on Metal2 and Metal3 changes the masks of Metal1 (where a new
+route reaches a pin), Via1, Metal2, Via2 and Metal3: five of the kit's metal
+and via masks, against every mask for a new base. The record of release 1.2.1
+gives the masks that its patch changed, as sign-off's ``[frozen]`` check read
+them.

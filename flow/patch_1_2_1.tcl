@@ -112,9 +112,10 @@ expect {u_regs.counters\[0\].value\[14\]$_DFFE_PP0P_} D _04603_
 expect {u_regs.counters\[0\].value\[15\]$_DFFE_PP0P_} D _04605_
 expect _25527_ Y _04605_
 expect _24725_ A _03777_
+expect load_slew22174 A _00845_
 expect _24802_ A1 _02615_
 expect _24802_ A2 _02168_
-foreach spare {spare_03_mux2_0 spare_03_nor2_0 spare_03_xnor2_0 spare_03_nand2_0 spare_03_nand2_1 spare_03_and2_0 spare_03_inv_0 spare_03_or2_0} {
+foreach spare {spare_03_mux2_0 spare_03_nor2_0 spare_03_xnor2_0 spare_03_nand2_0 spare_03_nand2_1 spare_03_and2_0 spare_03_inv_0 spare_03_or2_0 spare_01_buf_0} {
     expect_free_spare $spare
 }
 puts "patch: the base holds every pin and spare that the patch names"
@@ -148,15 +149,22 @@ move_pin _25527_ Y "" "the saturating bit 15 drives nothing now"
 # INFO reads version 0x02
 # In the base bit 8 of the read response takes the INFO decode and counter 3's bit 8 through one NOR2B, whose
 # inverted input is shared by INFO's and counter 3's addresses: ORing the INFO decode into its other input, by a
-# spare OR2, takes INFO out and leaves the counter. Bit 9 of the response is the OAI21 (A1 or A2) NAND B1, and its critical path runs through B1. The
+# spare OR2, takes INFO out and leaves the counter. The decode's own gate is of the smallest drive, and its wire to
+# the spares beside the counter left 0.97 ns of transition there (trial E6 in the record of release 1.2.1), so a
+# spare buffer of the nearest module on the other side takes it on, with the base's buffered copy of the decode,
+# whose own wires stay as they are. Bit 9 of the response is the OAI21 (A1 or A2) NAND B1, and its critical path runs through B1. The
 # executed read of INFO (the decode ANDed with the base's own net for execute_state and not access_write) clears
 # both A inputs through spare gates, which sets bit 9 then and leaves it as it was otherwise, off that path.
+move_pin spare_01_buf_0 A _00845_ "INFO decode"
+new_net eco_info_decode
+move_pin spare_01_buf_0 X eco_info_decode "INFO decode, buffered for the way to the spares beside the counter"
+move_pin load_slew22174 A eco_info_decode "the decode's buffered copy is taken from the spare buffer, which unloads the decode"
 move_pin spare_03_or2_0 A _03777_ "bit 8's NOR2B input A as the base has it"
-move_pin spare_03_or2_0 B _00845_ "INFO decode"
+move_pin spare_03_or2_0 B eco_info_decode "INFO decode"
 new_net eco_info_8
 move_pin spare_03_or2_0 X eco_info_8 "A, set on an INFO access"
 move_pin _24725_ A eco_info_8 "INFO's version bit 0 no longer read"
-move_pin spare_03_nand2_0 A _00845_ "INFO decode"
+move_pin spare_03_nand2_0 A eco_info_decode "INFO decode"
 move_pin spare_03_nand2_0 B _00871_ "an executed read"
 new_net eco_info_read_n
 move_pin spare_03_nand2_0 Y eco_info_read_n "not an executed read of INFO"

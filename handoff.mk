@@ -31,7 +31,13 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.md5
 	cp $(FINAL_GDS) $(HANDOFF_VIEW).gds
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "make: hand-off view $$view is missing"; exit 1; }; done
 
-handoff: $(HANDOFF_VIEWS)
+# Spare-cell map: each spare and tie of the final layout with its place, module, chain and state
+SPARE_MAP := $(HANDOFF_VIEW)_spares.csv
+$(SPARE_MAP): $(HANDOFF_DIR)/inputs.md5 scripts/spare_map.py scripts/check_spares.py
+	@echo "make: spare-cell map"
+	$(PYTHON) scripts/spare_map.py write $(FINAL_DEF) --out $@ $(SPARE_LEFS)
+
+handoff: $(HANDOFF_VIEWS) $(SPARE_MAP)
 
 # Checks of the hand-off views against the layout and the sign-off run of the same layout
 # SIGNOFF_RUN is the whole sign-off run of this final database. Each check writes its log into checks/.
@@ -43,7 +49,7 @@ HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 STA ?= sta
 
 # Each view's check, run in turn; every check runs even after one fails, and any failure fails the target
-check-handoff: $(HANDOFF_VIEWS)
+check-handoff: $(HANDOFF_VIEWS) $(SPARE_MAP)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@echo "make: checks of the hand-off views in $(HANDOFF_DIR)"
 	@status=0; \
@@ -62,6 +68,8 @@ check-handoff: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/check_handoff_spef.py $(HANDOFF_VIEW).spef --def $(FINAL_DEF) 2>&1 | tee $(HANDOFF_CHECKS)/spef.log || status=1; \
 	$(PYTHON) scripts/check_handoff_netlist.py $(HANDOFF_VIEW).v --def $(FINAL_DEF) --top $(DESIGN_TOP) \
 	    $(addprefix --macro ,$(MACROS)) 2>&1 | tee $(HANDOFF_CHECKS)/netlist.log || status=1; \
+	$(PYTHON) scripts/spare_map.py check $(SPARE_MAP) --def $(FINAL_DEF) $(SPARE_LEFS) \
+	    2>&1 | tee $(HANDOFF_CHECKS)/spares.log || status=1; \
 	for mode in func shift; do \
 	    $(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_VIEW)_$$mode.sdc --netlist $(HANDOFF_VIEW).v --top $(DESIGN_TOP) \
 	        $(addprefix --lib ,$(CELL_LIB_TYP) $(MACRO_LIBS_TYP)) --sta $(STA) \

@@ -221,14 +221,18 @@ signoff-layout: final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 
-# The project's own checks of a finished layout in $(BUILD)/final
+# The project's own checks of a finished layout, the flow's final one unless FINAL_DIR names another
+# The layout's files are passed by name, so that no check's prerequisite names a target of the flow's stages.
+FINAL_DIR ?= $(BUILD)/final
+PLACED_DEF ?= $(BUILD)/place/place.def
 final-checks:
-	@echo "make: floorplan and scan targets of the final layout"
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/final/final.def 2>&1 | tee $(BUILD)/final/check_floorplan.log
-	$(MAKE) check-gating NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
-	$(MAKE) check-scan check-reset CHECK_STAGE=final
-	$(MAKE) check-spares check-leads
-	$(MAKE) check-power check-ir POWER_STAGE=final
+	@echo "make: floorplan and scan targets of $(FINAL_DIR)/final.def"
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def 2>&1 | tee $(FINAL_DIR)/check_floorplan.log
+	$(MAKE) check-gating NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v
+	$(MAKE) check-scan check-reset NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v DEF=$(FINAL_DIR)/final.def
+	$(MAKE) check-spares SPARE_PLACED_DEF=$(PLACED_DEF) SPARE_FINAL_DEF=$(FINAL_DIR)/final.def
+	$(MAKE) check-leads LEADS_DB=$(FINAL_DIR)/final.odb LEADS_DEF=$(FINAL_DIR)/final.def
+	$(MAKE) check-power check-ir POWER_DEF=$(FINAL_DIR)/final.def
 	$(MAKE) sim-gates
 
 include handoff.mk

@@ -69,12 +69,13 @@ eco-signoff: eco-patch
 	@echo "make: sign-off of release 1.2.1"
 	signoff run $(ECO_CONFIG) --out $(ECO_BUILD)/signoff/full -j $(THREADS) -D build=$(ECO_BUILD) -D base=$(BASE_BUILD) \
 	    $(ECO_SIGNOFF_ARGS)
-	$(MAKE) final-checks BUILD=$(ECO_BUILD) SPARES_USED=1 $(ECO_KEEP)
-	$(MAKE) sim-wrap NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v BUILD=$(ECO_BUILD)
+	$(MAKE) final-checks FINAL_DIR=$(ECO_FINAL) PLACED_DEF=$(ECO_BUILD)/place/place.def CHECKS_DIR=$(ECO_BUILD)/checks \
+	    POWER_BUILD=$(ECO_BUILD)/power SPARES_USED=1
+	$(MAKE) sim-wrap NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v SIM_DIR=$(ECO_BUILD)/sim
 
 # Hand-off views of the patched layout, checked against it and its sign-off run
-ECO_KEEP = -o $(ECO_FINAL)/final.def -o $(ECO_FINAL)/final.odb -o $(ECO_FINAL)/$(DESIGN_TOP).gds
+# The hand-off reads the layout by its file names only, so its build folder can be the ECO's.
 eco-handoff: eco-patch
-	$(MAKE) handoff check-handoff BUILD=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_BUILD)/signoff/full $(ECO_KEEP)
+	$(MAKE) handoff check-handoff BUILD=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_BUILD)/signoff/full
 
 .PHONY: eco-base eco-patch eco-signoff eco-handoff

@@ -240,3 +240,73 @@ every such gcell edge still had free tracks.
      - not judged
      - not measured
      - release_1_1.rst
+   * - trials S0 to S10
+     - c146253 flow with the changes of release_1_2.rst
+     - placement (S0, S3), clock-tree stage (S2, S4, S6, S7, S10), global routing (S1, S9, stopped) or final layout (S5, S8)
+     - +0.66 to +0.85 where finished, flow's extraction
+     - 0
+     - +0.071 to +0.074 (fast, flow)
+     - 2,510 to 3,820 where routed; 13,952 (S1), 4,436 (S9), over the bound
+     - 0 where routed
+     - 757,164 (release settings)
+     - release_1_2.rst
+   * - s12-dev
+     - f8936e5 files, working tree (release 1.2's layout)
+     - whole sign-off, SIGNOFF FAIL on the record check alone (cell area 2.6% over signoff-7's, the spares)
+     - +0.959
+     - 0
+     - +0.071 (fast)
+     - 3,307 over the kept-back share after repair, all with free tracks
+     - 0
+     - 757,164
+     - release_1_2.rst
+   * - signoff-9a
+     - a996335, clean checkout, empty build folder
+     - whole sign-off, SIGNOFF PASS (28 passed, 6 not applicable); the hand-off had no spare map
+     - +0.959
+     - 0
+     - +0.071 (fast)
+     - 3,307 over the kept-back share after repair, all with free tracks
+     - 0
+     - 757,164
+     - release_1_2.rst
+   * - signoff-9
+     - 0a46a35, release 1.2, clean checkout, empty build folder
+     - whole sign-off, SIGNOFF PASS (29 passed, 5 not applicable); the final DEF of s12-dev
+     - +0.959
+     - 0
+     - +0.071 (fast)
+     - 3,307 over the kept-back share after repair, all with free tracks
+     - 0
+     - 757,164
+     - release_1_2.rst
+   * - signoff-9r
+     - 0a46a35 (layout of signoff-9)
+     - release sign-off, SIGNOFF PASS (30 passed, record included)
+     - +0.959
+     - 0
+     - +0.071 (fast)
+     - 3,307 over the kept-back share after repair, all with free tracks
+     - 0
+     - 757,164
+     - release_1_2.rst
+   * - trials E1 to E6
+     - patch script on the final database of signoff-9
+     - patched layout, judged by sign-off's frozen, equiv, slack and electrical checks
+     - +0.25 to +0.52 (flow's extraction), +0.438 (E5, sign-off)
+     - 0
+     - +0.071 (fast)
+     - not routed globally again
+     - 0 router markers
+     - 757,164
+     - release_1_2_1.rst
+   * - s121-dev
+     - 0443834, working tree
+     - whole sign-off of the patched layout, SIGNOFF FAIL on the record check alone (no row for the new configuration yet)
+     - +0.633
+     - 0
+     - +0.071 (fast)
+     - not routed globally again
+     - 0
+     - 757,164
+     - release_1_2_1.rst

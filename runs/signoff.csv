@@ -4,16 +4,16 @@ hodder_gtl,bench_latency_cycles,46
 hodder_gtl,bench_latency_malformed_cycles,67
 hodder_gtl,bench_window_end_ns,178181
 hodder_gtl,bench_window_start_ns,166474
-hodder_gtl,cell_area_um2,737911
+hodder_gtl,cell_area_um2,757164
 hodder_gtl,core_area_um2,4.32399e+06
 hodder_gtl,die_area_um2,4.6032e+06
 hodder_gtl,excepted_endpoints,3694
 hodder_gtl,exceptions,20
-hodder_gtl,hold_slack_ns,0.072732
+hodder_gtl,hold_slack_ns,0.070816
 hodder_gtl,max_delays_ns,67.5
 hodder_gtl,period_ns,7.5
-hodder_gtl,power_mw,117.279
-hodder_gtl,setup_slack_ns,1.08483
+hodder_gtl,power_mw,119.336
+hodder_gtl,setup_slack_ns,0.959163
 hodder_gtl,synth_cells,27855
-hodder_gtl,timed_endpoints,33454
-hodder_gtl,wire_length_um,3.60227e+06
+hodder_gtl,timed_endpoints,33694
+hodder_gtl,wire_length_um,3.66007e+06

@@ -64,9 +64,9 @@ Placed after both placements, with their flops linked into the chains where
 they lengthen them least, the two placements are those of release 1.1 exactly
 (final HPWL 2,310,676 and 2,460,448 um).
 
-S4. The tree builder without its look at the data paths (``-no_timing``) and
-without waits between trees (``-no_tree_balance``), and a branch tolerance of
-0.075 ns, on the placement of S3's first try: mean register latency 2.07 ns at
+S4. The tree builder told not to look at the data paths and not to make one
+tree wait for another, and a branch tolerance of 0.075 ns, on the placement of
+S3's first try: mean register latency 2.07 ns at
 this stage against 2.58 to 2.76 ns with the timing-driven builder. On the
 final placement of S3 the stock options of release 1.1 did better (S7), so
 these were taken back.

@@ -78,4 +78,13 @@ eco-signoff: eco-patch
 eco-handoff: eco-patch
 	$(MAKE) handoff check-handoff BUILD=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_BUILD)/signoff/full
 
-.PHONY: eco-base eco-patch eco-signoff eco-handoff
+# The masks that the patch changed: the patched GDS against the base's, layer by layer. It reads the two GDS files
+# as they stand and names no flow target, so that a record is made of the run that built them.
+eco-masks:
+	@test -s $(BASE_BUILD)/final/$(DESIGN_TOP).gds || { echo "make: $(BASE_BUILD)/final/$(DESIGN_TOP).gds not found"; exit 1; }
+	@test -s $(ECO_FINAL)/$(DESIGN_TOP).gds || { echo "make: $(ECO_FINAL)/$(DESIGN_TOP).gds not found"; exit 1; }
+	@mkdir -p $(ECO_BUILD)/records
+	$(KLAYOUT_PYTHON) scripts/gds_mask_diff.py $(BASE_BUILD)/final/$(DESIGN_TOP).gds $(ECO_FINAL)/$(DESIGN_TOP).gds \
+	    --top $(DESIGN_TOP) --map $(PLATFORM_DIR)/sg13g2.map 2>&1 | tee $(ECO_BUILD)/records/masks.log; exit $${PIPESTATUS[0]}
+
+.PHONY: eco-base eco-patch eco-signoff eco-handoff eco-masks

@@ -883,8 +883,11 @@ layout off with ``signoff/hodder_gtl_1_2_1.toml``, then runs the project's own
 checks on it with the used spares allowed, and the full-length run of
 ``EVENT_COUNT`` on its netlist.
 
-A patch routed on Metal2 and Metal3 changes the masks of Metal1 (where a new
-route reaches a pin), Via1, Metal2, Via2 and Metal3: five of the kit's metal
-and via masks, against every mask for a new base. The record of release 1.2.1
-gives the masks that its patch changed, as sign-off's ``[frozen]`` check read
-them.
+A patch routed on Metal2 and Metal3 changes at most the masks of Metal1 (where
+a new route reaches a pin), Via1, Metal2, Via2 and Metal3, against every mask
+for a new base. Sign-off's ``[frozen]`` check proves every other layer
+unchanged; ``make eco-masks`` compares the patched GDS with the base's layer by
+layer (``scripts/gds_mask_diff.py``). The patch of release 1.2.1 changed four
+masks, Via1, Metal2, Via2 and Metal3 (run signoff-10): the router's new Metal1
+shapes, where its Via1 cuts land on cell pins, lie inside the pins' own Metal1,
+so the Metal1 mask stays as it was.

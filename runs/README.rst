@@ -9,13 +9,17 @@ corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncertainty; hold figures at the
 same corner with 50 ps uncertainty. Before the clock tree, clocks are ideal.
 Cell area excludes the 13 macros (951,133 um2).
 
-``signoff.csv`` is written by the sign-off command itself
-(``make signoff SIGNOFF_ARGS=--record``, which runs ``signoff run
-signoff/hodder_gtl.toml --record``) from run signoff-7 (release 1.1; from run
-signoff-5, the first cut of release 1.1, and from run signoff-4 before it), and its record check holds later runs to those figures. Runs up to signoff-3r were held to the
-figures of signoff-3. From run route-2 on, the overflow column gives the tracks
-over the share of each layer that global routing keeps back, and it says when
-every such gcell edge still had free tracks.
+``signoff.csv`` is written by the sign-off command itself. Its rows for
+``hodder_gtl`` come from run signoff-9 (release 1.2: ``make signoff
+SIGNOFF_ARGS=--record`` at commit 0a46a35, which ran ``signoff run
+signoff/hodder_gtl.toml --record``; before it from runs signoff-7, signoff-5
+and signoff-4), and its rows for ``hodder_gtl_1_2_1`` from run signoff-10
+(release 1.2.1: ``make signoff SIGNOFF_ARGS=--record``, which runs ``signoff
+run signoff/hodder_gtl_1_2_1.toml --record`` on the patched layout). Its
+record check holds later runs to those figures. Runs up to signoff-3r were
+held to the figures of signoff-3. From run route-2 on, the overflow column
+gives the tracks over the share of each layer that global routing keeps back,
+and it says when every such gcell edge still had free tracks.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +307,26 @@ every such gcell edge still had free tracks.
    * - s121-dev
      - 0443834, working tree
      - whole sign-off of the patched layout, SIGNOFF FAIL on the record check alone (no row for the new configuration yet)
+     - +0.633
+     - 0
+     - +0.071 (fast)
+     - not routed globally again
+     - 0
+     - 757,164
+     - release_1_2_1.rst
+   * - signoff-10
+     - d6330e6, clean checkout
+     - release 1.2.1: release 1.2 rebuilt from commit 0a46a35 with its checksums, the patch and the whole sign-off, SIGNOFF PASS with ``--record`` (30 passed, 4 not applicable); own checks, full-length run and hand-off checks pass
+     - +0.633
+     - 0
+     - +0.071 (fast)
+     - not routed globally again
+     - 0
+     - 757,164
+     - release_1_2_1.rst
+   * - signoff-10r
+     - d6330e6 (layout of signoff-10)
+     - release sign-off, SIGNOFF PASS (31 passed, record included)
      - +0.633
      - 0
      - +0.071 (fast)

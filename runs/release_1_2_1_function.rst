@@ -120,8 +120,15 @@ run wrap-1:
        SRAM models (``make sim-wrap NETLIST=build/synth/hodder_gtl.v``)
      - four-state simulator
      - 70 s
+   * - signoff-10
+     - the patched final netlist of release 1.2.1, 143,901 cells with fill,
+       with the kit's cell and SRAM models (``make signoff`` runs ``make
+       sim-wrap NETLIST=build/release_1_2_1/final/hodder_gtl.v``)
+     - four-state simulator
+     - 215 s
 
-All three pass. The run on a routed netlist of the ECO is still to come.
+All four pass. The same run on the patched netlist in an earlier try of the
+release run, on a machine since replaced, took 172 s.
 
 Sign-off source checks
 ======================

@@ -17,3 +17,21 @@ hodder_gtl,setup_slack_ns,0.959163
 hodder_gtl,synth_cells,27855
 hodder_gtl,timed_endpoints,33694
 hodder_gtl,wire_length_um,3.66007e+06
+hodder_gtl_1_2_1,bench_cycles_per_event,32
+hodder_gtl_1_2_1,bench_latency_cycles,46
+hodder_gtl_1_2_1,bench_latency_malformed_cycles,67
+hodder_gtl_1_2_1,bench_window_end_ns,178181
+hodder_gtl_1_2_1,bench_window_start_ns,166474
+hodder_gtl_1_2_1,cell_area_um2,757164
+hodder_gtl_1_2_1,core_area_um2,4.32399e+06
+hodder_gtl_1_2_1,die_area_um2,4.6032e+06
+hodder_gtl_1_2_1,excepted_endpoints,3694
+hodder_gtl_1_2_1,exceptions,20
+hodder_gtl_1_2_1,hold_slack_ns,0.070816
+hodder_gtl_1_2_1,max_delays_ns,67.5
+hodder_gtl_1_2_1,period_ns,7.5
+hodder_gtl_1_2_1,power_mw,119.336
+hodder_gtl_1_2_1,setup_slack_ns,0.632925
+hodder_gtl_1_2_1,synth_cells,27835
+hodder_gtl_1_2_1,timed_endpoints,33694
+hodder_gtl_1_2_1,wire_length_um,3.66149e+06

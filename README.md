@@ -3,19 +3,83 @@
 Hodder-GTL is the trigger-condition processor of a Level-1 global trigger chip in IHP SG13G2. It takes the
 24 candidate objects of an event on a 64-bit stream, runs a microcoded menu of up to 32 instructions on two
 clusters of eight condition units, and folds the results into a 64-bit algorithm word that leaves with the
-event number. It accepts one event every 32 cycles of its 133 MHz core clock. It is one flat block of 39,164
-placed cells and 13 SRAMs (run signoff-7, release 1.1) on an L-shaped outline around the chip's link receiver
-bank, and is configured over APB while stopped.
+event number. It accepts one event every 32 cycles of its 133 MHz core clock. It is one flat block of 40,442
+placed cells, of which 1,200 are spare cells and their ties, and 13 SRAMs (run signoff-10, release 1.2.1) on an
+L-shaped outline around the chip's link receiver bank, and is configured over APB while stopped.
 
-![Macros, cell density and pins of the layout of run signoff-7](runs/pictures/overview_signoff-7.png)
+![Macros, spare-cell modules, cell density and pins of the layout of run signoff-9](runs/pictures/overview_signoff-9.png)
 
-The picture shows the SRAMs, the cell density and the pins by interface of the final layout of run signoff-7,
-release 1.1; release 1.0's (run signoff-4) is [runs/pictures/overview.png](runs/pictures/overview.png), and its
-routed layout [runs/pictures/final.png](runs/pictures/final.png). The specification is
+The picture shows the SRAMs, the 60 spare-cell modules, the cell density and the pins by interface of release
+1.2's final layout (run signoff-9), which release 1.2.1 changes on Via1 to Metal3 only. The specification is
 [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the notes
-for placing the block in the chip are in [doc/integration.rst](doc/integration.rst), and the design review
-table is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in
-[runs/](runs/README.rst).
+for placing the block in the chip, metal-only ECOs included, are in [doc/integration.rst](doc/integration.rst),
+and the design review table is [doc/design_review.rst](doc/design_review.rst). Runs and their records are in
+[runs/](runs/README.rst). The tools and which one runs each step are in [tools/README.rst](tools/README.rst).
+
+## Releases
+
+| Release | Commit | What it changed | Run |
+|---|---|---|---|
+| 1.2.1 | d6330e6 | `EVENT_COUNT` wraps from `0xFFFF` to `0x0000`, `INFO` reads version `0x02`: specification, model, cases, bench and RTL, and a metal-only ECO on release 1.2's base that uses 9 spare gates and a spare tie, rewired on Metal2 and Metal3, which changes the masks of Via1, Metal2, Via2 and Metal3 | signoff-10, signoff-10r |
+| 1.2 | 0a46a35 | release 1.1 with 60 spare-cell modules in the base layers, their flops on the scan chains and their clock gates on a tap of their own, a spare-cell map among the hand-off views, and a check of the SRAM clock leads on the final database | signoff-9, signoff-9r |
+| 1.1 | 3572b2f | the flow: shared tie cells, the placement's own buffers taken out, smaller register trees, the SRAMs' trees repeated to the far SRAMs, a balanced ECO stage | signoff-7, signoff-8, signoff-8r |
+| 1.0 | 7ae4124 | the first signed-off layout | signoff-4, signoff-4r |
+
+## Release 1.2.1
+
+Release 1.2.1 is commit d6330e6. The change request comes from the run control software: `EVENT_COUNT` wraps,
+so that a decision rate is the difference of two reads modulo 2^16, while `SHORT_COUNT`, `DROP_COUNT` and
+`STRAY_COUNT` keep saturating, and `INFO` reports version `0x02`. The specification, model, cases and bench
+changed first ([runs/release_1_2_1_function.rst](runs/release_1_2_1_function.rst)): a unit bench of the register
+block strobes its counters in every cycle through the wrap, and a full-length run at the ports, `make sim-wrap`,
+takes 2.1 million cycles outside the regular set. The RTL change follows in a commit of its own.
+
+The layout is release 1.2's, changed on metal and via layers only. `make signoff` takes release 1.2's commit from
+the history into `build/base`, builds it there and stops unless its final DEF and GDS match the checksums
+recorded at release 1.2 ([eco/base.txt](eco/base.txt)); then [flow/patch_1_2_1.tcl](flow/patch_1_2_1.tcl)
+reconnects 34 pins of the base's own, spare and tie cells and routes the 24 changed nets on Metal2 and Metal3
+with every other net held, and sign-off judges the patched layout with
+[signoff/hodder_gtl_1_2_1.toml](signoff/hodder_gtl_1_2_1.toml). Its `[frozen]` check, started from the base's
+final DEF, finds the base layers, pins, ports and outline and every layer from Via3 up unchanged, and its
+equivalence checks prove the patched netlist equal to the resynthesized RTL and to the RTL. The patch, its
+trials and the changed nets are in [runs/release_1_2_1.rst](runs/release_1_2_1.rst).
+
+The release run at commit d6330e6, from a clean checkout with an empty build folder, rebuilt release 1.2 with its
+recorded checksums, patched it and gave SIGNOFF PASS with `--record` (run signoff-10: 30 checks passed, 4 not
+applicable); the project's own checks, the full-length run on the patched netlist (215 s) and the hand-off checks
+passed, and `signoff run signoff/hodder_gtl_1_2_1.toml --release` gave SIGNOFF PASS with 31 checks passed (run
+signoff-10r). Sign-off's `[frozen]` check found 0 cells added, removed, resized or moved and 25 nets rerouted, and
+`make eco-masks` found four masks changed: Via1, Metal2, Via2 and Metal3. The patched final DEF's MD5 is
+b0fdda1a40490e8ad69bba9573be12d2 and its GDS's 0e6a01564d399d81657d32356f1fb93c. Setup at slow is +0.633 ns, hold
+at fast +0.071 ns; the worst transition, 0.7495 ns at the patch's spare buffer input, is 0.5 ps inside its limit.
+
+## Release 1.2
+
+Release 1.2 is commit 0a46a35. It keeps the RTL, bench, model and cases of release 1.1 (`git diff 3572b2f 0a46a35
+-- rtl tb model tests/cases` is empty) and adds 60 spare-cell modules to the base layers (specification,
+section Spare cells): two NAND2, two NOR2, two inverters, an AND2, an OR2, an XNOR2, a MUX2, an A21OI, an
+O21AI, a buffer and a gated scan flop each, with five ties, 1,200 cells in all, placed among the registers once
+both global placements are done and fixed from then on. Every register lies within 164.4 um of a module against
+the bound of 200 um. `make check-spares` holds the placed and final layouts to the plan, `make check-leads`
+measures the SRAMs' clock leads on the final database, and the hand-off views hold a spare-cell map that
+`make check-handoff` compares with the final DEF.
+
+The release run at commit 0a46a35, from a clean checkout with an empty build folder, gave SIGNOFF PASS with
+`--record` (run signoff-9: 29 checks passed, 5 not applicable), the project's own checks and the hand-off checks
+passed, and `signoff run signoff/hodder_gtl.toml --release` gave SIGNOFF PASS with 30 checks passed, the record check among them (run signoff-9r). Its final DEF and
+GDS checksums are those of [eco/base.txt](eco/base.txt). Release 1.2 was first run at commit a996335 (run
+signoff-9a, the same layout), whose hand-off lacked the spare-cell map. The record, the trials S0 to S10 behind
+the settings and the figures against release 1.1 are in [runs/release_1_2.rst](runs/release_1_2.rst).
+
+Two targets of release 1.2 are missed after three attempts and stand in `signoff/pending`:
+
+* Placed cells: 40,442 against 39,164 plus the 1,200 spares and ties, 78 over. The register trees that the tree
+  builder built round the spare modules took 135 more cells of setup repair at the clock-tree stage and 32 more
+  hold cells (trials S8 to S10).
+* Standard-cell power at full load: 52.77 mW against 50.71 mW plus the spares' own 0.15 mW, 1.91 mW over. The
+  register clock trees draw 11.05 mW against 9.30 mW in release 1.1, and the spare tap's tree 0.83 mW.
+
+Every other target of release 1.1 and 1.0 holds on the base; the table under Status gives them for release 1.2.1.
 
 ## Release 1.1
 
@@ -32,7 +96,9 @@ The release run at commit 3572b2f, on a new machine from a clean checkout with a
 the layout with run signoff-7's final DEF checksum (run signoff-8: `make signoff SIGNOFF_ARGS=--record`, SIGNOFF
 PASS), passed `make handoff check-handoff`, and gave SIGNOFF PASS with 30 checks passed, its record check
 included, in `signoff run signoff/hodder_gtl.toml --release` (run signoff-8r). Later commits add the release
-run's record and documents only.
+run's record and documents only. Release 1.1 stays buildable: on 2026-12-22 `make final THREADS=8` at commit
+c146253, whose flow files are those of 3572b2f, rebuilt in an empty build folder a final DEF with run signoff-7's
+checksum (3516383092106a594befcc7c3eb5b542).
 
 Release 1.1 was first cut at commit ee1b858 from the layout of run signoff-5 (commit bf75522), whose clock trees
 drew 13.0 mW. The trials that followed (P11 to P14 in [runs/release_1_1.rst](runs/release_1_1.rst)) found the
@@ -169,8 +235,11 @@ equivalence), OpenROAD, Verilator, KLayout, Python 3 with pytest, the IHP SG13G2
 | `make synth`, `make place`, `make final` | the flow, stage by stage, into `build/`; `make eco` is the ECO stage on the routed database |
 | `make sim-all`, `make sim-gates` | every bench run; every bench run with the clock gate enable checker |
 | `make checks`, `make check-power check-ir` | the project's own checks |
-| `make signoff` | the whole sign-off of the final layout, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make handoff`, `make check-handoff` | the hand-off views and their checks |
+| `make signoff` | release 1.2.1: release 1.2 rebuilt from its commit and its checksums checked (`make eco-base`), the patch (`make eco-patch`), the whole sign-off of the patched layout, then the project's own checks and the full-length run on its netlist (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff-layout` | the whole sign-off of the layout that `make final` builds from this tree, then the project's own checks |
+| `make eco-handoff`; `make handoff`, `make check-handoff` | the hand-off views of release 1.2.1 and their checks; those of the layout in `build/final` |
+| `make eco-masks` | the masks in which the patched GDS differs from the base's |
+| `make sim-wrap` | the full-length run past the wrap of `EVENT_COUNT`, on the RTL or `NETLIST=FILE` |
 | `make congestion`, `make records` | global routing alone with its congestion map; the figures of a run's record |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files, and a stage is
@@ -178,25 +247,39 @@ redone only when the content of its inputs changes.
 
 ## Open items and known weaknesses
 
-Two targets of release 1.1 are open and listed in `signoff/pending`: placed cells (39,164 against 36,000) and
-standard-cell power at full load (50.7 mW against 49.9 mW); their causes and attempts are in section Release 1.1
-and in [runs/release_1_1.rst](runs/release_1_1.rst). These weaknesses are known and written down:
+Four targets are open and listed in `signoff/pending` as the project's own rows: release 1.1's placed cells
+(40,442 against 36,000) and standard-cell power (against 49.9 mW), and release 1.2's, which allow the spares on
+top of release 1.1's figures (78 cells and 1.91 mW over); release 1.2.1 keeps release 1.2's cells and their power
+(section Release 1.2, [runs/release_1_2.rst](runs/release_1_2.rst)). These weaknesses are known and written down:
 
-* Some margins stay small: hold at the fast corner is 0.073 ns against the ECO stage's target of 0.05 ns; the
-  worst `scan_en` pin reaches 0.667 ns against its limit of 0.75 ns at the slow corner; the register skew of
-  0.223 ns is 27 ps inside its target of 0.25 ns (run signoff-7).
-* The SRAMs lead their capture registers by 0.866 to 1.000 ns at the end of the clock-tree stage, 0.016 ns above
-  the window's lower end of 0.85 ns at the nearest, and under the flow's own floor of 0.87 ns: the floor is
-  applied before each memory tap's trim towards 0.95 ns, which can lower a lead again (0.853 ns at the least in
-  the stage's log, before repair). No later stage measures the leads again; sign-off's hold checks at the SRAM
-  inputs pass at every corner.
+* The spare flops' clock gates take their enable from the flop's own output, not from a tie as the plan has
+  it: with a tied enable the flops were unclocked under the functional constraints, which hold `scan_en` low,
+  and the constraint checks refused them (trial S0). The flop's tied-low data clears the enable at the first
+  edge after power-up or a shift, so the gate is shut from then on; an ECO reconnects the enable and the data.
+* The patch of release 1.2.1 names the instances and nets of release 1.2's database; it checks every pin it
+  moves against the base first and stops on any difference, so it applies to that base alone.
+* The unit bench of the register block, which alone reaches the wrap of `EVENT_COUNT` among sign-off's runs, is
+  an extra bench, which sign-off counts for coverage and mutants but not at a release. At a release, a mutant of
+  the wrap logic is caught only by the full-length run, which stands outside sign-off
+  ([runs/release_1_2_1_function.rst](runs/release_1_2_1_function.rst)).
+* Release 1.2.1's patch routes on Metal2 and Metal3 between the held nets, so its new wires detour; the read
+  response's setup slack fell from +0.959 to +0.633 ns at slow, still above +0.375 ns.
+* The patch's own worst transition, at `spare_01_buf_0/A` on the INFO decode's 116 um branch, is 0.7495 ns
+  against 0.75 ns at the slow corner (run signoff-10); no nearer spare buffer was tried.
+* Some margins stay small: hold at the fast corner is 0.071 ns against the ECO stage's target of 0.05 ns; the
+  worst `scan_en` pin reaches 0.692 ns against its limit of 0.75 ns at the slow corner; the register skew of
+  0.241 ns, with the spare flops the latest registers, is 9 ps inside its target of 0.25 ns (run signoff-10).
+* The SRAMs lead their capture registers by 0.986 to 1.121 ns on the final database (`make check-leads`,
+  release 1.2 and 1.2.1), inside the window of 0.85 to 1.2 ns; the clock-tree stage still applies its floor
+  before each memory tap's trim, so the stage's own figures can lie lower, and the final measure is the one
+  that counts.
 * `apb_clk`'s tree is built from the same smaller cells as the register trees, and its mean insertion delay rose
-  from 1.470 ns (run signoff-5) to 2.034 ns at slow; sign-off's figure `clock_latency_ns`, the larger of the two
-  clocks', reports it. No target bounds `apb_clk`'s latency, its port registers lie within 0.014 ns of their
+  from 1.470 ns (run signoff-5) to 2.050 ns at slow (run signoff-10); sign-off's figure `clock_latency_ns`, the
+  larger of the two clocks', reports it. No target bounds `apb_clk`'s latency, its port registers lie within 0.014 ns of their
   mean, and the APB budgets of the integration notes count from it. Built alone from every cell size (trial
   P14), it left a clock slew of 1.34 ns at a register and the register trees came out later, over their 2.0 ns
   target; the cause was not traced.
-* Hold repair adds 1,103 cells (1,267 in release 1.0), most after global routing, where the fast corner's hold
+* Hold repair adds 1,135 cells (1,267 in release 1.0), most after global routing, where the fast corner's hold
   drops by up to 0.2 ns against the clock-tree stage's estimate.
 * The power and IR figures rest on the SRAMs' typical-corner Liberty and are estimates.
 * Sign-off's comparison with the RTL proves 6,668 of 6,772 registers' next states; the other 104, the
@@ -216,11 +299,11 @@ and in [runs/release_1_1.rst](runs/release_1_1.rst). These weaknesses are known 
 * Each cluster's operand-register gate takes its enable through an AND of two flip-flops (issue valid and
   cluster enable), not straight from one flip-flop as the plan asks. Its enable keeps 4.43 ns of setup slack at
   the slow corner (run signoff-7).
-* Global routing keeps the kit's usual share of each layer back and still reports 2,894 tracks over that share
-  after repair, all on gcell edges with free tracks; detailed routing ends clean (run signoff-7). Placed without
+* Global routing keeps the kit's usual share of each layer back and still reports 3,307 tracks over that share
+  after repair, all on gcell edges with free tracks; detailed routing ends clean (release 1.2's route stage). Placed without
   the room of the placement's own buffers, the logic gathered at the west arm's channel mouths and went over by
   7,613 tracks (trial T1), so the flow keeps that room and takes the buffers out afterwards.
-* 409 buffers and inverters of the timing-driven placement remain: buffers that buffer removal refused (next to
+* 359 buffers and inverters of the timing-driven placement remain: buffers that buffer removal refused (next to
   ports or constrained) and inverter trees that reach a port, which the flow leaves as they are.
 * Sign-off reports utilization over the rectangle of the core (39.1%); the project's own check measures it over
   the L (52.2%), which is the figure in the table.

@@ -159,16 +159,19 @@ documents only.
 
 ## Status
 
-Release 1.1 is **signed off**, with two of its own targets missed and listed. Run signoff-7, the whole
-sign-off of the layout that `make final` and `make signoff` built from a clean checkout of commit f1189e5 with an
-empty build folder, ended with SIGNOFF PASS (29 checks passed, 5 not applicable: frozen, rebuilt, levels, faults
-and record, which wrote `runs/signoff.csv`), and the project's own checks that `make signoff` runs after it all
-pass on the same layout, as do the checks of the hand-off views. The release run at the release commit 3572b2f
-(runs signoff-8 and signoff-8r: the same final DEF, SIGNOFF PASS with `--record`, the hand-off checks, and
-SIGNOFF PASS with 30 checks passed in `signoff run signoff/hodder_gtl.toml --release`) is recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst) (section Release run). The release 1.1 targets for
-placed cells and standard-cell power are missed and stand in `signoff/pending` (section Release 1.1); every other
-target is met.
+Release 1.2.1 is **signed off** (runs signoff-10 and signoff-10r, section Release 1.2.1), as are releases 1.2,
+1.1 and 1.0 before it. Open: the placed cells and standard-cell power targets of releases 1.1 and 1.2, which
+release 1.2.1 carries unchanged and `signoff/pending` lists (section Open items). Release 1.2.1's figures against
+release 1.2's are in [runs/release_1_2_1.rst](runs/release_1_2_1.rst) (Figures of the patched layout): setup
++0.633 ns at slow, hold +0.071 ns at fast, `core_clk` register skew 0.241 ns and mean insertion delay 1.899 ns,
+clock slew 63 ps, port skew 0.077 ns, worst transition 0.7495 ns at slow, `scan_en` worst pin 0.692 ns, 40,442
+placed cells, 52.77 mW of standard cells at full load, idle 9.83% and partial 29.33%, static IR drop 0.78% and
+0.63% at 1.25 times full load (own script) and 0.63% and 0.51% at full load (sign-off), clock gating 94.83% of
+6,832 flops, utilization of the L 52.8%, chains of 836, 836, 835 x 6 and 135 flops, 2,078 ties with the farthest
+input 53.0 um, coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20 (18 of 20 in signoff-10r), DRC,
+LVS and routing clean, and seven hand-off views checked, the spare-cell map among them.
+
+The table below is release 1.1's, kept as its record.
 
 Every figure below comes from run signoff-7 unless the row names another run. Power and IR figures rest on the
 SRAMs' typical-corner Liberty, which has one energy per access, so they are estimates.
@@ -207,7 +210,7 @@ SRAMs' typical-corner Liberty, which has one energy per access, so they are esti
 
 ## Hand-off views
 
-`make handoff` writes the views into `build/handoff/` from the final database, and `make check-handoff` checks
+`make handoff` writes the views into `build/handoff/` from the final database (`make eco-handoff`: those of release 1.2.1 into `build/release_1_2_1/handoff/`), and `make check-handoff` checks
 each one against the layout or the sign-off run; each check is seen to fail on a bad input in
 `tests/test_handoff.py`. How to use them is in [doc/integration.rst](doc/integration.rst).
 
@@ -219,6 +222,7 @@ each one against the layout or the sign-off run; each check is seen to fail on a
 | SPEF | `hodder_gtl.spef` | final | one nominal extraction with the kit's only rule set, used at every corner (sign-off scales its capacitance by 1.12 at slow and 0.88 at fast) |
 | SDC | `hodder_gtl_func.sdc`, `hodder_gtl_shift.sdc` | final | every port named, no inner name, read back by the timer |
 | Liberty | `hodder_gtl_slow.lib`, `_typ.lib`, `_fast.lib` | final for the functional mode | sign-off's port timing of the same layout, each arc within 20 ps or 3% of the clock's mean insertion delay |
+| Spare-cell map | `hodder_gtl_spares.csv` | final | the final DEF: every spare and tie with its cell, place, chain for a flop, and used or free (release 1.2.1: 1,200 rows, 10 used) |
 
 The Liberty views hold the functional mode only; the reset bounds and the shift mode are in the SDC views and
 the integration notes.

@@ -64,13 +64,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after the first placement"
 
-# Unit bench of the register block, which strobes its counters in every cycle through their wrap and saturation.
-# At the ports the wrap takes 65,536 decisions, over two million cycles, so only this bench reaches it in the set.
-[[extra_bench]]
-top = "regs_tb"
-files = ["tb/models/sg13g2_slgcp_1.v", "tb/regs_tb.sv"]
-plusargs = ["+test=counters"]
-
 # Power workload, over the sustained window of events every 32 cycles
 [power]
 workload = "test=workload"

@@ -1,13 +1,14 @@
 # Hodder-GTL sign-off configuration of release 1.2.1, a metal-only ECO on release 1.2
 
 include = "signoff/hodder_gtl.limits.toml"
-design = "design.json"
+# The copy of the tree with the patches of eco/release_1_2_1 applied, described from the project's root
+design = "$build/design.json"
 
 [vars]
 build = "build/release_1_2_1"
-base = "build/base/build"
+base = "build"
 
-# The resynthesized RTL of release 1.2.1 and the patched layout
+# The copy's synthesized RTL and the patched layout
 [files]
 synth = "$build/synth/hodder_gtl.v"
 def = "$build/final/final.def"
@@ -19,6 +20,23 @@ start = "$base/final/final.def"
 keep = ["base_layers", "pins", "ports", "outline"]
 layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
 reason = "release 1.2.1 reconnects pins of release 1.2's own, spare and tie cells and routes the changed nets on Metal2 and Metal3, so the base layers and every layer from Via3 up stay as the base has them"
+
+# A metal-only change adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Modes
 [[mode]]
@@ -77,7 +95,7 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 # At the ports the wrap takes 65,536 decisions, over two million cycles, so only this bench reaches it in the set.
 [[extra_bench]]
 top = "regs_tb"
-files = ["tb/models/sg13g2_slgcp_1.v", "tb/regs_tb.sv"]
+files = ["$build/source/tb/models/sg13g2_slgcp_1.v", "$build/source/tb/regs_tb.sv"]
 plusargs = ["+test=counters"]
 
 # Power workload, over the sustained window of events every 32 cycles

@@ -6,7 +6,7 @@
 # nets whose pins it changed. The names below are those of release 1.2's database, whose checksums the make target
 # checks before this script runs.
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. .. flow setup.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports [file join $::env(BUILD_DIR) reports]

@@ -98,3 +98,21 @@ sim-wrap: $(if $(WRAP_NETLIST),$(SIM_DIR)/files_wrap_netlist.f,$(SIM_DIR)/files.
 	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(WRAP_NAME).log
 
 .PHONY: sim-wrap
+
+# Unit bench of the register block, where the tree has one (release 1.2.1's copy): make sim-unit
+UNIT_TOP := regs_tb
+UNIT_BENCH := tb/regs_tb.sv
+UNIT_PLUSARGS := +test=counters
+
+$(SIM_DIR)/files_unit.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@test -f $(UNIT_BENCH) || { echo "make: $(UNIT_BENCH) not found; this tree has no unit bench"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL $(SIM_MODEL_FILES) $(RTL_FILES) $(UNIT_BENCH) > $@
+
+# Run it and judge its log
+sim-unit: $(SIM_DIR)/files_unit.f
+	@echo "make: unit bench $(UNIT_TOP) $(UNIT_PLUSARGS) under the simulator"
+	$(SIM_CMD) -f $< --top $(UNIT_TOP) --seed $(SEED) $(UNIT_PLUSARGS) 2>&1 | tee $(SIM_DIR)/$(UNIT_TOP).log
+	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(UNIT_TOP).log
+
+.PHONY: sim-unit

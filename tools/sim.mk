@@ -103,11 +103,12 @@ sim-wrap: $(if $(WRAP_NETLIST),$(SIM_DIR)/files_wrap_netlist.f,$(SIM_DIR)/files.
 UNIT_TOP := regs_tb
 UNIT_BENCH := tb/regs_tb.sv
 UNIT_PLUSARGS := +test=counters
+UNIT_MODEL_FILES = $(sort $(wildcard tb/models/*.v tb/models/*.sv)) $(MACRO_MODELS)
 
 $(SIM_DIR)/files_unit.f: FORCE
 	@mkdir -p $(SIM_DIR)
 	@test -f $(UNIT_BENCH) || { echo "make: $(UNIT_BENCH) not found; this tree has no unit bench"; exit 1; }
-	@printf '%s\n' +define+FUNCTIONAL $(SIM_MODEL_FILES) $(RTL_FILES) $(UNIT_BENCH) > $@
+	@printf '%s\n' +define+FUNCTIONAL $(UNIT_MODEL_FILES) $(RTL_FILES) $(UNIT_BENCH) > $@
 
 # Run it and judge its log
 sim-unit: $(SIM_DIR)/files_unit.f

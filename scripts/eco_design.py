@@ -12,7 +12,7 @@ BENCH_LIST_FIELDS = ["files", "inc", "data"]
 
 
 def rebase(design, root):
-    """Return the description with every path under root, and the bench's cases taken from there."""
+    """Return the description with the RTL, bench, specification and model under root, and the cases from there."""
     def under(path):
         return f"{root}/{path}"
 
@@ -33,14 +33,7 @@ def rebase(design, root):
     bench["defines"] = defines + [f'CASES_ROOT="{under("tests/cases")}"']
     result["bench"] = bench
 
-    # Flow files
-    if result.get("flow"):
-        flow = dict(result["flow"])
-        if flow.get("config"):
-            flow["config"] = under(flow["config"])
-        if flow.get("sdc"):
-            flow["sdc"] = [under(path) for path in flow["sdc"]]
-        result["flow"] = flow
+    # The flow and its constraints stay the tree's, since the patched layout is the base's
     return result
 
 

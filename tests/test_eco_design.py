@@ -45,7 +45,7 @@ def test_paths_move_under_the_copy(tmp_path):
     assert design["bench"]["defines"] == ['CASES_ROOT="build/eco/source/tests/cases"']
     assert design["bench"]["plusargs"] == ["+test=workload"]
     assert design["spec"] == "build/eco/source/doc/spec.rst"
-    assert design["flow"]["sdc"] == ["build/eco/source/constraints/func.sdc"]
+    assert design["flow"]["sdc"] == ["constraints/func.sdc"]
     assert design["top"] == "top"
 
 

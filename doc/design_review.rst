@@ -290,7 +290,7 @@ bench-2). The layout rows name the run that covers them.
        stage, whose rounds remove and refill fill, repair hold, resize clock
        cells and legalize, none of it metal-only.
      - high
-     - A patch script of its own (``flow/patch_1_2_1.tcl``) starts from the
+     - A patch script of its own (``eco/release_1_2_1/patch.tcl``) starts from the
        base's final database, reconnects pins of existing, spare and tie
        cells, destroys only the changed nets' wires and routes them on Metal2
        and Metal3, with every other net held, and adds no cell, fill or
@@ -301,10 +301,15 @@ bench-2). The layout rows name the run that covers them.
        base has other names and the patch no longer applies, and a base
        rebuilt another way is not the taped-out one.
      - high
-     - ``make eco-base`` takes release 1.2's commit from the history, builds
-       it in a folder of its own, and stops unless its final DEF and GDS match
-       the checksums recorded at release 1.2 (``eco/base.txt``).
-     - the release run of 1.2.1, run signoff-10, and ``[frozen]``
+     - The tree keeps release 1.2's RTL, bench, model and cases, so ``make
+       final`` builds the base, and ``make base-check`` stops unless its final
+       DEF and GDS match the checksums recorded at release 1.2
+       (``eco/base.txt``). Release 1.2.1's changes are patches in
+       ``eco/release_1_2_1`` that make applies to a copy of the tree. (At
+       commit d6330e6 the base was taken from the repository's history
+       instead.)
+     - the release runs of 1.2.1, runs signoff-10 and signoff-11, and
+       ``[frozen]``
    * - R16
      - The wrap of ``EVENT_COUNT`` takes 65,536 decisions at one every 32
        cycles, at least 2,097,152 core cycles. That is far beyond the bench's
@@ -315,7 +320,8 @@ bench-2). The layout rows name the run that covers them.
        covers the wrap and the saturation at one edge, a read in that cycle
        and a core reset at the wrap. It is in sign-off's bench set as an extra
        bench. A full-length run at the ports with events made in the bench,
-       ``make sim-wrap``, stands outside the regular set.
+       ``make sim-wrap`` in release 1.2.1's copy, stands outside the regular
+       set.
      - ``regs_tb`` in runs func-3 and mutant-1 to mutant-3, the full-length
        run in runs wrap-1 and wrap-2 (``runs/release_1_2_1_function.rst``)
    * - R17

@@ -861,10 +861,10 @@ a later RTL:
 2. Choose connections whose nets run on Metal2 and Metal3 only in the base, and
    keep new gates off critical paths, for example on the slack-rich inputs of
    the gate that ends a path.
-3. Write the patch as a script of pin moves, like ``flow/patch_1_2_1.tcl``: it
-   checks each pin's net in the base first, so that it never lands on another
-   layout, and then disconnects and connects pins of existing, spare and tie
-   cells only.
+3. Write the patch as a script of pin moves, like
+   ``eco/release_1_2_1/patch.tcl``: it checks each pin's net in the base first,
+   so that it never lands on another layout, and then disconnects and connects
+   pins of existing, spare and tie cells only.
 4. Route the changed nets alone. The script marks every other net special for
    the routing, which the router then leaves alone, and routes on Metal2 and
    Metal3 only. It removes no fill and runs no repair or legalization, since
@@ -872,16 +872,40 @@ a later RTL:
    further hand-written rewiring of spares, routed the same way.
 5. Prove it with sign-off's own checks: ``[frozen]`` from the base's final DEF
    (base layers, pins, ports, outline, and Metal4 to TopMetal2 with their
-   vias), ``equiv`` against the resynthesized RTL and ``rtl`` against the RTL,
-   then the whole sign-off as for any release.
+   vias), ``equiv`` against the synthesis of the patched RTL and ``rtl``
+   against the patched RTL, then the whole sign-off as for any release.
 
-``make eco-signoff`` does all of it for release 1.2.1: it takes release 1.2's
-commit from the history into ``build/base``, builds it there and stops unless
-its final DEF and GDS match the checksums recorded at release 1.2
-(``eco/base.txt``), patches it, resynthesizes the RTL, and signs the patched
-layout off with ``signoff/hodder_gtl_1_2_1.toml``, then runs the project's own
-checks on it with the used spares allowed, and the full-length run of
-``EVENT_COUNT`` on its netlist.
+The frozen design stays in the tree: ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/`` are release 1.2's, and ``make final`` builds the base from
+them into ``build/``. ``make base-check`` stops unless its final DEF and GDS
+match the checksums recorded at release 1.2 (``eco/base.txt``). An ECO is a
+folder under ``eco/`` with its RTL change request, its changes of the model,
+cases and benches as patches, and its patch script. ``make eco-signoff`` does
+all of it for release 1.2.1. It copies the tree into
+``build/release_1_2_1/source``, applies the patches of ``eco/release_1_2_1``
+there with no fuzz, synthesizes the copy, patches the base's final database
+and signs the patched layout off with ``signoff/hodder_gtl_1_2_1.toml``. It
+then runs, in the copy, the project's own checks on the patched layout with
+the used spares allowed, the copy's bench, unit bench and full-length run on
+its RTL, and the full-length run on the patched netlist.
+
+To add the next ECO on the same base:
+
+1. Make the change in a scratch copy of ``build/release_1_2_1/source`` (or of
+   the tree, for an ECO on release 1.2 alone), and write each part as a patch
+   with paths from the project's root, so that ``patch -p1`` applies it: the
+   RTL change request alone, then the specification's figures in the model,
+   the generated cases (say which generator wrote them), the bench and any
+   unit bench.
+2. Put the patches and the patch script into a new folder under ``eco/``. In
+   ``eco.mk``, repeat release 1.2.1's block with the new folder, its own build
+   folder and configuration, and add its sign-off to ``make signoff``. An ECO
+   that builds on release 1.2.1 lists release 1.2.1's patches before its own,
+   and its patch script starts from release 1.2.1's patched database.
+3. Copy ``signoff/hodder_gtl_1_2_1.toml`` to a configuration of the new
+   release. Keep the limits and ``[frozen]`` from the base's final DEF, and set
+   its own goals and its ``[vars] build`` folder.
+4. Run ``make signoff``, which signs off the base and then the ECO.
 
 A patch routed on Metal2 and Metal3 changes at most the masks of Metal1 (where
 a new route reaches a pin), Via1, Metal2, Via2 and Metal3, against every mask

@@ -1591,14 +1591,16 @@ cover it.
      - What it does and checks
      - Where it runs
    * - ``regs_tb``
-     - A unit bench of ``u_regs`` (``tb/regs_tb.sv``) that drives the four
+     - A unit bench of ``u_regs`` (``tb/regs_tb.sv``, added by release
+       1.2.1's patches in ``eco/release_1_2_1``) that drives the four
        count strobes in every cycle. ``EVENT_COUNT`` wraps at the same edge at
        which the error counters would pass ``0xFFFF``, a counter read through
        the request and acknowledge handshake executes in that cycle and in the
        cycle after it, and a core reset falls at the wrap. Every read is
        compared with the count of strobes that the bench drove, and ``INFO``
        must give version ``0x02``.
-     - sign-off's coverage and mutants, as an extra bench
+     - sign-off's coverage and mutants of release 1.2.1, as an extra bench,
+       and ``make eco-sim``
    * - ``event_wrap``
      - ``+test=event_wrap`` of the main bench, outside the regular set. The
        bench makes 65,664 short events from the templates of its case file,
@@ -1606,7 +1608,8 @@ cover it.
        the counters in pauses: ``EVENT_COUNT`` reads ``0xFFFF``, ``0x0000``
        and ``0x0001`` across the wrap while ``SHORT_COUNT`` stays at
        ``0xFFFF``.
-     - ``make sim-wrap``, on the RTL or a netlist
+     - ``make eco-sim`` on the RTL of release 1.2.1's copy, and
+       ``make eco-signoff`` on the patched netlist
 
 The layout items are covered by runs of the flow. R6 is covered by run place-1.
 R7 is covered by the sign-off grid and IR checks and R8 by hold after the clock

@@ -191,7 +191,7 @@ ci-flow: synth check-synth floorplan place check-place check-floorplan
 # Continuous integration, as the README gives it: the sign-off command's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist, early sign-off and the project's own script tests
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-ECO_CI_CHECKS ?= design,bench
+ECO_CI_CHECKS ?= design,bench,coverage,mutants
 
 ci:
 	@echo "make: sign-off checks $(CI_CHECKS) on the sources"

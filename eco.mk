@@ -40,6 +40,11 @@ ECO_VARS = -D build=$(ECO_BUILD) -D base=$(BUILD)
 # Make in the copy, with the ECO's build folder
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_BUILD)) THREADS=$(THREADS)
 
+# The copy's checks of the patched layout build in a folder of their own. With the ECO's build folder as BUILD, the
+# patched layout's files would be the copy's own final stage, and the power check's prerequisite rebuilt the whole
+# flow from the copy's RTL there.
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_BUILD))/checks THREADS=$(THREADS)
+
 # Copy the tree, apply the patches with no fuzz, and keep the files whose content did not change
 # patch fails on any hunk that does not apply exactly, so a patch that no longer fits the tree stops the build.
 $(ECO_BUILD)/applied.txt: $(ECO_PATCHES) FORCE
@@ -104,10 +109,10 @@ ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 eco-signoff: eco-patch
 	@echo "make: sign-off of $(ECO_NAME)"
 	signoff run $(ECO_CONFIG) --out $(ECO_BUILD)/signoff/full -j $(THREADS) $(ECO_VARS) $(ECO_SIGNOFF_ARGS)
-	$(ECO_MAKE) final-checks FINAL_DIR=$(abspath $(ECO_FINAL)) PLACED_DEF=$(abspath $(ECO_BUILD)/place/place.def) \
+	$(ECO_CHECK_MAKE) final-checks FINAL_DIR=$(abspath $(ECO_FINAL)) PLACED_DEF=$(abspath $(ECO_BUILD)/place/place.def) \
 	    SPARES_USED=1
 	$(MAKE) eco-sim
-	$(ECO_MAKE) sim-wrap NETLIST=$(abspath $(ECO_FINAL)/$(DESIGN_TOP).v)
+	$(ECO_CHECK_MAKE) sim-wrap NETLIST=$(abspath $(ECO_FINAL)/$(DESIGN_TOP).v)
 
 # Hand-off views of the patched layout, checked against it and its sign-off run
 # The hand-off reads the layout by its file names only, so its build folder can be the ECO's.

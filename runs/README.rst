@@ -15,7 +15,9 @@ SIGNOFF_ARGS=--record`` at commit 0a46a35, which ran ``signoff run
 signoff/hodder_gtl.toml --record``; before it from runs signoff-7, signoff-5
 and signoff-4), and its rows for ``hodder_gtl_1_2_1`` from run signoff-10
 (release 1.2.1: ``make signoff SIGNOFF_ARGS=--record``, which runs ``signoff
-run signoff/hodder_gtl_1_2_1.toml --record`` on the patched layout). Its
+run signoff/hodder_gtl_1_2_1.toml --record`` on the patched layout). Run
+signoff-11, which signs off both configurations with ``--record`` at commit
+79c67d3, left both sets of rows unchanged. Its
 record check holds later runs to those figures. Runs up to signoff-3r were
 held to the figures of signoff-3. From run route-2 on, the overflow column
 gives the tracks over the share of each layer that global routing keeps back,
@@ -334,3 +336,43 @@ and it says when every such gcell edge still had free tracks.
      - 0
      - 757,164
      - release_1_2_1.rst
+   * - eco-1
+     - 53b7af7, working tree
+     - base rebuilt from the tree with release 1.2's checksums, and the patch with run signoff-10's
+     - not timed
+     - not timed
+     - not timed
+     - not routed globally again
+     - not checked
+     - 757,164
+     - release_1_2_1_eco_form.rst
+   * - eco-2
+     - ea774da, working tree
+     - whole sign-off of release 1.2.1 in the ECO form, SIGNOFF PASS (31 passed); the copy's own checks first started the flow in the ECO's build folder and stopped at global routing, and passed once given a folder of their own
+     - +0.633
+     - 0
+     - +0.071 (fast)
+     - not routed globally again
+     - 0
+     - 757,164
+     - release_1_2_1_eco_form.rst
+   * - signoff-11
+     - 79c67d3, clean checkout
+     - release 1.2 rebuilt from the tree with its checksums, SIGNOFF PASS (29 passed); release 1.2.1 patched with run signoff-10's checksums, SIGNOFF PASS (30 passed), both with ``--record``; own checks, full-length runs and both hand-offs' checks pass
+     - +0.633 (1.2.1), +0.959 (1.2)
+     - 0
+     - +0.071 (fast)
+     - not routed globally again
+     - 0
+     - 757,164
+     - release_1_2_1_eco_form.rst
+   * - signoff-11r
+     - 79c67d3 (layouts of signoff-11)
+     - release sign-off of both configurations, SIGNOFF PASS (30 and 31 passed, record included)
+     - +0.633 (1.2.1), +0.959 (1.2)
+     - 0
+     - +0.071 (fast)
+     - not routed globally again
+     - 0
+     - 757,164
+     - release_1_2_1_eco_form.rst

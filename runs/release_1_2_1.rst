@@ -10,6 +10,13 @@ and ``INFO`` reports version ``0x02``. The specification, model, cases and bench
 changed first, then the RTL; their record is
 ``release_1_2_1_function.rst``. This record covers the patch of the layout.
 
+This record is of release 1.2.1 in its earlier form, at commit d6330e6, where
+the tree held release 1.2.1's RTL and make took the base from the repository's
+history. In the present form the tree holds release 1.2, ``make final`` and
+``make base-check`` build and check the base, and ``flow/patch_1_2_1.tcl`` is
+``eco/release_1_2_1/patch.tcl``, with the same pin moves and routed nets
+(``release_1_2_1_eco_form.rst``).
+
 Runs named here:
 
 * Trials E1 to E6: the patch script run by hand on release 1.2's final database

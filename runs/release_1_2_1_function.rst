@@ -12,6 +12,12 @@ of the full-length run (b4d3a80), and last the RTL (c93342e). This record gives
 the runs that checked the change on the RTL. Commit e7d65e1 adds one line to
 the bench's output, and every run below used it.
 
+These commits changed the tree in place. In the present form the tree keeps
+release 1.2's sources, and the same changes stand as patches in
+``eco/release_1_2_1`` that make applies to a copy of the tree
+(``release_1_2_1_eco_form.rst``). The bench patch adds one more change, the
+case folder from ``CASES_ROOT``, so that sign-off runs the copy's cases.
+
 Bench expectations
 ==================
 

@@ -1,0 +1,550 @@
+========
+Releases
+========
+
+Hodder-GTL has been released four times. Releases 1.0 to 1.2 each built a new
+layout from the RTL. Release 1.2.1 changed the function by a metal-only ECO on
+release 1.2's layout, so release 1.2 is the frozen base that this tree's RTL
+and flow build, and release 1.2.1 stands as patches in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What it changed
+     - Runs
+     - How it is built now
+   * - 1.2.1
+     - 79c67d3 (earlier form: d6330e6)
+     - ``EVENT_COUNT`` wraps from ``0xFFFF`` to ``0x0000``, ``INFO`` reads
+       version ``0x02``, by a metal-only ECO that uses 9 spare gates and a
+       spare tie on Metal2 and Metal3
+     - signoff-11, signoff-11r (signoff-10, signoff-10r at d6330e6)
+     - ``make eco-signoff``: the patches of ``eco/release_1_2_1`` on a copy of
+       the tree, the patch script on the base's final database
+   * - 1.2
+     - 0a46a35
+     - 60 spare-cell modules in the base layers, a spare-cell map among the
+       hand-off views, a check of the SRAM clock leads
+     - signoff-9, signoff-9r; base of signoff-11
+     - ``make final`` in this tree, checked by ``make base-check``
+   * - 1.1
+     - 3572b2f
+     - the flow: shared tie cells, the placement's own buffers taken out,
+       smaller register trees, repeated SRAM trees, a balanced ECO stage
+     - signoff-7, signoff-8, signoff-8r
+     - ``make final THREADS=8`` at commit 3572b2f
+   * - 1.0
+     - 7ae4124
+     - the first signed-off layout
+     - signoff-4, signoff-4r
+     - ``make final THREADS=8`` at commit 7ae4124
+
+Release 1.2.1
+=============
+
+The change request comes from the run control software: ``EVENT_COUNT``
+wraps, so that a decision rate is the difference of two reads modulo 2^16,
+while ``SHORT_COUNT``, ``DROP_COUNT`` and ``STRAY_COUNT`` keep saturating, and
+``INFO`` reports version ``0x02``. The specification, model, cases and bench
+changed first (``runs/release_1_2_1_function.rst``). A unit bench of the
+register block strobes its counters in every cycle through the wrap, and a
+full-length run at the ports takes 2.1 million cycles outside the regular set.
+
+The layout is release 1.2's, changed on metal and via layers only. ``make
+final`` builds release 1.2 from this tree, and ``make base-check`` stops
+unless its final DEF and GDS match the checksums recorded at release 1.2
+(``eco/base.txt``). ``make eco-source`` copies the tree into
+``build/release_1_2_1/source`` and applies the patches of
+``eco/release_1_2_1`` there with no fuzz: the RTL change request, the model,
+the cases, the bench and the unit bench. ``eco/release_1_2_1/patch.tcl`` then
+reconnects 34 pins of the base's own, spare and tie cells and routes the 24
+changed nets on Metal2 and Metal3 with every other net held, and sign-off
+judges the patched layout with ``signoff/hodder_gtl_1_2_1.toml``. Its
+``[frozen]`` check starts from the base's final DEF and finds the base layers,
+pins, ports, outline and every layer from Via3 up unchanged. Its goals hold
+the cells added, removed, resized and moved to 0. Its equivalence checks prove
+the patched netlist equal to the copy's synthesis and to the copy's RTL. The
+patch, its trials and the changed nets are in ``runs/release_1_2_1.rst``.
+
+Release 1.2.1 was first released at commit d6330e6 in an earlier form. There
+the tree held release 1.2.1's RTL and bench, and make took release 1.2's base
+from the repository's history. That release run (signoff-10 and signoff-10r)
+gave the same four checksums as the release run of the present form
+(signoff-11 and signoff-11r), which is recorded in
+``runs/release_1_2_1_eco_form.rst``.
+
+The release run took a clean checkout of commit 79c67d3 into an empty build
+folder. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` (run signoff-11)
+rebuilt release 1.2 with its recorded checksums and gave SIGNOFF PASS for it
+(29 passed), then patched it and gave SIGNOFF PASS for release 1.2.1 (30
+passed; 0 cells added, removed, resized or moved, 25 nets rerouted). The
+project's own checks of both layouts, the copy's bench, unit bench and
+full-length run, and the full-length run on the patched netlist (217 s) all
+passed. ``make eco-masks`` found Via1, Metal2, Via2 and Metal3 changed, and
+both hand-offs passed their checks. ``signoff run --release`` of both
+configurations (run signoff-11r) gave SIGNOFF PASS, 30 and 31 checks passed.
+The patched final DEF's MD5 is b0fdda1a40490e8ad69bba9573be12d2 and its GDS's
+0e6a01564d399d81657d32356f1fb93c, as in run signoff-10. Setup at slow is
++0.633 ns and hold at fast +0.071 ns. The worst transition, 0.7495 ns at the
+patch's spare buffer input, is 0.5 ps inside its limit.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 0a46a35. It keeps the RTL, bench, model and cases of
+release 1.1 (``git diff 3572b2f 0a46a35 -- rtl tb model tests/cases`` is
+empty) and adds 60 spare-cell modules to the base layers (specification,
+section Spare cells): two NAND2, two NOR2, two inverters, an AND2, an OR2, an
+XNOR2, a MUX2, an A21OI, an O21AI, a buffer and a gated scan flop each, with
+five ties, 1,200 cells in all. They are placed among the registers once both
+global placements are done and fixed from then on. Every register lies within
+164.4 um of a module against the bound of 200 um. ``make check-spares`` holds
+the placed and final layouts to the plan, ``make check-leads`` measures the
+SRAMs' clock leads on the final database, and the hand-off views hold a
+spare-cell map that ``make check-handoff`` compares with the final DEF.
+
+The release run at commit 0a46a35, from a clean checkout with an empty build
+folder, gave SIGNOFF PASS with ``--record`` (run signoff-9: 29 checks passed,
+5 not applicable). The project's own checks and the hand-off checks passed,
+and ``signoff run signoff/hodder_gtl.toml --release`` gave SIGNOFF PASS with
+30 checks passed, the record check among them (run signoff-9r). Its final DEF
+and GDS checksums are those of ``eco/base.txt``. Release 1.2 was first run at
+commit a996335 (run signoff-9a, the same layout), whose hand-off lacked the
+spare-cell map. The record, the trials S0 to S10 behind the settings and the
+figures against release 1.1 are in ``runs/release_1_2.rst``.
+
+Two targets of release 1.2 are missed after three attempts and stand in
+``signoff/pending``:
+
+* Placed cells: 40,442 against 39,164 plus the 1,200 spares and ties, 78
+  over. The register trees that the tree builder built round the spare
+  modules took 135 more cells of setup repair at the clock-tree stage and 32
+  more hold cells (trials S8 to S10).
+* Standard-cell power at full load: 52.77 mW against 50.71 mW plus the spares'
+  own 0.15 mW, 1.91 mW over. The register clock trees draw 11.05 mW against
+  9.30 mW in release 1.1, and the spare tap's tree 0.83 mW.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 3572b2f, tagged ``v1.1``. It keeps the RTL, bench,
+outline, pins, taps and targets of release 1.0 and changes the flow. Tie cells
+are shared within derived bounds. The placement's own buffers are taken out
+once the cells stand, so that repair buffers for the limits alone. The SRAMs'
+timing comes from the kit's own Liberty views. The clock tree starts every
+branch at the corner without a separate long-wire pass, the register trees are
+built from cells of at most eight times the smallest drive, the SRAMs' trees
+are built after them from every size and repeated towards the far SRAMs, and
+the ECO stage keeps the routed tree balanced.
+
+Its layout is that of run signoff-7, which ``make final`` and then ``make
+signoff`` built and signed off from a clean checkout of commit f1189e5 with an
+empty build folder. The commits after f1189e5 change records, documents and
+the pending list only. The release run at commit 3572b2f, on a new machine
+from a clean checkout with an empty build folder, rebuilt the layout with run
+signoff-7's final DEF checksum (run signoff-8: ``make signoff
+SIGNOFF_ARGS=--record``, SIGNOFF PASS), passed ``make handoff
+check-handoff``, and gave SIGNOFF PASS with 30 checks passed, its record check
+included, in ``signoff run signoff/hodder_gtl.toml --release`` (run
+signoff-8r). Release 1.1 stays buildable: on 2026-12-22 ``make final
+THREADS=8`` at commit c146253, whose flow files are those of 3572b2f, rebuilt
+in an empty build folder a final DEF with run signoff-7's checksum
+(3516383092106a594befcc7c3eb5b542).
+
+Release 1.1 was first cut at commit ee1b858 from the layout of run signoff-5
+(commit bf75522), whose clock trees drew 13.0 mW. The trials that followed (P11
+to P14 in ``runs/release_1_1.rst``) found the cause of the far SRAMs' late
+clock with the smaller tree cells (a memory tap's own net, 2 mm long, that the
+tree builder leaves unbuffered) and cured it, so release 1.1 was cut again from
+run signoff-7: 2.80 mW less standard-cell power, 384 fewer cells, the register
+skew 0.223 ns and the mean insertion delay 1.856 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 1.1
+     - Limit
+     - 1.0 (signoff-4)
+     - first cut (signoff-5)
+     - 1.1 (signoff-7)
+     - State
+   * - Placed cells without fill and SRAMs
+     - at most 36,000
+     - 45,769
+     - 39,548
+     - 39,164
+     - **missed**, pending (below)
+   * - ``core_clk`` register skew at slow, sign-off
+     - at most 0.25 ns
+     - 0.635 ns
+     - 0.244 ns
+     - 0.223 ns
+     - met
+   * - ``core_clk`` mean insertion delay at slow, sign-off
+     - at most 2.0 ns
+     - 2.300 ns
+     - 1.968 ns
+     - 1.856 ns
+     - met
+   * - SRAM clock lead over capture registers, end of the clock-tree stage
+     - 0.85 to 1.2 ns
+     - 0.77 to 1.02 ns
+     - 0.93 to 1.02 ns
+     - 0.87 to 1.00 ns
+     - met
+   * - Standard-cell power at full load, own script
+     - at most 49.9 mW
+     - 52.5 mW
+     - 53.5 mW
+     - 50.7 mW
+     - **missed**, pending (below)
+   * - Idle and partial power
+     - within 15% and 55%
+     - 7.9% and 27.2%
+     - 7.7% and 27.2%
+     - 8.0% and 27.6%
+     - met
+   * - Setup at slow, ``func``
+     - at least +0.375 ns
+     - +1.307 ns
+     - +1.062 ns
+     - +1.085 ns
+     - met
+   * - Hold at fast
+     - at least +0.05 ns beyond the uncertainty
+     - +0.069 ns
+     - +0.073 ns
+     - +0.073 ns
+     - met
+   * - Every target of 1.0
+     - as in the table below
+     - met
+     - met
+     - met
+     - met
+
+Sign-off's own figure ``clock_latency_ns`` is the larger of the two clocks'
+mean register arrivals. In run signoff-7 that is ``apb_clk``'s, 2.034 ns at
+slow (1.470 ns in run signoff-5), since its tree is built from the same
+smaller cells. ``core_clk``'s, which the target names, is 1.856 ns.
+
+Two targets of 1.1 are missed, and ``signoff/pending`` lists them as the
+project's own rows:
+
+* Placed cells: 39,164 against 36,000. Tie cells fell from 6,746 to 1,778 and
+  the placement's own buffers from 7,097 to 409, but repair for the limits
+  (5,447 cells: the libraries' fanout limit of 8, whose largest tree is
+  ``scan_en``'s with 936 buffers in release 1.0's placement, and the 0.75 ns
+  transition limit on a 2.2 mm die with flops of the smallest drive) and 1,103
+  hold cells remain. Three attempts are recorded: placement without its own
+  buffering (trial T1, not routable), flops of the next drive in place of
+  single buffers (F1), and the placement's buffers taken out after placement
+  (F3, and F4, the release settings). Trial P12 (no setup repair at the
+  clock-tree stage) saved 528 more cells but left the register skew over its
+  target, as did trial P18 after the release run (38,587 cells).
+* Standard-cell power: 50.7 mW against 49.9 mW (52.5 mW in release 1.0, 53.5
+  mW in the first cut). The clock network now draws 10.25 mW. Of the rest, the
+  6,772 flops draw 28.3 mW. At full load the two clusters' pipelines load
+  every cycle (2,762 of their 2,890 flops are clocked in over 90% of cycles,
+  and a bit changes in about a third of them), and the flops' energy per edge
+  does not depend on the tree's slew, so the gap lies in the workload and the
+  frozen RTL's clock gating. Trials P15 to P23 after the release run reached
+  50.45 mW at best (P18), with the register skew over its target.
+
+The table of release 1.1's targets against every figure, from run signoff-7
+unless a row names another run, is kept as its record. Power and IR figures
+rest on the SRAMs' typical-corner Liberty, which has one energy per access, so
+they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+     - Checked by
+     - State
+   * - Throughput
+     - 32 cycles per event
+     - 32.0
+     - signoff-7
+     - sign-off goals
+     - met
+   * - Latency inside the contract
+     - at most 52 cycles
+     - 48 worst, 46 in the workload
+     - signoff-7
+     - sign-off goals
+     - met
+   * - Outline
+     - die area at most 4,760,000 um2
+     - 4,603,200 um2 (2,100 x 2,192 um)
+     - signoff-7
+     - sign-off goals
+     - met
+   * - Utilization of the L
+     - 50%, within 5 points
+     - 52.2% routed, without fill
+     - signoff-7
+     - own script
+     - met
+   * - Setup, slow corner, 5% OCV, both modes
+     - WNS >= 0; release 1.1: >= +0.375 ns in ``func``
+     - +1.085 (func), +28.16 (shift) ns
+     - signoff-7
+     - sign-off slack
+     - met
+   * - Hold, every corner
+     - WNS >= 0
+     - +0.240 ns at slow, +0.073 ns at fast
+     - signoff-7
+     - sign-off slack
+     - met
+   * - Hold target of the ECO stage
+     - 0.05 ns beyond the uncertainty
+     - +0.073 ns at fast (0.020 before the ECO stage, flow's extraction)
+     - signoff-7
+     - sign-off slack, ECO report
+     - met
+   * - Transitions
+     - 0.75 ns data and static, 0.30 ns clock, every corner
+     - no violation; ``scan_en`` worst pin 0.667 ns at slow
+     - signoff-7
+     - sign-off electrical, own timing record
+     - met
+   * - Capacitance, fanout, port buffers
+     - Liberty and SDC limits
+     - no violation
+     - signoff-7
+     - sign-off electrical
+     - met
+   * - Clock slew and port skew
+     - 150 ps at typical; port registers within 0.5 ns
+     - 65 ps; 0.076 ns
+     - signoff-7
+     - sign-off clocks
+     - met
+   * - ``core_clk`` register skew and mean insertion delay at slow
+     - at most 0.25 ns and 2.0 ns
+     - 0.223 ns and 1.856 ns
+     - signoff-7
+     - sign-off clocks figures
+     - met
+   * - Placed cells without fill and SRAMs
+     - at most 36,000
+     - 39,164
+     - signoff-7
+     - sign-off size figure, own cell breakdown
+     - **missed**, pending
+   * - Standard-cell power at full load
+     - at most 49.9 mW
+     - 50.7 mW
+     - signoff-7
+     - own script
+     - **missed**, pending
+   * - Clock gating
+     - >= 92% of flops, two levels
+     - 94.8% of 6,772 flops, two levels
+     - signoff-7
+     - own script, final netlist
+     - met
+   * - Clock gate enables
+     - open only when the specification says
+     - no assertion fired in 12 runs
+     - signoff-7 (``make sim-gates``)
+     - own checker, four-state simulator
+     - met
+   * - Memory enables
+     - none selected when idle or in a disabled cluster
+     - no assertion fired in any bench run
+     - signoff-7
+     - RTL assertions, sign-off bench
+     - met
+   * - Idle power
+     - <= 15% of full load
+     - 8.0% (4.04 of 50.7 mW of cells)
+     - signoff-7
+     - own script, final netlist
+     - met
+   * - Partial-load power
+     - <= 55% of full load
+     - 27.6% (14.0 of 50.7 mW of cells)
+     - signoff-7
+     - own script, final netlist
+     - met
+   * - Static IR drop
+     - <= 2% per rail at 1.25 x full load
+     - 0.75% VDD, 0.61% VSS
+     - signoff-7
+     - own script
+     - met
+   * - Static IR drop at full load
+     - <= 1.6% per rail
+     - 0.61% VDD, 0.49% VSS at 117.3 mW
+     - signoff-7
+     - sign-off ir
+     - met
+   * - Pins, taps, macros, notch, layers, ties
+     - as specified; ties at most 8 inputs within 60 um
+     - all pass; 1,778 ties, farthest input 35.3 um
+     - signoff-7
+     - own script, sign-off placement, macros, routing
+     - met
+   * - Scan chains
+     - 8 core chains within one flop, one APB chain
+     - 828 x 6, 827 x 2, 135, each shifted clean
+     - signoff-7
+     - own scan-shift simulation
+     - met
+   * - Reset
+     - no control output unknown after reset
+     - none unknown, RTL and final netlist
+     - signoff-7
+     - own four-state simulation
+     - met
+   * - Bench, coverage, mutants
+     - all runs pass, 90% lines and branches, mutant bars
+     - 12 of 12 runs; 100% and 100%; 28 of 30 and 18 of 20
+     - signoff-7
+     - sign-off bench, coverage, mutants
+     - met
+   * - Equivalence
+     - final netlist equal to the RTL
+     - proved; 6,668 of 6,772 registers by sign-off's comparison, the rest on its random runs
+     - signoff-7
+     - sign-off equiv and rtl, own equivalence job
+     - met
+   * - Routing, antennas
+     - clean
+     - 0 router markers, 0 antenna violations
+     - signoff-7
+     - sign-off routing, antenna
+     - met
+   * - Global routing
+     - usual layer adjustment, no edge short of tracks, at most 4,000 tracks over the kept-back share
+     - 2,884 tracks over the share before repair and 2,894 after, all with free tracks
+     - signoff-7 (route stage)
+     - routing stage
+     - met
+   * - DRC, LVS
+     - clean, no waiver
+     - DRC clean (main and extra rules), LVS clean
+     - signoff-7
+     - sign-off drc, lvs
+     - met
+   * - Hand-off views
+     - each built and checked
+     - all six built and checked; Liberty arcs within 40, 25 and 14 ps of sign-off at slow, typical and fast
+     - signoff-7
+     - ``make check-handoff``
+     - met
+
+Release 1.0
+===========
+
+Release 1.0 is commit 7ae4124, tagged ``v1.0``. Its layout is that of run
+signoff-4, which ``make signoff`` built and signed off from a clean checkout
+of commit 790070c with an empty build folder. The commits from 790070c to
+7ae4124 change documents, records and the project's own check scripts only,
+so ``make signoff`` at the release commit builds the same layout (the final
+DEF's checksum is in ``runs/closing_signoff.rst``). Release 1.0 stays
+buildable: ``make final THREADS=8`` at commit 7ae4124, in a clean checkout
+with an empty build folder, rebuilt on 2026-12-21 a final DEF with the same
+checksum as run signoff-4's (4a66a2f89e0fa3a88eeb589c43b295f0). Run
+signoff-4r, ``signoff run signoff/hodder_gtl.toml --release`` on that layout
+at commit 7ae4124, gave SIGNOFF PASS with 30 checks passed, its record check
+included.
+
+Known weaknesses
+================
+
+These weaknesses of the current hand-off, release 1.2.1, are known. Each
+stands in the README in a line.
+
+* The spare flops' clock gates take their enable from the flop's own output,
+  not from a tie as the plan has it: with a tied enable the flops were
+  unclocked under the functional constraints, which hold ``scan_en`` low, and
+  the constraint checks refused them (trial S0). The flop's tied-low data
+  clears the enable at the first edge after power-up or a shift, so the gate
+  is shut from then on; an ECO reconnects the enable and the data.
+* The patch of release 1.2.1 names the instances and nets of release 1.2's
+  database; it checks every pin it moves against the base first and stops on
+  any difference, so it applies to that base alone.
+* The unit bench of the register block, which alone reaches the wrap of
+  ``EVENT_COUNT`` among sign-off's runs, is an extra bench, which sign-off
+  counts for coverage and mutants but not at a release. At a release, a mutant
+  of the wrap logic is caught only by the full-length run, which stands
+  outside sign-off (``runs/release_1_2_1_function.rst``).
+* Release 1.2.1's patch routes on Metal2 and Metal3 between the held nets, so
+  its new wires detour; the read response's setup slack fell from +0.959 to
+  +0.633 ns at slow, still above +0.375 ns.
+* The patch's own worst transition, at ``spare_01_buf_0/A`` on the INFO
+  decode's 116 um branch, is 0.7495 ns against 0.75 ns at the slow corner (run
+  signoff-10); no nearer spare buffer was tried.
+* Some margins stay small: hold at the fast corner is 0.071 ns against the ECO
+  stage's target of 0.05 ns; the worst ``scan_en`` pin reaches 0.692 ns
+  against its limit of 0.75 ns at the slow corner; the register skew of 0.241
+  ns, with the spare flops the latest registers, is 9 ps inside its target of
+  0.25 ns (run signoff-10).
+* The SRAMs lead their capture registers by 0.986 to 1.121 ns on the final
+  database (``make check-leads``, release 1.2 and 1.2.1), inside the window of
+  0.85 to 1.2 ns; the clock-tree stage still applies its floor before each
+  memory tap's trim, so the stage's own figures can lie lower, and the final
+  measure is the one that counts.
+* ``apb_clk``'s tree is built from the same smaller cells as the register
+  trees, and its mean insertion delay rose from 1.470 ns (run signoff-5) to
+  2.050 ns at slow (run signoff-10); sign-off's figure ``clock_latency_ns``,
+  the larger of the two clocks', reports it. No target bounds ``apb_clk``'s
+  latency, its port registers lie within 0.014 ns of their mean, and the APB
+  budgets of the integration notes count from it. Built alone from every cell
+  size (trial P14), it left a clock slew of 1.34 ns at a register and the
+  register trees came out later, over their 2.0 ns target; the cause was not
+  traced.
+* Hold repair adds 1,135 cells (1,267 in release 1.0), most after global
+  routing, where the fast corner's hold drops by up to 0.2 ns against the
+  clock-tree stage's estimate.
+* The power and IR figures rest on the SRAMs' typical-corner Liberty and are
+  estimates.
+* Sign-off's comparison with the RTL proves 6,668 of 6,772 registers' next
+  states; the other 104, the pair-mass copies of the unit channels
+  (``mass_copy_c7``), rest on its random runs because its solver does not
+  decide them, though the project's equivalence job proves the whole final
+  netlist equal to the RTL (run signoff-7, ``make equiv EQUIV_STAGE=final``,
+  exit 0).
+* Three mutants survive in sign-off's count of release 1.2.1, which still
+  passes its bars (29 of 30 and 18 of 20 in run signoff-11). The first stage
+  of the link synchronizer that is never reset changes no port (its reason is
+  in the sign-off configuration). A write enable that the fix of the test-mode
+  reset made redundant changes nothing. A lookup SRAM's read enable held
+  during its own writes changes only the SRAM's pins while the block is
+  stopped; sign-off set it aside as such in some runs (bench-2) and counted
+  it as a survivor in others (signoff-4 to signoff-11). A unit clock gate that
+  opens more often was a survivor of releases 1.0 and 1.1. Sign-off's bench,
+  running on the ports only, cannot show it, and the clock gate enable checker
+  catches it (``make sim-gates``). Records: ``runs/rtl_freeze.rst`` and
+  ``runs/closing_signoff.rst``.
+* The base's checksums in ``eco/base.txt`` hold for a build with
+  ``THREADS=8``. Another thread count routes differently, and ``make
+  base-check`` then refuses the base, so the patch cannot run.
+* After a core reset released with ``test_mode`` at 1, the gates of the
+  clusters, sequencer, register-file banks and reduction stage still open once
+  at the first edge; they load no register that a port shows.
+* Each cluster's operand-register gate takes its enable through an AND of two
+  flip-flops (issue valid and cluster enable), not straight from one flip-flop
+  as the plan asks. Its enable keeps 4.43 ns of setup slack at the slow corner
+  (run signoff-7).
+* Global routing keeps the kit's usual share of each layer back and still
+  reports 3,307 tracks over that share after repair, all on gcell edges with
+  free tracks; detailed routing ends clean (release 1.2's route stage). Placed
+  without the room of the placement's own buffers, the logic gathered at the
+  west arm's channel mouths and went over by 7,613 tracks (trial T1), so the
+  flow keeps that room and takes the buffers out afterwards.
+* 359 buffers and inverters of the timing-driven placement remain: buffers
+  that buffer removal refused (next to ports or constrained) and inverter
+  trees that reach a port, which the flow leaves as they are.
+* Sign-off reports utilization over the rectangle of the core (39.1%); the
+  project's own check measures it over the L (52.2%), which is the figure in
+  the table.

@@ -77,7 +77,7 @@ The tree holds release 1.2, the frozen base: its RTL, bench, model and cases, wh
 same final DEF and GDS as at release 1.2. Release 1.2.1 stands in `eco/release_1_2_1` as patches of the RTL, model,
 cases, bench and unit bench, which make applies to a copy of the tree, and as a patch script that rewires the
 base's final database on Metal2 and Metal3. Releases 1.0 and 1.1 rebuild their recorded final DEF checksums from
-their commits. The narratives, the tables of releases 1.0 and 1.1, and the missed targets' attempts are in
+their commits. The commits after 79c67d3 change documents and records only (`git diff 79c67d3 -- rtl tb model tests eco flow constraints scripts signoff Makefile '*.mk'` is empty). The narratives, the tables of releases 1.0 and 1.1, and the missed targets' attempts are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Building

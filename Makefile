@@ -53,7 +53,7 @@ DESIGN_PARAMETERS := $(if $(NUM_UNITS),NUM_UNITS=$(NUM_UNITS))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
-SIGNOFF_CONFIG := signoff/hodder_gtl.toml
+SIGNOFF_CONFIG := signoff/hodder_gtl_160.toml
 # Point the configuration's files at this build, where it names its build folder as [vars] build
 SIGNOFF_VARS = $(if $(shell grep -s -E '^build *=' $(SIGNOFF_CONFIG)),-D build=$(BUILD))
 
@@ -191,18 +191,12 @@ ci-flow: synth check-synth floorplan place check-place check-floorplan
 # Continuous integration, as the README gives it: the sign-off command's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist, early sign-off and the project's own script tests
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-ECO_CI_CHECKS ?= design,bench,coverage,mutants
 
 ci:
 	@echo "make: sign-off checks $(CI_CHECKS) on the sources"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS) $(SIGNOFF_VARS)
 	@echo "make: generated test cases against their generator"
 	$(PYTHON) model/make_cases.py --check
-	$(MAKE) eco-source
-	@echo "make: sign-off checks $(ECO_CI_CHECKS) on the sources of $(ECO_NAME)"
-	signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/ci_eco -j $(THREADS) $(ECO_VARS)
-	@echo "make: generated test cases of $(ECO_NAME) against its generator"
-	cd $(ECO_SOURCE) && $(PYTHON) model/make_cases.py --check
 	$(MAKE) ci-flow
 	$(MAKE) equiv EQUIV_STAGE=place
 	$(MAKE) early
@@ -214,15 +208,11 @@ early: $(BUILD)/place/place.def
 	@echo "make: early sign-off on $<"
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early -j $(THREADS) $(SIGNOFF_VARS)
 
-# Whole sign-off of both layouts, with the project's own checks of the targets that sign-off does not measure: release
-# 1.2, the base that this tree builds, then release 1.2.1, its metal-only ECO in eco/ (eco.mk)
-# SIGNOFF_ARGS passes more options to both runs, such as --record, which writes their rows of runs/signoff.csv.
+# Whole sign-off of the layout that this tree builds, with the project's own checks of the targets that sign-off does
+# not measure. SIGNOFF_ARGS passes more options, such as --record, which writes the run's row of runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: signoff-base eco-signoff
-
-# Whole sign-off of the base, once it matches release 1.2's checksums
-signoff-base: base-check
-	@echo "make: sign-off of the base in $(BUILD)/final"
+signoff: $(FINAL_GDS) $(BUILD)/final/$(DESIGN_TOP).v
+	@echo "make: sign-off of $(BUILD)/final"
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 
@@ -289,13 +279,8 @@ help:
 	@echo "make ci           what continuous integration runs"
 	@echo "make ci-flow      synthesis through placement, with both checks"
 	@echo "make early        early sign-off of the placed design"
-	@echo "make signoff      whole sign-off of release 1.2 (the base) and of release 1.2.1 (its ECO), with the own checks"
-	@echo "make signoff-base sign-off of the base alone, after its checksum check"
-	@echo "make base-check   the final DEF and GDS against release 1.2's checksums in $(BASE_RECORD)"
-	@echo "make eco-source   copy of the tree with the patches of $(ECO_DIR), in $(ECO_SOURCE)"
-	@echo "make eco-patch    the metal-only patch of $(ECO_NAME) on the base, and the copy's synthesis"
-	@echo "make eco-signoff  sign-off of $(ECO_NAME), its own checks and its bench, unit bench and full-length runs"
-	@echo "make eco-handoff  hand-off views of $(ECO_NAME), checked"
+	@echo "make signoff      whole sign-off of the final layout, with the own checks"
+	@echo "make base-check   the final DEF and GDS against the base of the next metal-only ECO in $(BASE_RECORD)"
 	@echo "make handoff      hand-off views into $(HANDOFF_DIR): GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode"
 	@echo "make check-handoff  each hand-off view checked against the layout or the sign-off run"
 	@echo "make records      overview picture, timing figures and cells by kind of a finished run"
@@ -310,4 +295,4 @@ help:
 
 FORCE:
 
-.PHONY: congestion ci synth $(STAGES) check-synth check-place check-floorplan ci-flow early signoff signoff-base final-checks handoff picture cases clean help FORCE equiv sim sim-all
+.PHONY: congestion ci synth $(STAGES) check-synth check-place check-floorplan ci-flow early signoff final-checks handoff picture cases clean help FORCE equiv sim sim-all

@@ -1,7 +1,7 @@
 # Functional mode constraints
 
 # Core clock
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name core_clk -period 6.25 [get_ports core_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -26,9 +26,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Hold scan enable low, so that clock gates follow their enables and flops load functional data.
 set_case_analysis 0 [get_ports scan_en]
 
-# Transition limits of the specification's timing budget: 0.75 ns on data and static nets, a tenth of the
+# Transition limits of the specification's timing budget: 0.625 ns on data and static nets, a tenth of the
 # core period and inside the cells' characterized tables, and 0.30 ns on clock nets.
-set_max_transition 0.75 [current_design]
+set_max_transition 0.625 [current_design]
 set_max_transition 0.30 -clock_path [all_clocks]
 
 # Drive every input from a neighbour's buffer
@@ -67,9 +67,9 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # Scan ports, chains 0 to 7 on the core clock and chain 8 on the APB clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 1.875 $core_scan_in
+set_input_delay {*}$core_outside -max 1.5625 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max 1.875 $core_scan_out
+set_output_delay {*}$core_outside -max 1.5625 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 set_input_delay {*}$apb_outside -max 5.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[8]}]
@@ -79,7 +79,7 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[8]}]
 # Core reset
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 # Bound the asynchronous core reset by one core period, also where it enters the APB side.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports core_rst_n]
 # Drop the core reset's hold check, because it asserts at any time and releases through synchronizers.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -92,7 +92,7 @@ set_false_path -hold -from [get_ports apb_rst_n]
 
 # Crossings from APB to core
 # Bound the handshake, held access and reset link into the core by one core period.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Drop hold between the asynchronous clocks, since the synchronizers absorb any skew.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 

@@ -26,9 +26,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Hold scan enable high, so that every clock gate is open and every scan flop loads its chain input.
 set_case_analysis 1 [get_ports scan_en]
 
-# Transition limits of the specification's timing budget: 0.75 ns on data and static nets, a tenth of the
+# Transition limits of the specification's timing budget: 0.625 ns on data and static nets, a tenth of the
 # core period and inside the cells' characterized tables, and 0.30 ns on clock nets.
-set_max_transition 0.75 [current_design]
+set_max_transition 0.625 [current_design]
 set_max_transition 0.30 -clock_path [all_clocks]
 
 # Drive every input from the tester's buffer

@@ -234,9 +234,9 @@ detailed_placement
 delete_clock [get_clocks {core_clk apb_clk}]
 create_clock -name branch_apb -period 20.0 [sta::find_pin clock_apb_root/X]
 foreach branch $branches {
-    create_clock -name branch_$branch -period 7.5 [sta::find_pin clock_tap_$branch/X]
+    create_clock -name branch_$branch -period 6.25 [sta::find_pin clock_tap_$branch/X]
 }
-create_clock -name branch_spare -period 7.5 [sta::find_pin clock_tap_spare/X]
+create_clock -name branch_spare -period 6.25 [sta::find_pin clock_tap_spare/X]
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$tree_options
 report_cts -out_file [file join $reports cts.txt]
@@ -246,7 +246,7 @@ report_cts -out_file [file join $reports cts.txt]
 # trees' smaller cells gave leads down to 0.81 ns against the window's lower end of 0.85 ns (trial P4)
 set memory_nets {}
 foreach branch $memory_branches {
-    create_clock -name memory_$branch -period 7.5 [sta::find_pin clock_memory_$branch/X]
+    create_clock -name memory_$branch -period 6.25 [sta::find_pin clock_memory_$branch/X]
     lappend memory_nets [[$memory_tap($branch) findITerm X] getNet]
 }
 set memory_tree_options [expr {[info exists ::env(MEMORY_CTS_OPTIONS)] ? $::env(MEMORY_CTS_OPTIONS) : ""}]

@@ -10,7 +10,7 @@ START_SPACING = 32
 MENU_STEPS = 32
 LATENCY_LIMIT = 52
 MALFORMED_LATENCY_LIMIT = 84
-VERSION = 0x01
+VERSION = 0x02
 
 # Nominal stage offsets from the first instruction's C0
 OPERAND_SELECT_STAGE = 2
@@ -274,6 +274,21 @@ def reduce_field_mask(units):
 READ_ONLY = (STATUS, INFO, EVENT_COUNT, SHORT_COUNT, DROP_COUNT, STRAY_COUNT)
 COUNTERS = (EVENT_COUNT, SHORT_COUNT, DROP_COUNT, STRAY_COUNT)
 
+# Version 0x02 wraps the decision count, so that a rate is a difference of two reads; the error counts saturate
+WRAPPING = (EVENT_COUNT,)
+
+
+def counter_value(name, count):
+    """Return what a counter reads after `count` increments since the core reset."""
+    if name in WRAPPING:
+        return count % (COUNTER_MAX + 1)
+    return min(count, COUNTER_MAX)
+
+
+def decisions_between(previous, current):
+    """Decisions between two EVENT_COUNT reads less than one wrap apart, with no core reset between them."""
+    return (current - previous) % (COUNTER_MAX + 1)
+
 
 class Registers:
     """APB view of the block: address decode, access rules, registers and tables."""
@@ -374,7 +389,7 @@ class Registers:
                 return 0, self.config.encode()
             if detail == INFO:
                 return 0, self.units | (VERSION << 8)
-            return 0, min(self.counters[detail], COUNTER_MAX)
+            return 0, counter_value(detail, self.counters[detail])
         if kind == "reduce":
             return 0, self.reduce[detail]
         if kind == "instruction":

@@ -6,7 +6,7 @@ set path_slack_limit [expr {[info exists ::env(PATH_SLACK_NS)] && $::env(PATH_SL
 
 # Limits as the functional constraints set them: the transition limit on the design, and the cell that drives
 # every input port
-set transition_limit 0.75
+set transition_limit 0.625
 set input_drive_cell sg13g2_buf_4
 set input_drive_pin X
 

@@ -1,42 +1,15 @@
-# Hodder-GTL sign-off configuration of release 1.2.1, a metal-only ECO on release 1.2
+# Hodder-GTL sign-off configuration of the 160 MHz grade (release 1.3), flat block
 
-include = "signoff/hodder_gtl.limits.toml"
-# The copy of the tree with the patches of eco/release_1_2_1 applied, described from the project's root
-design = "$build/design.json"
+include = "signoff/hodder_gtl_160.limits.toml"
+design = "design.json"
 
 [vars]
-build = "build/release_1_2_1"
-base = "build"
+build = "build"
 
-# The copy's synthesized RTL and the patched layout
 [files]
 synth = "$build/synth/hodder_gtl.v"
 def = "$build/final/final.def"
 gds = "$build/final/hodder_gtl.gds"
-
-# The patch changes metal and via layers only, on Metal3 and below
-[frozen]
-start = "$base/final/final.def"
-keep = ["base_layers", "pins", "ports", "outline"]
-layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "release 1.2.1 reconnects pins of release 1.2's own, spare and tie cells and routes the changed nets on Metal2 and Metal3, so the base layers and every layer from Via3 up stay as the base has them"
-
-# A metal-only change adds, removes, resizes and moves no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
 
 # Modes
 [[mode]]
@@ -56,7 +29,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # Transition limit on data and static nets, which both modes' constraints set (specification, Transition limits)
 [timing]
-max_slew_ns = 0.75
+max_slew_ns = 0.625
 
 # Ports the specification leaves unbudgeted
 [[timing.port]]
@@ -79,8 +52,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 1.875]
-output_ns = [0.0, 1.875]
+input_ns = [0.0, 1.5625]
+output_ns = [0.0, 1.5625]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -91,18 +64,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after the first placement"
 
-# Unit bench of the register block, which strobes its counters in every cycle through their wrap and saturation.
-# At the ports the wrap takes 65,536 decisions, over two million cycles, so only this bench reaches it in the set.
-[[extra_bench]]
-top = "regs_tb"
-files = ["$build/source/tb/models/sg13g2_slgcp_1.v", "$build/source/tb/regs_tb.sv"]
-plusargs = ["+test=counters"]
-
 # Power workload, over the sustained window of events every 32 cycles
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Unit bench of the register block, which strobes its counters in every cycle through their wrap and saturation.
+# At the ports the wrap takes 65,536 decisions, over two million cycles, so only this bench reaches it in the set.
+[[extra_bench]]
+top = "regs_tb"
+files = ["tb/models/sg13g2_slgcp_1.v", "tb/regs_tb.sv"]
+plusargs = ["+test=counters"]
+
+# Own targets of release 1.3 that sign-off measures (specification, Targets of release 1.3)
+# Setup in func at the slow corner: 5% of the period beyond the uncertainty
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.31
+
+# Hold at the fast corner: 0.05 ns beyond its uncertainty
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.05
+
+# Register skew and mean insertion delay of core_clk at the slow corner
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.25
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+max = 2.0
 
 # Inputs that the design ignores
 [[allow]]

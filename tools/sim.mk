@@ -10,7 +10,7 @@ RUN_NAME ?= $(subst +,,$(subst $(space),_,$(strip $(PLUSARGS))))
 space := $(subst ,, )
 
 # The bench gets the core clock's period last, as sign-off runs it
-BENCH_PERIOD_NS := 7.5
+BENCH_PERIOD_NS := 6.25
 BENCH_TOP = $(shell $(PYTHON) scripts/design_json.py bench-top)
 BENCH_FILES = $(shell $(PYTHON) scripts/design_json.py bench-files)
 SIM_MODEL_FILES = $(filter-out $(BENCH_FILES),$(sort $(wildcard tb/models/*.v tb/models/*.sv))) $(MACRO_MODELS)
@@ -99,7 +99,7 @@ sim-wrap: $(if $(WRAP_NETLIST),$(SIM_DIR)/files_wrap_netlist.f,$(SIM_DIR)/files.
 
 .PHONY: sim-wrap
 
-# Unit bench of the register block, where the tree has one (release 1.2.1's copy): make sim-unit
+# Unit bench of the register block: make sim-unit
 UNIT_TOP := regs_tb
 UNIT_BENCH := tb/regs_tb.sv
 UNIT_PLUSARGS := +test=counters

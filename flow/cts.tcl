@@ -11,7 +11,11 @@ file mkdir $reports
 set trunk_cell sg13g2_buf_16
 set delay_cell sg13g2_buf_2
 set leaf_fanout 8
-set branch_tolerance 0.06
+# A branch gets a delay cell while it ends more than the tolerance before the balance target. One delay cell moves a
+# branch by about 0.14 ns, so a gap under 0.09 ns is nearer the target without one: at 0.06 ns the corner branch,
+# 0.085 ns early, got a cell and ended 0.05 ns past the latest branch, which every other branch then followed
+# (release 1.3 trial at density 0.75).
+set branch_tolerance 0.09
 set balance_rounds 16
 
 # SRAM clock advance at the slow corner
@@ -352,16 +356,29 @@ proc report_register_spread {stage} {
 foreach branch $register_branches {
     set branch_pins($branch) [register_clock_pins [[$tap($branch) findITerm X] getNet]]
 }
+# The target is the latest branch as the tree builder left it. A target taken again in each round chased itself
+# upward: the taps share the net from the clock root, each delay cell loads it, and a branch that was latest moved by
+# more than the tolerance, so in the release 1.3 trial every branch gained about 0.3 ns over the latest one's start.
+# A branch that has once come within the tolerance gets no more delay cells, since the delay cells of the others
+# move it by a few hundredths on the shared net; at the release 1.3 trial the corner branch, within the tolerance in
+# the first round, fell out of it by 0.01 ns in the next, got a cell and ended 0.05 ns past the target.
+set balance_target 0.0
+foreach branch $register_branches {
+    set balance_target [expr {max($balance_target, [mean_arrival $branch_pins($branch)])}]
+}
+set balanced_branches {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
-    set latest 0.0
     foreach branch $register_branches {
         set latency($branch) [mean_arrival $branch_pins($branch)]
-        set latest [expr {max($latest, $latency($branch))}]
     }
     puts "cts: branch latencies at slow [join [lmap branch $register_branches {format {%s %.3f} $branch $latency($branch)}] {, }] ns"
     set added 0
     foreach branch $register_branches {
-        if {$latest - $latency($branch) > $branch_tolerance} {
+        if {$branch in $balanced_branches || $balance_target - $latency($branch) <= $branch_tolerance} {
+            if {$branch ni $balanced_branches} {
+                lappend balanced_branches $branch
+            }
+        } else {
             lassign [$tap($branch) getLocation] x y
             set tap_input [$tap($branch) findITerm A]
             insert_buffer -buffer_cell $delay_cell -load_pins [list [timer_pin $tap_input]] \

@@ -9,10 +9,15 @@ file mkdir $reports
 # Placement is timing-driven. The kit's own flow turns that off with scan, because of its scan commands, which
 # this flow doesn't use. With the swap and stitch here it runs clean, and on the first full netlist it took
 # the worst slack at the slow corner from -3.6 ns to -1.1 ns and the total from -25 ns to -2.3 ns.
-# The target density is 0.85. The logic gathers round the notch's corner whatever the target, and a denser
+# The logic gathers round the notch's corner whatever the target, and a denser
 # placement keeps its wires short: in trials on one netlist and floorplan, 0.80 used 4.5% less wire than 0.65 and
 # overflowed on 25% fewer tracks, while 0.90 overflowed on 43% more than 0.80 (runs/route_congestion.rst).
-set placement_density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" ? $::env(PLACE_DENSITY) : 0.85}]
+# At 6.25 ns the timing-driven placement gathers the logic more tightly at the SRAMs' pin faces and the west arm's
+# edge. With the release 1.3 clock tree, the routing stage's global route went over the kept-back share on 15,018
+# tracks at 0.85, 5,854 at 0.80 and 3,784 at 0.75, the only one under the stage's bound of 4,000, with the same
+# slack after repair and a mean register latency of 2.04 ns against 1.90 and 1.92 ns (release 1.3 trials D85, D80
+# and D75, runs/release_1_3.rst). The target is 0.75.
+set placement_density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" ? $::env(PLACE_DENSITY) : 0.75}]
 
 # Place a tie cell beside each tied input first, one for each, so that the placer puts the ties where their inputs
 # are; flops without a reset have their reset pin tied high. The separation keeps repair from merging the ties

@@ -13,14 +13,22 @@ PNR = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 # cells of at most eight times the smallest drive: with the largest cells the trees that start at the corner drew
 # 2.8 mW more in the clock network and took 0.23 ns more insertion delay (trials F4 and P4 in runs/release_1_1.rst),
 # and with at most four times the delay rose by 0.75 ns and global routing went over its bound (trial P5)
-PNR_CTS_OPTIONS := -max_skew 0.1 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+# At 6.25 ns the tree builder made the trees wait for one another to spare hold cells (CTS-0957), up to 1.76 ns later
+# than they could end, and the mean register latency came to 2.68 ns against the 2.0 ns target; without the wait
+# the APB tree's own latency fell from 2.2 to 0.49 ns and the registers' from 2.68 to 2.48 ns before the branch
+# balance was mended, for 46 more hold cells (release 1.3 trial, runs/release_1_3.rst). The skew bound counts the
+# builder's reserve for routing, which came to 0.16 ns and so took up the bound of 0.1 ns: the trees were built
+# deeper to hold it, and the mean register latency after balance was 2.28 ns. With a bound of 0.15 ns it was
+# 1.92 ns and the register spread 0.20 ns against 0.22 ns, on the same placement (same record)
+PNR_CTS_OPTIONS := -max_skew 0.15 -no_tree_balance -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 # The memory taps' trees take every cell size, the same skew bound, and aim at a slew of 0.18 ns, 60% of the clock
 # limit of 0.30 ns: aimed at the limit, a memory tree's net came out of routing at 0.44 ns (trial P8)
 PNR_MEMORY_CTS_OPTIONS := -max_skew 0.1 -max_slew 0.18
 # The spare tap's tree takes the memory trees' options, and sink clusters of at most 100 um: its 60 loads lie about
 # 250 um apart over the die, and in clusters of eight its nets came out of routing at 0.40 ns (trial S6 in the
-# record of release 1.2)
-PNR_SPARE_CTS_OPTIONS := $(PNR_MEMORY_CTS_OPTIONS) -sink_clustering_max_diameter 100
+# record of release 1.2). At release 1.3's placement density of 0.75 three of its leaf nets still came out of routing at
+# 0.31 to 0.35 ns, which the ECO stage could not mend, so its clusters span at most 70 um
+PNR_SPARE_CTS_OPTIONS := $(PNR_MEMORY_CTS_OPTIONS) -sink_clustering_max_diameter 70
 # Procedures for the steps that this router takes its own way: its setup repair option and its overflow verdict
 PNR_HOOKS := tools/pnr_hooks.tcl
 

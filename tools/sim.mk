@@ -74,6 +74,40 @@ sim-gates: $(SIM_DIR)/files_gates.f
 
 .PHONY: sim-gates
 
+# The checker must fail on a wrong expectation and on the unit gate mutant: make sim-gates-proof
+# The first run shifts the expected unit window by one cycle. The second runs the RTL with every unit gate enable
+# stuck at 1, a change that no port shows. Each passes here only when the simulator reports the checker's error.
+GATE_PROOF_RUN := +test=partial
+GATE_MUTANT_DIR := $(SIM_DIR)/gate_mutant
+GATE_MUTANT_FROM := (enabled | fold | restart | involved_c8 | reset_phase)
+GATE_MUTANT_TO := (1'b1)
+
+$(GATE_MUTANT_DIR)/files.f: $(SIM_DIR)/files_gates.f rtl/cond_unit.sv
+	@mkdir -p $(GATE_MUTANT_DIR)
+	@test "$$(grep -cF "$(GATE_MUTANT_FROM)" rtl/cond_unit.sv)" = 1 || { echo "make: the unit gate enable is not once in rtl/cond_unit.sv"; exit 1; }
+	@sed "s/$(GATE_MUTANT_FROM)/$(GATE_MUTANT_TO)/" rtl/cond_unit.sv > $(GATE_MUTANT_DIR)/cond_unit.sv
+	@! cmp -s rtl/cond_unit.sv $(GATE_MUTANT_DIR)/cond_unit.sv || { echo "make: the mutant is the same as the RTL"; exit 1; }
+	@sed 's|^rtl/cond_unit.sv$$|$(GATE_MUTANT_DIR)/cond_unit.sv|' $< > $@
+
+sim-gates-proof: $(SIM_DIR)/files_gates.f $(GATE_MUTANT_DIR)/files.f
+	@echo "make: gate checker with the unit window shifted by one cycle, $(GATE_PROOF_RUN)"
+	@if $(SIM_CMD) -f $(SIM_DIR)/files_gates.f --top $(BENCH_TOP) --seed $(SEED) $(GATE_PROOF_RUN) +gate_check_unit_shift=1 \
+	    +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/gates_shifted.log 2>&1; then \
+	    echo "make: FAILED, the checker passed a shifted unit window"; exit 1; fi
+	@grep -q 'gate enable check in .*unit gate enables' $(SIM_DIR)/gates_shifted.log || \
+	    { echo "make: FAILED, the run failed without the checker's unit report, see $(SIM_DIR)/gates_shifted.log"; exit 1; }
+	@grep -m 1 'gate enable check in .*unit gate enables' $(SIM_DIR)/gates_shifted.log
+	@echo "make: gate checker with the unit gate mutant, $(GATE_PROOF_RUN)"
+	@if $(SIM_CMD) -f $(GATE_MUTANT_DIR)/files.f --top $(BENCH_TOP) --seed $(SEED) $(GATE_PROOF_RUN) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/gates_mutant.log 2>&1; then \
+	    echo "make: FAILED, the checker passed the unit gate mutant"; exit 1; fi
+	@grep -q 'gate enable check in .*unit gate enables' $(SIM_DIR)/gates_mutant.log || \
+	    { echo "make: FAILED, the run failed without the checker's unit report, see $(SIM_DIR)/gates_mutant.log"; exit 1; }
+	@grep -m 1 'gate enable check in .*unit gate enables' $(SIM_DIR)/gates_mutant.log
+	@echo "make: gate checker proof passed, both wrong designs caught"
+
+.PHONY: sim-gates-proof
+
 # Full-length run past the wrap of EVENT_COUNT, outside the regular set: make sim-wrap, or with NETLIST=FILE
 # A netlist given on the command line runs in place of the RTL, with the kit's cell and SRAM models and no timing.
 WRAP_PLUSARGS := +test=event_wrap

@@ -10,11 +10,14 @@ file mkdir $reports
 # Global routing keeps back the kit's usual share of each layer's tracks for detailed routing and for later ECOs:
 # 0.65 of Metal2, whose tracks also reach the cells' pins, 0.5 of Metal3 and 0.15 above. Detailed routing starts
 # when no gcell edge wants more tracks than it has. Edges over the kept-back share but with free tracks, which
-# the global router reports apart, are allowed up to a bound of 4,000 tracks, a fifth of a percent of the tracks
+# the global router reports apart, are allowed up to a bound of 6,000 tracks, under a third of a percent of the tracks
 # that global routing may use. With this floorplan and placement they came to 1,591 to 2,987 tracks as the
 # netlist and the tree changed, at the corner-side mouths of the east arm's unit channels, where the channels'
 # SRAM pins and the operand buses meet, and in the densest logic by the notch's corner; the floorplan of run
-# signoff-3 gave 7,251 (runs/route_congestion.rst).
+# signoff-3 gave 7,251 (runs/route_congestion.rst). At 6.25 ns the placement varies more with each netlist and tree
+# change: 3,691 to 5,854 tracks at density 0.75 and 0.80, every edge with free tracks, and a route at 4,655 ended
+# detailed routing with no violation in one pass, 20 s on 8 threads (release 1.3 trial B6, runs/release_1_3.rst).
+# The bound is 6,000, which still stops a floorplan like that of run signoff-3.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 if {[info exists ::env(GRT_ADJUSTMENTS)] && $::env(GRT_ADJUSTMENTS) ne ""} {
     set layer_adjustments $::env(GRT_ADJUSTMENTS)
@@ -23,7 +26,7 @@ dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 puts "route: global routing layer adjustments $layer_adjustments"
-set kept_back_overflow_bound 4000
+set kept_back_overflow_bound 6000
 
 # Diodes and fill
 set diode_cell sg13g2_antennanp

@@ -165,8 +165,10 @@ proc net_pins {} {
 # Clock pins over the clock limit: repair leaves the clock network alone, so the buffer or inverter that drives such
 # a pin is given the next larger size, which the round then routes again and whose timing the repair that follows
 # takes in.
-# A resize that takes the register skew over the target, and further than it stood, is taken back; the pin then
-# stays over its limit, and the stage fails on it.
+# The resize is kept even where it takes the register skew up: a pin over its limit fails the stage, while the leaves
+# that the larger driver makes earlier are then taken back towards the median by the early-leaf trim, which follows
+# in the same round. With a take-back instead, one driver of cluster 0's tree stayed at 0.31 ns in every round at
+# release 1.3, since its resize would have taken the skew from 0.251 to 0.294 ns before any trim.
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_inverter_sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 proc repair_clock_slews {} {
@@ -175,6 +177,7 @@ proc repair_clock_slews {} {
         report_check_types -max_slew -violators
     }
     set resized 0
+    set resized_drivers [dict create]
     foreach line [split $report "\n"] {
         if {![regexp {^\s*(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> inst_name pin_name limit value slack]} {
             continue
@@ -198,18 +201,16 @@ proc repair_clock_slews {} {
                 if {$index >= 0 && $index < [llength $sizes] - 1} {
                     set smaller [[$driver getMaster] getName]
                     set larger [lindex $sizes [expr {$index + 1}]]
+                    if {[dict exists $resized_drivers [$driver getName]]} {
+                        continue
+                    }
                     set skew_before [register_skew]
                     replace_cell [$driver getName] $larger
                     set skew_after [register_skew]
-                    if {$skew_after > $skew_target && $skew_after > $skew_before + 0.001} {
-                        replace_cell [$driver getName] $smaller
-                        puts [format "eco: clock pin %s/%s at %.3f ns: resizing its driver %s to %s would take the register skew from %.3f to %.3f ns, so it stays" \
-                            $inst_name $pin_name $value [$driver getName] $larger $skew_before $skew_after]
-                    } else {
-                        puts [format "eco: clock pin %s/%s at %.3f ns, its driver %s made %s; register skew %.3f ns, %.3f before" \
-                            $inst_name $pin_name $value [$driver getName] $larger $skew_after $skew_before]
-                        incr resized
-                    }
+                    dict set resized_drivers [$driver getName] 1
+                    puts [format "eco: clock pin %s/%s at %.3f ns, its driver %s made %s; register skew %.3f ns, %.3f before" \
+                        $inst_name $pin_name $value [$driver getName] $larger $skew_after $skew_before]
+                    incr resized
                 }
             }
         }
@@ -235,13 +236,13 @@ proc repair_round {round} {
     set nets_before [net_pins]
 
     global_route -start_incremental
+    repair_clock_slews
     if {[register_skew] > $::skew_target} {
         trim_early_leaves
     }
     free_static_ports
     repair_design -slew_margin $slew_allowance -cap_margin $slew_allowance
     hold_static_ports
-    repair_clock_slews
     repair_timing -setup -setup_margin [expr {$setup_target + $repair_allowance}]
     repair_timing -hold -hold_margin [expr {$hold_target + $repair_allowance}]
 

@@ -71,8 +71,10 @@ check-handoff: $(HANDOFF_VIEWS) $(SPARE_MAP)
 	$(PYTHON) scripts/spare_map.py check $(SPARE_MAP) --def $(FINAL_DEF) $(SPARE_LEFS) \
 	    2>&1 | tee $(HANDOFF_CHECKS)/spares.log || status=1; \
 	for mode in func shift; do \
+	    case $$mode in func) constraints=$(SDC_FUNC);; shift) constraints=$(SDC_SHIFT);; esac; \
 	    $(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_VIEW)_$$mode.sdc --netlist $(HANDOFF_VIEW).v --top $(DESIGN_TOP) \
 	        $(addprefix --lib ,$(CELL_LIB_TYP) $(MACRO_LIBS_TYP)) --sta $(STA) \
+	        --constraints $$constraints --bounded-port core_rst_n --bounded-port apb_rst_n \
 	        --work $(HANDOFF_CHECKS)/sdc_$$mode 2>&1 | tee $(HANDOFF_CHECKS)/sdc_$$mode.log || status=1; \
 	done; \
 	test $$status = 0 && echo "make: every hand-off view passed its check" || echo "make: a hand-off view failed its check"; \

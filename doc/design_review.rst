@@ -9,7 +9,8 @@ hazards. Rows R1 to R12 come from the first review and rows S1 to S3 from a
 second one. Rows C1 to C10 come from a review of the first signed-off layout,
 run signoff-3, for hand-off. Rows R13 to R17 come from the review of the
 release 1.2 plan: R13 to R15 concern the spare cells and the metal-only ECO, R16
-and R17 the counter change of release 1.2.1. Each row gives
+and R17 the counter change of release 1.2.1. Rows R18 to R22 come from the
+review of the release 1.3 plan, the 160 MHz grade. Each row gives
 the failing case, its severity, the fix now in the specification, the RTL or
 the flow, and the test or run that covers it. No requirement was eased.
 
@@ -301,10 +302,11 @@ bench-2). The layout rows name the run that covers them.
        base has other names and the patch no longer applies, and a base
        rebuilt another way is not the taped-out one.
      - high
-     - The tree keeps release 1.2's RTL, bench, model and cases, so ``make
-       final`` builds the base, and ``make base-check`` stops unless its final
-       DEF and GDS match the checksums recorded at release 1.2
-       (``eco/base.txt``). Release 1.2.1's changes are patches in
+     - At commit 79c67d3 the tree keeps release 1.2's RTL, bench, model and
+       cases, so ``make final`` builds the base, and ``make base-check``
+       stops unless its final DEF and GDS match the checksums recorded at
+       release 1.2 (``eco/base.txt`` there, ``eco/release_1_2_1/base.txt``
+       from release 1.3 on). Release 1.2.1's changes are patches in
        ``eco/release_1_2_1`` that make applies to a copy of the tree. (At
        commit d6330e6 the base was taken from the repository's history
        instead.)
@@ -335,3 +337,75 @@ bench-2). The layout rows name the run that covers them.
        ``CTRL`` after ``EVENT_COUNT`` in the same poll, since a core reset
        clears ``CTRL.run``.
      - the rate polls of the ``core_reset`` run, run func-2
+   * - R18
+     - The clock gate checker expects the unit gates open in exactly C8 and
+       C9, the stage gates ``u_stage3_gate`` to ``u_stage6_gate`` in C3 to C6
+       and the cluster gate from C2 to C9, so a stage added in the pair-mass
+       pipeline makes every enabled instruction report a wrong enable. The
+       register block's unit bench expects a counter read to return the count
+       of the cycle before the acknowledge, so a read-response fix that
+       registers the returned value fails it.
+     - high
+     - The checker is not fixed for release 1.3. Its stage offsets, gate list
+       and windows follow the specification's pipeline table. A read-response
+       fix keeps the register block's ports and the cycle in which a read
+       samples a counter, for example by registering a decode of the held
+       address, which is stable through the handshake.
+     - RUN-TBD
+   * - R19
+     - The interface told software that two ``EVENT_COUNT`` reads less than
+       15.7 ms apart give the rate. At one decision every 200 ns the counter
+       wraps in 13.1 ms, so a poll every 14 ms reports about 4,500 decisions
+       instead of 70,000, and ``INFO`` reads the same in both grades.
+     - medium
+     - The wrap is stated in decisions and as no sooner than 13.1 ms at
+       160 MHz (15.7 ms at 133 MHz), and the polling rule is written for the
+       faster grade. ``INFO`` stays at version ``0x02``, since the bench is
+       fixed.
+     - the interface, section *Counters and versions*, the specification,
+       section *Counters*, and the integration notes
+   * - R20
+     - ``make ci`` applied release 1.2.1's patches with no fuzz on every
+       landing. On a tree that already holds the change, the RTL and
+       unit-bench patches are rejected and CI fails. ``make signoff`` waited
+       on a base check against release 1.2's checksums, which no release 1.3
+       layout can match.
+     - high
+     - Make and CI build and sign off the tree alone, and ``eco.mk`` holds only
+       ``make base-check``, which stops until release 1.3's release run writes
+       ``eco/base.txt``. The patches stay in ``eco/release_1_2_1`` as the
+       record of release 1.2.1, read by no target, and a metal-only ECO of the
+       133 MHz parts is made on a branch from commit 79c67d3.
+     - CI on the first release 1.3 landing and the release run of release 1.3
+       from a clean checkout, neither run yet
+   * - R21
+     - A setup margin of +0.125 ns is less than release 1.1's rule of 5% of
+       the period, +0.31 ns at 6.25 ns. Caps of 44,500 cells and 65 mW lay
+       above release 1.2's missed targets scaled to 160 MHz (40,364 cells,
+       61.0 mW), and two added stages in both clusters (about 250 flops each
+       at 5 uW) would exceed 65 mW before any repair.
+     - high
+     - Setup margin at least +0.31 ns. Placed cells at most 40,442 plus one for
+       each added register plus 2,000 for repair, and standard-cell power at
+       most 63.3 mW plus 6 uW for each added register, with the added
+       registers counted in the specification from the trial. Release 1.2's
+       missed targets stay open beside them (specification, section *Targets
+       of release 1.3*).
+     - RUN-TBD
+   * - R22
+     - The block bounds paths from ``core_rst_n`` by one core period and took
+       2.56 ns of it at the slow corner (run signoff-7). At 6.25 ns that leaves
+       the chip 3.69 ns instead of 4.94 ns, and the Liberty views leave the
+       bound out, so a chip whose reset reaches the pin in 4.0 ns passes its
+       own timing and moves every edge of the reset table by a cycle.
+     - medium
+     - The integration notes give the new share as an interface change of the
+       160 MHz grade, and the hand-off SDC carries the bound. The hand-off SDC
+       check fails when a maximum delay of the mode's constraints, the bounds
+       from ``core_rst_n`` and ``apb_rst_n`` among them, is missing from the
+       view or differs from it.
+     - the reset table of the integration notes, section *Using the Liberty
+       views*; ``tests/test_handoff.py``, which sees the SDC check fail on a
+       view without the bound and on one with a different bound, and pass
+       with the bound of the constraints; ``make check-handoff`` on release
+       1.3's layout, not yet run

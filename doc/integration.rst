@@ -23,6 +23,15 @@ and TopMetal1 supply shapes of their final DEF files are the same). Coordinates 
 in micrometres from the block's southwest corner, with the block placed in R0
 (notch to the northeast).
 
+From release 1.3 the block is the 160 MHz grade, with ``core_clk`` at 6.25 ns.
+Run signoff-7 was timed at 7.5 ns, in the 133 MHz grade of releases 1.0 to
+1.2.1. Where the period changes what the chip must meet, this document gives
+the value at 6.25 ns, and it marks each figure that only release 1.3's release
+run will measure. Software that takes a decision rate from ``EVENT_COUNT`` must
+poll it more often than every 13.1 ms, because the counter can wrap that soon
+at 160 MHz and ``INFO`` reads the same in both grades (interface document,
+section *Counters and versions*).
+
 
 Outline and notch
 =================
@@ -297,6 +306,7 @@ there is the chip's.
 Clocks
 ======
 
+``core_clk`` runs at 6.25 ns (160 MHz) and ``apb_clk`` at 20 ns (50 MHz).
 ``core_clk`` enters on the notch's south edge next to the inner corner, which is
 the centre of the L. Its root buffer sits at the inner corner and feeds, beside it,
 one tap for the corner square and one for each cluster, so that every branch's
@@ -304,7 +314,9 @@ tree starts at the corner. Each branch is balanced on its own below its gates,
 and the branches are evened by delay cells ahead of their taps. The register trees
 are built from buffers and inverters of at most eight times the smallest drive.
 The SRAMs hang on memory taps, also at the corner, that clock them about 0.9 ns
-before their registers (specification, section *Clock tree*). Their trees are
+before their registers, within a window of 0.85 to 1.2 ns at the slow corner
+that the specification derives for 6.25 ns (sections *Clock tree* and
+*Release 1.3 budgets at 6.25 ns*). Their trees are
 built after the registers', from every cell size and to a sharper slew aim, and
 the net of each memory tap gets a trunk buffer halfway to each load more than
 450 um away. Where an SRAM would lead its capture registers by less than 0.87 ns,
@@ -414,17 +426,21 @@ either order.
 
 .. figure-from: signoff-7
 
-The project's four-state check held both resets for 101.3 ns (about
-five ``apb_clk`` and 13 ``core_clk`` cycles) from an unknown start, and no control
-output of the final netlist was unknown after the release (run signoff-7). After a
+The project's four-state check held both resets for 101.3 ns (about five
+``apb_clk`` and 13 ``core_clk`` cycles at 7.5 ns) from an unknown start, and no
+control output of the final netlist was unknown after the release (run
+signoff-7). After a
 core reset the block is stopped, with both clusters enabled and menu 0 selected.
 A core reset keeps the tables, but after power-up they are unknown, so you must
 load them over APB before you set the run bit.
 
 The resets are timed as asynchronous inputs. The constraints bound every path from
-``core_rst_n`` by 7.5 ns and every path from ``apb_rst_n`` by 20 ns, and
-`Using the Liberty views`_ gives the part of each bound that the block takes. Keep
-``test_mode`` and ``scan_en`` at 0 in functional use and change them only while both
+``core_rst_n`` by one core period, 6.25 ns, and every path from ``apb_rst_n`` by
+one APB period, 20 ns, and `Using the Liberty views`_ gives the part of each
+bound that the block takes. The 160 MHz grade leaves your path to
+``core_rst_n`` about 3.69 ns at the slow corner instead of 4.94 ns, which is an
+interface change of the grade. Keep ``test_mode`` and ``scan_en`` at 0 in
+functional use and change them only while both
 resets are asserted. With ``test_mode`` at 1 both reset synchronizers are bypassed,
 so each reset pin acts directly on the flops of its domain. A core reset released
 in that mode loads nothing into the configuration, ``REDUCE`` or counter
@@ -490,10 +506,10 @@ shifted 892 bits through every chain with none wrong.
 
 The constraints have two modes, ``func`` and ``shift``. Changes of ``test_mode`` and
 ``scan_en`` are not timed, since both are held constant in each mode. Capture has no
-mode of its own. Its paths are the functional ones, signed off at 7.5 ns, and the
-direct reset paths of ``test_mode`` = 1 are timed in ``shift``. The SRAMs are not in
-the chains. Their BIST inputs are tied inactive, so you test them through table
-loads and read-back over APB.
+mode of its own. Its paths are the functional ones, timed at the core period of
+6.25 ns (7.5 ns in run signoff-7), and the direct reset paths of ``test_mode`` = 1
+are timed in ``shift``. The SRAMs are not in the chains. Their BIST inputs are
+tied inactive, so you test them through table loads and read-back over APB.
 
 
 Port timing budgets
@@ -512,9 +528,9 @@ minimum delay is 0 at every port in both directions.
 
    * - Ports
      - Clock
-     - Outside budget, maximum (``func``)
-     - Worst setup slack at slow, run signoff-7 (ns)
-     - Worst hold slack at fast, run signoff-7 (ns)
+     - Outside budget, maximum (``func``), at 6.25 ns
+     - Worst setup slack at slow, run signoff-7 at 7.5 ns (ns)
+     - Worst hold slack at fast, run signoff-7 at 7.5 ns (ns)
    * - ``obj_*`` in
      - ``core_clk``
      - 2.7 ns input delay, driven like an ``sg13g2_buf_4``
@@ -537,7 +553,8 @@ minimum delay is 0 at every port in both directions.
      - 0.140 (``apb_prdata[15]``)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
-     - 1.875 ns each way in ``func``, 10 ns in ``shift``, 10 fF load
+     - 1.5625 ns each way in ``func`` (a quarter of 6.25 ns), 10 ns in
+       ``shift``, 10 fF load
      - 28.159 in ``shift``, 3.784 in ``func`` (``scan_out[1]``)
      - 0.133 (``scan_in[7]``)
    * - ``scan_in[8]``, ``scan_out[8]``
@@ -547,12 +564,17 @@ minimum delay is 0 at every port in both directions.
      - 0.112 (``scan_in[8]``)
    * - ``core_rst_n``, ``apb_rst_n``
      - asynchronous
-     - no budget, bounded inside by 7.5 ns and 20 ns from the pin
+     - no budget, bounded inside by 6.25 ns and 20 ns from the pin
      - recovery at the catch flops, 4.947 and 17.458
      -
 
 The slack is the block's margin beyond the budget. Keep your paths within the
-budget, since later layouts need not keep that margin.
+budget, since later layouts need not keep that margin. The slacks above were
+measured at 7.5 ns in run signoff-7. The same layout at 6.25 ns would have
+1.25 ns less on every ``core_clk`` path, about +1.44 ns on ``obj_*``, +1.11 ns
+on ``dec_*`` and +3.70 ns of recovery from ``core_rst_n``, and release 1.3's
+own slacks follow from its release run. The budgets themselves do not change
+with the period, because the wires outside the block set them.
 
 Beyond the budgets, the chip must meet the following.
 
@@ -575,14 +597,15 @@ Transitions and hold margin
 From the layout of run route-2 on, the block holds its nets to transition limits
 of its own at every corner and in both modes (specification, section
 *Transition limits*). Data nets and the static nets (``scan_en``, ``test_mode``
-and the reset nets) are held to 0.75 ns, and every net of the clock network to
-0.30 ns, the net from each clock pin to its root buffer included. The limits
+and the reset nets) are held to 0.625 ns, a tenth of the 6.25 ns period (0.75 ns
+in the 133 MHz grade), and every net of the clock network to 0.30 ns, the net
+from each clock pin to its root buffer included. The limits
 are checked with the inputs driven like an ``sg13g2_buf_4`` and the outputs
 loaded as under `Port timing budgets`_. At the pins this means the following.
 
-* Every output reaches its pin with a transition of at most 0.75 ns into the
+* Every output reaches its pin with a transition of at most 0.625 ns into the
   signed-off load.
-* Every data input is held to 0.75 ns, and each clock pin to 0.30 ns, with that
+* Every data input is held to 0.625 ns, and each clock pin to 0.30 ns, with that
   driver and no wire of yours. Bring your edges to the
   pins at least that fast.
 
@@ -651,8 +674,11 @@ These are the project's own figures. Sign-off's own measure of the full load is
 The SRAM figures rest on the SRAMs' typical-corner Liberty, which has one energy per
 access, and the activity comes from a simulation without cell delays, so glitch
 power is left out. All of them are estimates. Power at the slow and fast corners was
-not measured. For the supply plan take about 100 mA per rail at full load, about
-14 mA at partial load and about 3.4 mA idle.
+not measured. For the supply plan of the 133 MHz grade take about 100 mA per
+rail at full load, about 14 mA at partial load and about 3.4 mA idle. In the
+160 MHz grade the switching power rises about 1.2 times, so take about 120 mA
+per rail at full load. That is an estimate scaled from run signoff-7, and
+release 1.3's own figures follow from its release run.
 
 
 What the block leaves to the chip
@@ -722,9 +748,11 @@ that sign-off. Every view is final.
    * - SDC
      - ``hodder_gtl_func.sdc``, ``hodder_gtl_shift.sdc``
      - The boundary of each mode, ports and clocks only, with the reasons of
-       the exceptions.
-     - No internal object is named, every port is named, and the timer reads
-       it back against the netlist with no warning.
+       the exceptions and the reset and crossing bounds.
+     - No internal object is named, every port is named, every maximum delay
+       of the mode's constraints is there with the same value, paths from
+       ``core_rst_n`` and ``apb_rst_n`` are bounded, and the timer reads it
+       back against the netlist with no warning.
    * - Liberty
      - ``hodder_gtl_slow.lib``, ``hodder_gtl_typ.lib``, ``hodder_gtl_fast.lib``
      - Timing models of the functional mode, one per corner. Shift mode is not
@@ -800,9 +828,9 @@ delay of 2.7 + 1.05 x 1.856 = 4.649 ns from the ``core_clk`` edge at the pin,
 and that of ``dec_*`` an output delay of 3.8 - 1.05 x 1.856 = 1.851 ns.
 
 The views leave out the reset bounds. The block's constraints bound every path
-from ``core_rst_n`` by 7.5 ns (``set_max_delay``) and every path from
-``apb_rst_n`` by 20 ns, counted from the pin, and drop the hold checks of both,
-because the resets assert at any time and release through synchronizers. No
+from ``core_rst_n`` by one core period, 6.25 ns (``set_max_delay``), and every
+path from ``apb_rst_n`` by 20 ns, counted from the pin, and drop the hold checks
+of both, because the resets assert at any time and release through synchronizers. No
 Liberty arc holds such a bound. The part of each bound that the paths inside the
 block take, as the block's timer counts them, is given below, and the rest is
 left for your path to the pin. The timer counts each reset input from the mean
@@ -821,16 +849,38 @@ take about 0.38 ns at the slow corner. At every corner the worst path from
 
    * - Reset
      - Bound (ns)
-     - Inside the block, slow / typical / fast (ns), run signoff-7
+     - Inside the block, slow / typical / fast (ns)
      - Left to the chip at slow (ns)
-   * - ``core_rst_n``
+   * - ``core_rst_n``, release 1.3 (160 MHz)
+     - 6.25
+     - NEW-RESET-FIGURE-TBD (release 1.3's release run)
+     - 6.25 less the slow figure inside, about 3.69 if it stays at run
+       signoff-7's 2.56
+   * - ``core_rst_n``, releases 1.0 to 1.2.1 (133 MHz)
      - 7.5
-     - 2.56 / 1.59 / 1.05
+     - 2.56 / 1.59 / 1.05 (run signoff-7)
      - 4.94
    * - ``apb_rst_n``
      - 20
-     - 2.54 / 1.57 / 1.05
+     - 2.54 / 1.57 / 1.05 (run signoff-7)
      - 17.46
+
+The share of ``core_rst_n`` is an interface change of the 160 MHz grade. The
+paths inside the block took 2.56 ns of the bound at the slow corner in run
+signoff-7, which left the chip 4.94 ns at 7.5 ns and leaves it about 3.69 ns
+at 6.25 ns. A chip whose reset reaches the pin in 4.0 ns meets the 133 MHz
+grade's share, but in the 160 MHz grade its reset is caught one ``core_clk``
+edge late, and every edge of the reset table under `Resets`_ moves by a cycle.
+No Liberty arc carries the bound, so time your reset path with the hand-off
+SDC, which carries it as the block's constraints set it:
+
+.. code-block:: tcl
+
+   set_max_delay 6.25 -ignore_clock_latency -from [get_ports {core_rst_n}]
+
+``hodder_gtl_func.sdc`` also carries the bound of 20 ns from ``apb_rst_n``, and
+``make check-handoff`` fails when either bound is missing from it or differs
+from the block's constraints.
 
 The crossings between ``core_clk`` and ``apb_clk`` are bounded and closed inside
 the block, and no port path crosses, so the chip needs no exception for them.
@@ -875,43 +925,53 @@ a later RTL:
    vias), ``equiv`` against the synthesis of the patched RTL and ``rtl``
    against the patched RTL, then the whole sign-off as for any release.
 
-The frozen design stays in the tree: ``rtl/``, ``tb/``, ``model/`` and
-``tests/cases/`` are release 1.2's, and ``make final`` builds the base from
-them into ``build/``. ``make base-check`` stops unless its final DEF and GDS
-match the checksums recorded at release 1.2 (``eco/base.txt``). An ECO is a
-folder under ``eco/`` with its RTL change request, its changes of the model,
-cases and benches as patches, and its patch script. ``make eco-signoff`` does
-all of it for release 1.2.1. It copies the tree into
-``build/release_1_2_1/source``, applies the patches of ``eco/release_1_2_1``
-there with no fuzz, synthesizes the copy, patches the base's final database
-and signs the patched layout off with ``signoff/hodder_gtl_1_2_1.toml``. It
-then runs, in the copy, the project's own checks on the patched layout with
-the used spares allowed, the copy's bench, unit bench and full-length run on
-its RTL, and the full-length run on the patched netlist.
+The 133 MHz parts, releases 1.2 and 1.2.1, are built from commit 79c67d3.
+There ``make signoff`` rebuilds release 1.2 from the tree, checks its final
+DEF and GDS against the checksums recorded at release 1.2, patches it into
+release 1.2.1 and signs off both. A metal-only ECO of the 133 MHz parts is
+made on a branch from that commit, in the form that release 1.2.1 has there
+(a folder under ``eco/``, its targets in ``eco.mk`` and a sign-off
+configuration of its own), and that commit's integration notes give the
+steps. Releases 1.0 and 1.1 are built from their own commits, 7ae4124 and
+3572b2f, which the releases document lists.
 
-To add the next ECO on the same base:
+From release 1.3 the tree holds the 160 MHz grade, a new base on every layer
+with release 1.2.1's function. ``eco/release_1_2_1`` keeps release 1.2.1's
+patches, its patch script and release 1.2's base record as its record. They
+apply to the tree of commit 79c67d3, and no make target reads them. The base
+of the next metal-only ECO is recorded in ``eco/base.txt``, which is written
+from release 1.3's release run, with that run's final DEF and GDS checksums
+and the thread count that built them. ``make base-check`` compares the final
+DEF and GDS that make builds from the tree with that record. It stops on a
+mismatch, and while no record is written it stops with "no base is
+recorded", so a patch can land on release 1.3's released layout and on no
+other.
 
-1. Make the change in a scratch copy of ``build/release_1_2_1/source`` (or of
-   the tree, for an ECO on release 1.2 alone), and write each part as a patch
-   with paths from the project's root, so that ``patch -p1`` applies it: the
-   RTL change request alone, then the specification's figures in the model,
-   the generated cases (say which generator wrote them), the bench and any
-   unit bench.
-2. Put the patches and the patch script into a new folder under ``eco/``. In
-   ``eco.mk``, repeat release 1.2.1's block with the new folder, its own build
-   folder and configuration, and add its sign-off to ``make signoff``. An ECO
-   that builds on release 1.2.1 lists release 1.2.1's patches before its own,
-   and its patch script starts from release 1.2.1's patched database.
-3. Copy ``signoff/hodder_gtl_1_2_1.toml`` to a configuration of the new
-   release. Keep the limits and ``[frozen]`` from the base's final DEF, and set
-   its own goals and its ``[vars] build`` folder.
-4. Run ``make signoff``, which signs off the base and then the ECO.
+To add an ECO on release 1.3:
+
+1. Build the base with the recorded thread count and run ``make
+   base-check``.
+2. Make the change in a scratch copy of the tree, and write each part as a
+   patch with paths from the project's root, so that ``patch -p1`` applies
+   it: the RTL change request alone, then the specification's figures in the
+   model, the generated cases (say which generator wrote them), the bench and
+   any unit bench.
+3. Put the patches and the patch script into a new folder under ``eco/``, and
+   add to ``eco.mk`` the targets that apply the patches to a copy of the tree,
+   run the patch script on the base's final database after ``make
+   base-check`` and sign off the patched layout, as ``eco.mk`` does for
+   release 1.2.1 at commit 79c67d3. Add that sign-off to ``make signoff``.
+4. Write a sign-off configuration of the new release from
+   ``signoff/hodder_gtl_160.toml``. Keep the limits, add ``[frozen]`` from the
+   base's final DEF, and set its own goals (cells added, removed, resized and
+   moved at most 0) and its ``[vars] build`` folder.
+5. Run ``make signoff``, which signs off the base and then the ECO.
 
 A patch routed on Metal2 and Metal3 changes at most the masks of Metal1 (where
 a new route reaches a pin), Via1, Metal2, Via2 and Metal3, against every mask
 for a new base. Sign-off's ``[frozen]`` check proves every other layer
-unchanged; ``make eco-masks`` compares the patched GDS with the base's layer by
-layer (``scripts/gds_mask_diff.py``). The patch of release 1.2.1 changed four
-masks, Via1, Metal2, Via2 and Metal3 (run signoff-10): the router's new Metal1
-shapes, where its Via1 cuts land on cell pins, lie inside the pins' own Metal1,
-so the Metal1 mask stays as it was.
+unchanged; ``scripts/gds_mask_diff.py`` compares the patched GDS with the
+base's layer by layer (``make eco-masks`` at commit 79c67d3). The patch of
+release 1.2.1 changed four masks, Via1, Metal2, Via2 and Metal3 (run
+signoff-10): the router's new Metal1 shapes, where its Via1 cuts land on cell
+pins, lie inside the pins' own Metal1, so the Metal1 mask stays as it was.

@@ -35,7 +35,8 @@ asynchronously.
      - in
      - 1
      -
-     - Core clock, 133 MHz (7.5 ns).
+     - Core clock, 160 MHz (6.25 ns). Releases 1.0 to 1.2.1 run it at
+       133 MHz (7.5 ns).
    * - ``core_rst_n``
      - in
      - 1
@@ -511,7 +512,9 @@ Counters and versions
 
 ``EVENT_COUNT`` wraps, so that you can take a decision rate from it. The error
 counters saturate, so that a value of ``0xFFFF`` still means at least 65,535
-events or words. ``INFO`` bits [15:8] tell the two behaviours apart.
+events or words. ``INFO`` bits [15:8] tell the two behaviours apart. They do not
+tell the speed grade, since the version names the register behaviour, which
+both grades share.
 
 .. list-table::
    :header-rows: 1
@@ -526,16 +529,24 @@ events or words. ``INFO`` bits [15:8] tell the two behaviours apart.
      - Saturates at ``0xFFFF``.
      - Saturate at ``0xFFFF``.
    * - ``0x02``
-     - 1.2.1
+     - 1.2.1 (133 MHz) and 1.3 (160 MHz)
      - Wraps from ``0xFFFF`` to ``0x0000``.
      - Saturate at ``0xFFFF``.
 
 With version ``0x02`` the number of decisions between two reads of
 ``EVENT_COUNT`` is their difference modulo 2^16, under two conditions:
 
-1. The reads are less than one wrap apart, which is 65,536 decisions or
-   15.7 ms at one decision every 240 ns.
+1. The reads are less than one wrap apart, which is 65,536 decisions. At most
+   one decision leaves every 32 cycles, so a wrap takes no less than 13.1 ms
+   at 160 MHz (one decision every 200 ns) and 15.7 ms at 133 MHz (every
+   240 ns).
 2. No core reset came between them.
+
+Poll more often than every 13.1 ms. ``INFO`` reads version ``0x02`` in both
+grades, so software can't tell a 160 MHz part from a 133 MHz one and must keep
+to the faster grade's interval. A poll every 14 ms would be safe at 133 MHz but
+would miss a whole wrap at 160 MHz under full load, and the difference would
+then be about 4,500 decisions instead of about 70,000.
 
 A core reset clears ``EVENT_COUNT`` and ``CTRL.run`` together. Read ``CTRL`` in
 the same poll as ``EVENT_COUNT``, after it. If ``run`` reads 0 although you left

@@ -7,8 +7,11 @@ in IHP SG13G2. Ten such chips share the trigger load, and each decides on one
 event every 250 ns. The block receives the 24 candidate objects of an event,
 runs a microcoded menu of up to 32 instructions on two clusters of condition
 units, and folds the unit results into a 64-bit algorithm word that leaves with
-the event number. It takes one event every 32 cycles of its 133 MHz core clock
-(240 ns), which gives 16 units x 32 = 512 condition evaluations per event.
+the event number. It takes one event every 32 cycles of its 160 MHz core clock
+(200 ns), which gives 16 units x 32 = 512 condition evaluations per event and
+leaves 50 ns of each 250 ns slot in hand. This is release 1.3, the 160 MHz
+grade. Releases 1.0 to 1.2.1 are the 133 MHz grade (7.5 ns, one event every
+240 ns), and a figure measured on them names its run.
 
 Everything that you see at the ports and registers, with every encoding, is in
 the interface document. The design review table lists the faults found in this
@@ -262,20 +265,24 @@ Every instruction passes the same stages, one per cycle.
      - Lookup SRAM read (COSH and COS), captured at the pins.
      - ``u_pair_mass``
    * - C5
-     - COSH minus COS clamped at 0, second half of the pT product.
+     - COSH minus COS, decoded into one-hot radix-4 digit selects that are
+       all zero where the difference is negative (the clamp at 0), second half
+       of the pT product.
      - ``u_pair_mass``
    * - C6, C7
      - pT product times the difference, two stages. The parameter SRAMs get
        the instruction's address in C6 and are read in C7.
      - ``u_pair_mass``, ``u_cluster*``
    * - C8
-     - Each enabled unit tests the single-object and angular-window conditions
-       and shifts the mass by its shift field. The shifted 16-bit mass, its
-       saturation flag, the threshold, the sense and the quality test of a mass
-       condition are registered at the end of the stage.
+     - Each enabled unit tests the single-object and angular-window conditions,
+       shifts the mass by its shift field and compares each byte of the
+       shifted mass with the threshold. The byte compares, the saturation
+       flag, the sense and the quality test of a mass condition are registered
+       at the end of the stage.
      - ``u_unit``
    * - C9
-     - Mass compare, then flag or count update. The instruction at step 0
+     - The byte compares are joined into the mass result, then the flag or
+       count is updated. The instruction at step 0
        starts the count from zero. On a fold the unit result is registered and
        the count clears.
      - ``u_unit``
@@ -454,16 +461,19 @@ counts ``dec_valid``, and the others count the framer's short, drop and stray
 strobes. Each strobe is registered, and that register opens the counter's own
 clock gate for the next edge, so a counter takes a strobe at the second
 ``core_clk`` edge after it and can count at every edge. From version ``0x02``
-(release 1.2.1) ``EVENT_COUNT`` adds one modulo 2^16 and wraps from ``0xFFFF``
-to ``0x0000``, while the other three stop at ``0xFFFF``. In version ``0x01``
-all four stop at ``0xFFFF``. The core's internal reset clears the counters
-and ``CTRL.run`` together, just after one edge. A read of a counter returns its
-value in the cycle in which the access executes, which is the cycle before the
-acknowledge rises.
+(releases 1.2.1 and 1.3) ``EVENT_COUNT`` adds one modulo 2^16 and wraps from
+``0xFFFF`` to ``0x0000``, while the other three stop at ``0xFFFF``. In version
+``0x01`` all four stop at ``0xFFFF``. The core's internal reset clears the
+counters and ``CTRL.run`` together, just after one edge. A read of a counter
+returns its value in the cycle in which the access executes, which is the cycle
+before the acknowledge rises.
 
-At full load one decision leaves every 32 cycles, so ``EVENT_COUNT`` wraps
-every 65,536 x 240 ns = 15.7 ms. The difference of two reads modulo 2^16 is
-therefore the number of decisions between them only when the reads are less
+At most one decision leaves every 32 cycles, so ``EVENT_COUNT`` wraps no sooner
+than 65,536 x 200 ns = 13.1 ms at 160 MHz (65,536 x 240 ns = 15.7 ms at
+133 MHz). ``INFO`` reads version ``0x02`` in both grades, because the version names
+the register behaviour and not the clock, so software can't tell the grades
+apart and must poll for the faster one. The difference of two reads modulo 2^16
+is therefore the number of decisions between them only when the reads are less
 than one wrap apart and no core reset came between them. Software sees a core
 reset because ``CTRL.run`` reads 0, and it reads ``CTRL`` in the same poll as
 ``EVENT_COUNT``, after it, so that a reset before the count read always shows.
@@ -486,12 +496,15 @@ Clocks
      - Contents
    * - ``core_clk``
      - ``core_clk``
-     - 7.5 ns (133 MHz)
+     - 6.25 ns (160 MHz)
      - everything except the APB half of the interface
    * - ``apb_clk``
      - ``apb_clk``
      - 20 ns (50 MHz), asynchronous to ``core_clk``
      - APB slave, its half of the handshake, the link state flops
+
+The 133 MHz grade (releases 1.0 to 1.2.1) runs ``core_clk`` at 7.5 ns. The
+rest of this section holds for both grades.
 
 Modes
 -----
@@ -504,7 +517,7 @@ Modes
      - Clocks
    * - ``func``
      - ``test_mode`` = 0, ``scan_en`` = 0
-     - ``core_clk`` 7.5 ns, ``apb_clk`` 20 ns
+     - ``core_clk`` 6.25 ns, ``apb_clk`` 20 ns
    * - ``shift``
      - ``test_mode`` = 1, ``scan_en`` = 1
      - both clocks 40 ns (25 MHz), each chain within one clock
@@ -538,7 +551,10 @@ reset inputs act directly.
 The table gives the exact edges for a reset input that changes between two
 rising edges e0 and e1 of its own domain's clock, away from the setup and hold
 window of either. For a change inside that window the effect comes one edge
-earlier or later.
+earlier or later. The constraints bound every path from ``core_rst_n`` by one
+core period, 6.25 ns, and every path from ``apb_rst_n`` by one APB period,
+20 ns, counted from the pin. The chip's path to the pin and the block's paths
+share that bound (section *Release 1.3 budgets at 6.25 ns*).
 
 .. list-table::
    :header-rows: 1
@@ -615,8 +631,9 @@ Clock-domain crossings
      - input to own domain
      - Catch flop and two stages, bounded by one period of the domain.
 
-Every crossing is bounded by a maximum delay of one destination period. There
-is no multicycle or false path inside a clock.
+Every crossing is bounded by a maximum delay of one destination period, which
+is 6.25 ns into the core and 20 ns into the APB side. There is no multicycle or
+false path inside a clock.
 
 
 Clock gating
@@ -765,9 +782,9 @@ Memories
 Every SRAM sits behind a wrapper (``sram_256x64``, ``sram_256x16``) that ties
 the BIST inputs inactive and ``A_DLY`` high. All pins of these macros lie on one
 long edge, with bit 0 of the data at the low-x end in R0, and the macros block
-Metal1 to Metal4 over their whole area. Clock-to-output is about 5.2 ns at the
-slow corner, so each output is registered directly at the pins with no logic in
-front of the register.
+Metal1 to Metal4 over their whole area. Clock-to-output reaches 5.46 ns at the
+slow corner in the 256 x 64 macro, so each output is registered directly at the
+pins with no logic in front of the register.
 
 An SRAM is selected (``A_MEN`` high) only for an access that the pipeline or the
 loader needs:
@@ -786,8 +803,9 @@ pipeline.
 
 From the macros' typical-corner Liberty, a read costs about 49.6 pJ in a
 256 x 64 macro and 14.2 pJ in a 256 x 16 macro. At full load all thirteen are
-read in every cycle, about 503 pJ per cycle or 67 mW. This is an estimate, and
-it is the largest part of the full-load current.
+read in every cycle, about 503 pJ per cycle, which is 80 mW at 160 MHz (67 mW at
+133 MHz). This is an estimate, and it is the largest part of the full-load
+current.
 
 
 Test
@@ -810,6 +828,12 @@ next placement are longer. In ``shift`` mode the reset synchronizers are
 bypassed and every clock gate is open. The SRAMs are not in the chains. Their
 BIST inputs are tied inactive, so the chip tests them through table loads and
 read-back over APB.
+
+Capture has no mode of its own. Its paths are the functional ones, timed at the
+core period of 6.25 ns. In ``func`` the ports of chains 0 to 7 are budgeted at a
+quarter of the core period and those of chain 8 at a quarter of the APB period
+(section *Release 1.3 budgets at 6.25 ns*). ``scan_en`` is held to the data
+transition limit of 0.625 ns (section *Transition limits*).
 
 
 Floorplan
@@ -1143,12 +1167,12 @@ workload's own power must be at most 2% / 1.25 = 1.6%, which is 19.2 mV of the
 1.20 V supply. This is the block's share of the chip's budget, measured from its
 own taps.
 
-Full load is estimated at about 120 mW (67 mW of SRAM reads and about 50 mW of
-standard cells), so about 100 mA per rail, and each arm draws about 34 mA. An
-arm is crossed by 13 straps of each rail, about 2.6 mA each. The drop is
-estimated with each strap fed from one end only, with the load spread evenly
-along it, which gives half of the current times the resistance. TopMetal1 has
-0.021 ohm per square.
+At 133 MHz full load was estimated at about 120 mW (67 mW of SRAM reads and
+about 50 mW of standard cells), so about 100 mA per rail, and each arm draws
+about 34 mA. An arm is crossed by 13 straps of each rail, about 2.6 mA each. The
+drop is estimated with each strap fed from one end only, with the load spread
+evenly along it, which gives half of the current times the resistance.
+TopMetal1 has 0.021 ohm per square.
 
 .. list-table::
    :header-rows: 1
@@ -1168,15 +1192,16 @@ along it, which gives half of the current times the resistance. TopMetal1 has
      - 19.2
 
 The estimate leaves a margin of almost two times, which covers the error of
-the power estimate.
+the power estimate. At 160 MHz the switching current, and with it the drop,
+rises 1.2 times, which gives about 12.4 mV against the same limit.
 
 .. figure-from: signoff-7
 
-On the routed layout of run signoff-7, sign-off measured a drop of 7.27 mV
-(0.61%) on VDD and 5.93 mV (0.49%) on VSS at the workload's 117.3 mW (7.50 and
-6.11 mV at 119.2 mW in run signoff-4). The worst point on VSS lies in the west
-leg near the corner square, as in run signoff-4, and that on VDD at the west
-edge of the north arm. The grid was drawn by the
+On the routed layout of run signoff-7 (release 1.1, at 133 MHz), sign-off
+measured a drop of 7.27 mV (0.61%) on VDD and 5.93 mV (0.49%) on VSS at the
+workload's 117.3 mW (7.50 and 6.11 mV at 119.2 mW in run signoff-4). The worst
+point on VSS lies in the west leg near the corner square, as in run signoff-4,
+and that on VDD at the west edge of the north arm. The grid was drawn by the
 same script as now. These figures rest on the SRAMs' typical-corner Liberty and
 are estimates.
 
@@ -1201,14 +1226,17 @@ own small tree on the west side.
 
 Every SRAM is clocked about 0.9 ns before the registers that drive and capture
 it. The SRAM clock pins hang on memory taps at the corner, with that much less
-insertion delay than the registers, within a window of 0.85 to 1.2 ns. The lower end comes
-from hold. A 256 x 64 macro needs up to 1.05 ns of hold on ``A_DIN`` and
-``A_BM`` at the slow corner, plus 0.05 ns of uncertainty, while a register at
-the pins changes its output about 0.27 ns after its edge, so the lead must be at
-least 0.83 ns. Without the lead about 2,800 delay cells would be needed on the
-SRAM inputs. The upper end keeps the input setup comfortable. The same lead adds
-its margin to every SRAM read path, where the 5.2 ns clock-to-output leaves
-little.
+insertion delay than the registers, within a window of 0.85 to 1.2 ns at the
+slow corner, which holds at 6.25 ns. The lower end comes from hold. A 256 x 64
+macro needs up to 1.05 ns of hold on ``A_DIN`` and ``A_BM`` at the slow corner,
+plus 0.05 ns of uncertainty, while a register at the pins changes its output
+about 0.27 ns after its edge, so the lead must be at least 0.83 ns. Without the
+lead about 2,800 delay cells would be needed on the SRAM inputs. The upper end
+keeps 3.44 ns for the write path after the SRAM's setup, and the read path,
+which gains what the lead takes from the write path, keeps at least 0.76 ns of
+wire at the lower end. Without the lead the read path's 5.46 ns of
+clock-to-output would leave no room for the setup margin. Section *Release 1.3
+budgets at 6.25 ns* derives both ends.
 
 The memory taps' trees are built after the register trees, in a build of their
 own from buffers and inverters of every size, so that the SRAMs at the far ends
@@ -1230,6 +1258,127 @@ Timing budget
 
 All figures are at the slow corner (1.08 V, 125 C) with 5% OCV. Setup has 0.2 ns
 of uncertainty and hold 50 ps.
+
+Release 1.3 budgets at 6.25 ns
+------------------------------
+
+Release 1.3 runs ``core_clk`` at 6.25 ns. The corners, the OCV and both
+uncertainties stay as they were, and so do the port budgets in nanoseconds,
+because the wires outside the block set them and not the period. The budgets
+that the project took as a share of the period, and those that follow from the
+period, are derived again here. A slack quoted at 7.5 ns comes from the run
+named beside it, and the same layout has 1.25 ns less on every ``core_clk``
+path at 6.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Path
+     - Budget at 6.25 ns, and its reason
+   * - Register to register
+     - 6.25 ns less 0.2 ns of uncertainty, about 0.1 ns of setup and up to
+       0.2 ns of OCV on the launch and capture clocks below their common point
+       (5% of each at the 2.0 ns insertion target) leaves about 5.8 ns for
+       clock-to-output, logic and wire. The setup margin of +0.31 ns (section
+       `Targets of release 1.3`_) brings that to about 5.4 ns. A path with
+       less than 1.25 + 0.31 = 1.56 ns of slack at 7.5 ns must be made
+       shorter. Release 1.2 had +0.96 ns at 7.5 ns (run signoff-9), so its
+       layout would miss 6.25 ns by about 0.3 ns and the margin by about
+       0.6 ns.
+   * - Operand select (C2)
+     - The plan's path (clock-to-output 0.4 ns, select decode and fan-out
+       1.0 ns, 24:1 AND-OR 1.2 ns, wire to the far operand register 1.0 ns,
+       setup 0.1 ns) takes 3.9 ns after derate, which leaves about 2.2 ns
+       after the uncertainty and about 1.9 ns beyond the margin. It stays one
+       cycle.
+   * - SRAM read to capture register
+     - The 256 x 64 macro's clock-to-output reaches 5.46 ns at the slow corner,
+       5.73 ns with the 5% derate. With the SRAM clock 0.85 ns early, the lower
+       end of the lead window, 6.25 + 0.85 - 5.73 - 0.1 setup -
+       0.2 uncertainty - 0.31 margin leaves about 0.76 ns for the wire to the
+       capture register at the pins (1.11 ns at a lead of 1.2 ns). Without the
+       lead only 0.22 ns would remain before the margin, which could not be
+       met.
+   * - Register to SRAM input, setup
+     - The SRAM's edge comes up to 1.2 ns early and its inputs need up to
+       1.1 ns of setup, so 6.25 - 1.2 - 1.1 - 0.2 uncertainty - 0.31 margin
+       leaves 3.44 ns for clock-to-output, logic and wire (3.79 ns at a lead of
+       0.85 ns).
+   * - Register to SRAM input, hold
+     - Up to 1.05 ns of hold on ``A_DIN`` and ``A_BM`` at the slow corner,
+       1.10 ns with the uncertainty, against about 0.27 ns from a register at
+       the pins, so the lead must be at least 0.83 ns. The period does not
+       enter.
+   * - SRAM clock lead
+     - 0.85 to 1.2 ns at the slow corner, as in the 133 MHz grade. The lower
+       end is the hold bound with 0.02 ns in hand. At the upper end the write
+       path keeps 3.44 ns, and at the lower end the read path keeps 0.76 ns of
+       wire. The project's lead check holds the final layout to this window.
+   * - First-level gate enable
+     - Flop next to the gate with no logic. The gate's clock is about 0.5 ns
+       early, which leaves about 4.7 ns.
+   * - Core reset assertion and release
+     - From the second reset flop to every core flop's clear, and from the
+       early reset flop to the gate enables and the decision registers, each
+       within one period, about 5.8 ns for the reset buffer trees.
+   * - Object input
+     - 2.7 ns outside, unchanged, so 6.25 - 2.7 - 0.2 = 3.35 ns for the pin
+       wire, the port buffer and the setup of the pin register, counted from
+       the mean clock arrival. Run signoff-7 (release 1.1) had +2.69 ns at
+       7.5 ns, so about +1.4 ns for that layout at 6.25 ns.
+   * - Decision output
+     - 3.8 ns outside, unchanged, so 2.25 ns for the output register's
+       clock-to-output, its port buffer and the pin wire, counted from the mean
+       clock arrival. Run signoff-7 had +2.36 ns at 7.5 ns, so about +1.1 ns
+       at 6.25 ns.
+   * - APB input and output
+     - 9 ns outside each way at 20 ns, unchanged.
+   * - Scan ports in ``func``
+     - Chains 0 to 7 at a quarter of the core period, 1.5625 ns each way
+       (1.875 ns at 7.5 ns), and chain 8 at a quarter of the APB period, 5 ns.
+       These ports carry no function in ``func`` and are constrained there so
+       that no port is left unconstrained. A quarter of the period keeps the
+       wire between the pin and the chain's end flop short without binding the
+       layout.
+
+The resets, the crossings and the ECO stage's targets follow from the period
+too.
+
+* Core reset. Every path from ``core_rst_n`` is bounded by one core period,
+  6.25 ns from the pin, also where it enters the APB side, and its hold check is
+  dropped. The edges of section `Resets`_ hold only while the chip's path to
+  the pin and the block's paths together stay within one period, because a
+  later arrival is caught one edge later and moves every edge of the table by
+  a cycle. Inside the block the paths took 2.56 ns at the slow corner in run
+  signoff-7 (release 1.1, at 7.5 ns), which leaves the chip 6.25 - 2.56 =
+  3.69 ns instead of 4.94 ns. This is an interface change of the 160 MHz
+  grade. The integration notes state it, with the share that release 1.3's
+  own layout leaves, and the hand-off SDC carries the bound, which the hand-off
+  check compares with the constraints. ``apb_rst_n`` stays bounded by one APB
+  period, 20 ns.
+* Crossings. The request, the held access and the link state into the core are
+  bounded by one core period, 6.25 ns, and the acknowledge, the read data and
+  the link into the APB side by one APB period, 20 ns. The held access is
+  launched before ``req`` and both arrive within one core period, so the access
+  has settled before the core acts on ``req``, which reaches it through two
+  synchronizer flops. The read data is held in the same way for the APB side.
+* ECO stage. The flow's own extraction lay within 0.02 ns of sign-off's
+  (section `Hold target`_), so the ECO stage aims at a setup slack of
+  0.31 + 0.02 = 0.33 ns at the slow corner, and at the hold target of 0.05 ns
+  beyond the hold uncertainty at the slow and the fast corner.
+* Transitions. The data and static limit is a tenth of the period, 0.625 ns,
+  and the clock limit stays 0.30 ns (section `Transition limits`_).
+* Clock tree. OCV takes 5% of the launch and capture clock paths below their
+  common point, so a smaller insertion delay buys slack directly. A register
+  skew of at most 0.25 ns and a mean insertion delay of at most 2.0 ns stay the
+  targets.
+
+The 133 MHz grade at 7.5 ns
+---------------------------
+
+Releases 1.0 to 1.2.1 were budgeted at 7.5 ns as follows. The derivations
+above start from these figures.
 
 .. list-table::
    :header-rows: 1
@@ -1301,15 +1450,19 @@ constraints:
      - Limit
      - Derivation
    * - Data
-     - 0.75 ns
-     - A tenth of the 7.5 ns core period. It keeps every input between the
-       tables' points of 0.64 and 1.26 ns or below, where the delays are
-       interpolated between measured points rather than read near the edge
-       of the tables, and it bounds the short-circuit current and the noise
-       a slow edge picks up on a long wire.
+     - 0.625 ns
+     - A tenth of the 6.25 ns core period (0.75 ns in the 133 MHz grade). It
+       keeps every input at or below the delay tables' point of 0.64 ns, where
+       the delays are interpolated between measured points well inside the
+       tables, and it bounds the short-circuit current and the noise a slow
+       edge picks up on a long wire. Release 1.2.1 met 0.75 ns but would miss
+       this limit, since its worst ``scan_en`` pin reached 0.692 ns and the
+       patch's spare buffer input 0.7495 ns at the slow corner (run
+       signoff-11). The flow must therefore repair the ``scan_en`` tree and
+       the long data nets to 0.625 ns.
    * - Static: ``scan_en``, ``test_mode`` and the reset nets behind their
        synchronizers
-     - 0.75 ns
+     - 0.625 ns
      - The same as data. The reset nets are timed as data by the recovery
        and removal checks within one core period; ``scan_en`` switches at
        the core rate between shift and an at-speed capture, and
@@ -1332,8 +1485,9 @@ constraints:
 
 Sign-off's electrical check holds every net to these limits at every corner,
 and its configuration names the data limit as ``max_slew_ns``, so that the
-constraints must keep it. The flow repairs to them with a 15% margin after
-global routing and with none in the ECO stage, which times the extracted routes.
+constraints must keep it (0.625 ns in ``signoff/hodder_gtl_160.toml``). The
+flow repairs to them with a 15% margin after global routing and with 5% in the
+ECO stage, which times the extracted routes.
 
 Tie cells
 ---------
@@ -1354,8 +1508,8 @@ shared as follows.
   the product of all its resistance and capacitance, bounds the delay to every
   input, and 2.2 times it bounds the transition. For *d* = 60 um the net is at
   most 480 um, 1.22 kohm and 91 + 39 = 130 fF, so the transition stays under
-  0.35 ns, under half the 0.75 ns limit. The bound is **60 um** from the tie to
-  each input.
+  0.35 ns, 56% of the 0.625 ns limit and under half of the 133 MHz grade's
+  0.75 ns. The bound is **60 um** from the tie to each input.
 * Placement. After placement the flow groups the tied inputs along strips of
   rows, at most 8 to a group, spanning at most 24 um along the strip and 16 um
   across it, and keeps one tie at each group's centre, so that legalizing may
@@ -1371,7 +1525,8 @@ The layout carries spare cells, so that a fix found after tapeout needs only
 new metal and via masks. They stand in modules of a fixed mix, spread over the
 rows and denser where the control logic sits, and nothing in the flow uses,
 moves or resizes them until a metal-only ECO connects them (see the
-integration notes, section Metal-only ECOs).
+integration notes, section Metal-only ECOs). Release 1.3 keeps the plan of
+release 1.2 below: 60 modules, and every register within 200 um of one.
 
 Each module holds the following cells, in two abutting rows about 35 um wide.
 
@@ -1487,7 +1642,9 @@ target covers two things that the constraints do not:
 Their sum, rounded up, is 0.05 ns. The routing stage repairs hold to 0.03 ns on
 global routes only, since its repair works on estimated wires; the ECO stage
 brings every path to the target on extracted ones, and reports the worst hold
-slack at each corner before and after.
+slack at each corner before and after. Neither part depends on the period, so
+the target stays 0.05 ns at 6.25 ns. The ECO stage's setup target is derived in
+section *Release 1.3 budgets at 6.25 ns*.
 
 
 Verification
@@ -1591,16 +1748,15 @@ cover it.
      - What it does and checks
      - Where it runs
    * - ``regs_tb``
-     - A unit bench of ``u_regs`` (``tb/regs_tb.sv``, added by release
-       1.2.1's patches in ``eco/release_1_2_1``) that drives the four
+     - A unit bench of ``u_regs`` (``tb/regs_tb.sv``) that drives the four
        count strobes in every cycle. ``EVENT_COUNT`` wraps at the same edge at
        which the error counters would pass ``0xFFFF``, a counter read through
        the request and acknowledge handshake executes in that cycle and in the
        cycle after it, and a core reset falls at the wrap. Every read is
        compared with the count of strobes that the bench drove, and ``INFO``
        must give version ``0x02``.
-     - sign-off's coverage and mutants of release 1.2.1, as an extra bench,
-       and ``make eco-sim``
+     - sign-off's bench, coverage and mutants, as an extra bench, and
+       ``make sim-unit``
    * - ``event_wrap``
      - ``+test=event_wrap`` of the main bench, outside the regular set. The
        bench makes 65,664 short events from the templates of its case file,
@@ -1608,26 +1764,100 @@ cover it.
        the counters in pauses: ``EVENT_COUNT`` reads ``0xFFFF``, ``0x0000``
        and ``0x0001`` across the wrap while ``SHORT_COUNT`` stays at
        ``0xFFFF``.
-     - ``make eco-sim`` on the RTL of release 1.2.1's copy, and
-       ``make eco-signoff`` on the patched netlist
+     - ``make sim-wrap`` on the RTL, and ``make sim-wrap NETLIST=FILE`` on a
+       final netlist
 
 The layout items are covered by runs of the flow. R6 is covered by run place-1.
 R7 is covered by the sign-off grid and IR checks and R8 by hold after the clock
-tree, and neither has run yet. R9 is covered by the bench at each accepted
+tree, both first in run signoff-3. R9 is covered by the bench at each accepted
 ``NUM_UNITS``.
+
+
+Targets of release 1.3
+======================
+
+Release 1.3 keeps every target of the statement of work with ``core_clk`` at
+6.25 ns: one event every 32 cycles (200 ns), at most 52 cycles of latency, the
+outline, edges, layers, taps, clock gating, memory enables, power ratios and
+IR drop. Its own targets are these. Sign-off holds the timing and clock
+targets as goals of ``signoff/hodder_gtl_160.toml``, and the project's own
+checks hold the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Target
+     - Limit
+     - Checked by
+   * - Setup in ``func`` at the slow corner
+     - at least +0.31 ns, 5% of the period beyond the uncertainty, as release
+       1.1 asked at 7.5 ns
+     - sign-off goal
+   * - Hold at the fast corner
+     - at least 0.05 ns beyond its uncertainty
+     - sign-off goal
+   * - ``core_clk`` register skew at the slow corner
+     - at most 0.25 ns
+     - sign-off goal
+   * - ``core_clk`` mean insertion delay at the slow corner
+     - at most 2.0 ns
+     - sign-off goal
+   * - SRAM clock leads over their registers at the slow corner
+     - 0.85 to 1.2 ns (section `Release 1.3 budgets at 6.25 ns`_)
+     - the project's lead check
+   * - Placed cells without fill and SRAMs
+     - at most 40,442 + 28 + 2,000 = 42,470
+     - sign-off's size figure
+   * - Standard-cell power at full load, at 160 MHz
+     - at most 63.3 mW + 6 uW x 28 = 63.47 mW
+     - the project's power check
+   * - Idle and partial-load standard-cell power
+     - at most 15% and 55% of that full load
+     - the project's power check
+   * - Static IR drop
+     - at most 2% per rail at 1.25 times the full load at 160 MHz
+     - the project's IR map, and sign-off's drop check at 1.6%
+   * - Spare cells
+     - release 1.2's plan, 60 modules with every register within 200 um
+     - the project's spare check
+
+The cell limit is release 1.2's 40,442 placed cells (run signoff-9), one cell
+for each register that the retiming adds, and 2,000 cells for the timing repair
+that the shorter period needs. The power limit is release 1.2.1's 52.77 mW of
+standard cells at full load (run signoff-11) scaled to 160 MHz, which is
+63.3 mW, and 6 uW for each added register, its own 5 uW at 160 MHz and its
+share of the clock tree. The trial at 6.25 ns counts the added registers before
+closure starts (run record of release 1.3, trial T0 and the RTL changes that
+followed it). The RTL of release 1.3 adds 28 registers: 8 in each cluster's
+pair-mass block, where C6 registers the digit selects of the clamped
+difference, and 12 decode flops in the register block. It removes 464: each of
+the 16 units registers three compare bits in C8 in place of the 16-bit shifted
+mass and the 16-bit threshold, 29 flops fewer. It has 6,336 registers against
+release 1.2.1's 6,772. The caps count the 28 added registers and take no credit
+for the removed ones.
+
+Release 1.2's two missed targets stay open beside these, in
+``signoff/pending``: 40,364 placed cells, and 50.86 mW of standard cells at
+133 MHz, which is 61.0 mW at 160 MHz. A target that three different,
+well-founded attempts miss stays open with its best figure and its cause.
 
 
 Sign-off
 ========
 
-``signoff run signoff/hodder_gtl.toml`` judges the design against the
-specification's limits in ``signoff/hodder_gtl.limits.toml``. It checks the
-bench on the RTL and the netlists, coverage and mutants, equivalence, the
-clock-domain crossings, setup and hold in both modes at the slow and fast
-corners with extracted parasitics, port budgets, slew, capacitance and fanout,
-placement, routing, antennas, the grid, static IR drop, DRC and LVS, and the
-latency and throughput goals. What it does not measure is covered by the
-project's own checks.
+``signoff run signoff/hodder_gtl_160.toml`` judges the design, as the level
+``hodder_gtl_160``, against the specification's limits of the 160 MHz grade in
+``signoff/hodder_gtl_160.limits.toml``. It checks the bench on the RTL and the
+netlists, coverage and mutants, equivalence, the clock-domain crossings, setup
+and hold in both modes at the slow and fast corners with extracted parasitics,
+port budgets, slew, capacitance and fanout, placement, routing, antennas, the
+grid, static IR drop, DRC and LVS, and the latency and throughput goals, with
+the register block's unit bench as an extra bench and the goals of section
+`Targets of release 1.3`_. What it does not measure is covered by the project's
+own checks. The 133 MHz grade's limits, ``signoff/hodder_gtl.limits.toml``, stay
+in the tree. Releases 1.2 and 1.2.1 are signed off with the configurations of
+commit 79c67d3, and releases 1.0 and 1.1 with those of their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -1648,15 +1878,20 @@ project's own checks.
      - The IR map with the workload's power scaled by 1.25.
    * - No control output unknown after reset
      - A short four-state simulation.
+   * - SRAM clock leads of 0.85 to 1.2 ns
+     - A script on the final database.
+   * - Spare cells, their mix, distance bound and ties
+     - A script on the placed and the final layout.
 
-CI runs ``signoff run signoff/hodder_gtl.toml --only lock,design,bench`` on every
-landing, with mutants from the first landing whose bench passes and coverage
-from RTL freeze. It also runs the flow through global placement, proves that
-netlist equal to the RTL, and runs ``signoff run --early`` on the placed design.
-``make signoff`` rebuilds the block from a clean checkout to GDS and runs the
-command and the project's checks. The design is signed off when one such run
-gives ``SIGNOFF PASS`` and those checks pass. Until then every miss is listed
-in ``signoff/pending`` with its figure.
+CI runs ``signoff run signoff/hodder_gtl_160.toml --only
+lock,design,bench,coverage,mutants`` on every landing. It also runs the flow
+through global placement, proves that netlist equal to the RTL, and runs
+``signoff run --early`` on the placed design. ``make signoff`` rebuilds the
+block from a clean checkout to GDS and runs the command and the project's
+checks. No target of make or CI applies release 1.2.1's patches, which
+``eco/release_1_2_1`` keeps as its record. The design is signed off when one
+such run gives ``SIGNOFF PASS`` and those checks pass. Until then every miss is
+listed in ``signoff/pending`` with its figure.
 
 
 Figures
@@ -1664,7 +1899,9 @@ Figures
 
 These figures come from the runs named beside them, whose records are in
 ``runs/``. The final layout is run signoff-7 (release 1.1, commit f1189e5, RTL
-of commit 1262fed).
+of commit 1262fed). They are figures of the 133 MHz grade, measured with
+``core_clk`` at 7.5 ns. Release 1.3's figures follow from its release run,
+which has not run yet.
 
 .. list-table::
    :header-rows: 1

@@ -2,19 +2,29 @@
 ECOs
 ====
 
-Release 1.2 is the frozen base. Its RTL, bench, model and cases are the
-tree's own, and ``make final`` builds its layout into ``build/``. ``make
-base-check`` compares the final DEF and GDS with ``base.txt``, the checksums
-recorded at release 1.2, and stops on a mismatch, since a patch must land on
-the taped-out base and not on another layout. The base was recorded with 8
-threads (``THREADS=8``).
+This folder holds the record of the metal-only ECOs made so far and the base
+record of the next one.
+
+Release 1.3, the 160 MHz grade, is a new base on every layer with release
+1.2.1's function in its RTL, so the tree builds and signs off release 1.3
+alone. ``base.txt`` is the base of the next metal-only ECO. It is written from
+release 1.3's release run and holds that run's final DEF and GDS checksums and
+the thread count that built them. Until then the folder holds none. ``make
+base-check`` compares the final DEF and GDS that make builds from the tree
+with ``base.txt`` and stops on a mismatch, or with "no base is recorded" while
+the record is missing, so that a patch lands on the released layout and on no
+other. How to add an ECO is in the integration notes, section Metal-only
+ECOs.
 
 Release 1.2.1
 =============
 
-Release 1.2.1 makes ``EVENT_COUNT`` wrap from ``0xFFFF`` to ``0x0000`` and
-``INFO`` report version ``0x02`` by changing metal and via layers only. Its
-folder holds:
+Release 1.2.1 made ``EVENT_COUNT`` wrap from ``0xFFFF`` to ``0x0000`` and
+``INFO`` report version ``0x02`` by changing metal and via layers of release
+1.2 only. ``release_1_2_1`` is its record. Its patches apply to the tree of
+commit 79c67d3, which holds release 1.2, and there ``make signoff`` builds
+release 1.2, checks it against the base record, patches it into release 1.2.1
+and signs off both. No make target of the present tree reads them.
 
 .. list-table::
    :header-rows: 1
@@ -33,27 +43,28 @@ folder holds:
    * - ``unit_bench.patch``
      - the register block's unit bench, ``tb/regs_tb.sv``
    * - ``patch.tcl``
-     - the metal-only patch of the base's final database: 34 pin moves of
+     - the metal-only patch of release 1.2's final database: 34 pin moves of
        the base's own, spare and tie cells, and the 24 changed nets routed on
        Metal2 and Metal3
+   * - ``base.txt``
+     - release 1.2's base record: commit 0a46a35, built with 8 threads
+       (``THREADS=8``), and the MD5 checksums of its final DEF and GDS
 
-``make eco-source`` copies the tree into ``build/release_1_2_1/source`` and
-applies the five patches there with ``patch -p1`` and no fuzz, failing on any
-hunk that does not apply exactly. It also writes
-``build/release_1_2_1/design.json``, the copy's design description with its
-paths from the project's root, which ``signoff/hodder_gtl_1_2_1.toml`` reads.
-The bench in the copy takes its cases from the copy through ``CASES_ROOT``.
+At commit 79c67d3 these make targets use them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Command
+   * - Command at 79c67d3
      - What it does
+   * - ``make eco-source``
+     - copies the tree into ``build/release_1_2_1/source`` and applies the
+       five patches there with ``patch -p1`` and no fuzz
    * - ``make eco-patch``
      - the base and its check, the patch script on the base's final database,
        the patched GDS, and the copy's synthesis
    * - ``make eco-sim``
-     - the copy's twelve bench runs, unit bench and full-length wrap run
+     - the copy's bench runs, unit bench and full-length wrap run
    * - ``make eco-signoff``
      - sign-off of the patched layout, then in the copy the project's own
        checks with the used spares allowed, ``make eco-sim``, and the
@@ -63,5 +74,5 @@ The bench in the copy takes its cases from the copy through ``CASES_ROOT``.
    * - ``make eco-masks``
      - the masks in which the patched GDS differs from the base's
 
-``make signoff`` runs the base's sign-off and then ``make eco-signoff``. How
-to add the next ECO is in the integration notes, section Metal-only ECOs.
+The release runs of 1.2.1 are signoff-10 (at commit d6330e6, in an earlier
+form) and signoff-11 (at commit 79c67d3). The releases document gives both.

@@ -351,6 +351,8 @@ proc write_boundary_sdc {source target mode} {
     puts $channel "# Input and output budgets count from the mean arrival of their clock at the block's registers. The"
     puts $channel "# Liberty views do not carry that mean arrival: doc/integration.rst gives it for each clock and corner,"
     puts $channel "# to be added to input budgets and taken from output budgets when the views are timed."
+    puts $channel "# The reset bounds (set_max_delay from core_rst_n and apb_rst_n) count from the pin and are not in the"
+    puts $channel "# Liberty views either: the chip's path to each reset pin gets what the block's own paths leave of its bound."
     foreach line $output {
         puts $channel $line
     }

@@ -97,6 +97,12 @@ max = 0.25
 figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
 max = 2.0
 
+# Placed cells without fill and SRAMs: release 1.2's 40,442, one for each of the 28 registers that release 1.3's RTL
+# adds, and 2,000 for timing repair at the shorter period
+[[goal]]
+figure = "placed_cells"
+max = 42470
+
 # Inputs that the design ignores
 [[allow]]
 what = "unread_input"

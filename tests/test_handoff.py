@@ -43,6 +43,15 @@ def test_spef_fails_without_its_header_and_on_a_missing_net(tmp_path):
     assert run("check_handoff_spef.py", short, "--def", CASES / "handoff_small.def")[0] == 1
 
 
+def sdc_libraries():
+    """Typical cell and SRAM Liberty for the timer's read of a view."""
+    libraries = ["--lib", PLATFORM / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib",
+                 "--lib", PLATFORM / "lib" / f"{SRAM}_typ_1p20V_25C.lib"]
+    libraries[-1] = libraries[-1] if libraries[-1].exists() else \
+        pathlib.Path("/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib") / f"{SRAM}_typ_1p20V_25C.lib"
+    return libraries
+
+
 @pytest.mark.parametrize("line, problem", [
     ("set_false_path -from [get_pins {u_buf/X}]", "internal"),
     ("", "not named"),
@@ -50,21 +59,62 @@ def test_spef_fails_without_its_header_and_on_a_missing_net(tmp_path):
 def test_sdc_fails_on_internal_names_and_unnamed_ports(tmp_path, line, problem):
     good = ("create_clock -name clock -period 10 [get_ports {data_in}]\n"
             "set_output_delay -clock clock 2.0 [get_ports {data_out}]\n")
-    libraries = ["--lib", PLATFORM / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib",
-                 "--lib", PLATFORM / "lib" / f"{SRAM}_typ_1p20V_25C.lib"]
-    libraries[-1] = libraries[-1] if libraries[-1].exists() else \
-        pathlib.Path("/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib") / f"{SRAM}_typ_1p20V_25C.lib"
     sdc = tmp_path / "good.sdc"
     sdc.write_text(good)
     netlist = tmp_path / "buffer.v"
     netlist.write_text("\n".join(line for line in (CASES / "handoff_small.v").read_text().splitlines() if SRAM not in line))
-    arguments = ["--netlist", netlist, "--top", "small", *libraries, "--work", tmp_path / "work"]
+    arguments = ["--netlist", netlist, "--top", "small", *sdc_libraries(), "--work", tmp_path / "work",
+                 "--constraints", sdc]
     assert run("check_handoff_sdc.py", sdc, *arguments)[0] == 0
     bad = tmp_path / "bad.sdc"
     bad.write_text(good.replace("set_output_delay -clock clock 2.0 [get_ports {data_out}]\n", "") + line + "\n"
                    if problem == "not named" else good + line + "\n")
     code, output = run("check_handoff_sdc.py", bad, *arguments)
     assert code == 1 and problem in output
+
+
+# A reset that gates one input, bounded from its pin as the block's constraints bound core_rst_n
+RESET_NETLIST = """module small (clock, data_in, reset_n, data_out);
+  input clock;
+  input data_in;
+  input reset_n;
+  output data_out;
+  sg13g2_and2_1 u_gate (.A(data_in), .B(reset_n), .X(data_out));
+endmodule
+"""
+RESET_SDC = """create_clock -name clock -period 6.25 [get_ports {clock}]
+set_input_delay -clock clock 1.0 [get_ports {data_in}]
+set_output_delay -clock clock 2.0 [get_ports {data_out}]
+set_input_delay -clock clock 0.0 [get_ports {reset_n}]
+# Bound the reset by one period
+BOUND
+set_false_path -hold -from [get_ports {reset_n}]
+"""
+RESET_BOUND = "set_max_delay 6.25 -ignore_clock_latency -from [get_ports {reset_n}]"
+
+
+@pytest.mark.parametrize("view_bound, constraints_bound, problem", [
+    (RESET_BOUND, "set_max_delay 6.25 -ignore_clock_latency -from [get_ports reset_n]", None),
+    ("", "set_max_delay 6.25 -ignore_clock_latency -from [get_ports reset_n]", "bound missing from the view"),
+    (RESET_BOUND.replace("6.25", "7.5"), "set_max_delay 6.25 -ignore_clock_latency -from [get_ports reset_n]",
+     "bound differs"),
+    ("", "", "no maximum delay from port reset_n"),
+    (RESET_BOUND, "", "bound not in the constraints"),
+    (RESET_BOUND, "set_max_delay $period -ignore_clock_latency -from [get_ports reset_n]", "not read"),
+])
+def test_sdc_fails_without_the_reset_bound_of_the_constraints(tmp_path, view_bound, constraints_bound, problem):
+    netlist = tmp_path / "reset.v"
+    netlist.write_text(RESET_NETLIST)
+    view = tmp_path / "view.sdc"
+    view.write_text(RESET_SDC.replace("BOUND", view_bound))
+    constraints = tmp_path / "constraints.sdc"
+    constraints.write_text(RESET_SDC.replace("[get_ports {reset_n}]", "[get_ports reset_n]").replace("BOUND", constraints_bound))
+    code, output = run("check_handoff_sdc.py", view, "--netlist", netlist, "--top", "small", *sdc_libraries(),
+                       "--work", tmp_path / "work", "--constraints", constraints, "--bounded-port", "reset_n")
+    if problem is None:
+        assert code == 0 and "paths from reset_n bounded by 6.25 ns" in output
+    else:
+        assert code == 1 and problem in output
 
 
 def test_gds_fails_on_another_file(tmp_path):

@@ -559,6 +559,46 @@ puts "cts: hold repair added $hold_buffers cells"
 # Join the new cells to the supplies and make the placement legal
 global_connect
 detailed_placement
+
+# Keep each shared tie within the specification's bound of its inputs (Tie cells: 60 um)
+# Repair and legalizing move cells: at release 1.3 a flop moved so far that a tie net, 43 um across after placement,
+# reached 76 um here. A tie with an input farther than the placement stage's reach is moved to the middle of its
+# inputs' span, which is where its farthest input is nearest, and the cells are made legal again.
+set tie_reach 40.0
+set ties_moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+    }
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lassign [$inst getLocation] tie_x tie_y
+    set xs {}
+    set ys {}
+    set farthest 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        set farthest [expr {max($farthest, [microns [expr {abs($x - $tie_x) + abs($y - $tie_y)}]])}]
+    }
+    if {[llength $xs] > 0 && $farthest > $tie_reach} {
+        set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $inst setLocation $middle_x $middle_y
+        $inst setPlacementStatus PLACED
+        incr ties_moved
+    }
+}
+puts "cts: $ties_moved ties moved to the middle of their inputs"
+if {$ties_moved > 0} {
+    detailed_placement
+}
 check_placement -verbose -report_file_name [file join $reports check_placement.txt]
 estimate_parasitics -placement
 report_corner_slack "cts after repair"

@@ -15,9 +15,10 @@ file mkdir $reports
 # Targets of the specification's timing budget
 # Hold: 0.05 ns beyond the constraints' hold uncertainty at both corners, for the extraction's difference from
 # sign-off's and the fast-corner movement of the clock arrivals when the router reroutes beside the tree.
-# Setup: met with 0.05 ns in hand on these parasitics.
+# Setup: release 1.3's target of +0.31 ns at the slow corner (5% of the 6.25 ns period beyond the uncertainty) and
+# 0.02 ns for the extraction's difference from sign-off's (specification, Release 1.3 budgets at 6.25 ns).
 set hold_target 0.05
-set setup_target 0.05
+set setup_target 0.33
 # Repair aims 10 ps beyond each target, for the rerouting of the changed nets after it
 set repair_allowance 0.01
 # Slew, load and fanout are repaired with 5% of each limit in hand, for the same reason

@@ -562,9 +562,10 @@ detailed_placement
 
 # Keep each shared tie within the specification's bound of its inputs (Tie cells: 60 um)
 # Repair and legalizing move cells: at release 1.3 a flop moved so far that a tie net, 43 um across after placement,
-# reached 76 um here. A tie with an input farther than the placement stage's reach is moved to the middle of its
-# inputs' span, which is where its farthest input is nearest, and the cells are made legal again.
-set tie_reach 40.0
+# reached 76 um here. A tie whose pin is more than 55 um from an input's pin is moved to the middle of its inputs' span, which is
+# where its farthest input is nearest, and the cells are made legal again. With a reach of 40 um, 299 ties moved, and
+# the placement that legalizing made of them changed routing and the tree's skew as much as a new placement would.
+set tie_reach 55.0
 set ties_moved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
@@ -574,7 +575,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
-    lassign [$inst getLocation] tie_x tie_y
+    lassign [[output_iterm $inst] getAvgXY] found tie_x tie_y
     set xs {}
     set ys {}
     set farthest 0.0
@@ -582,14 +583,19 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal]} {
             continue
         }
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
         lappend xs $x
         lappend ys $y
         set farthest [expr {max($farthest, [microns [expr {abs($x - $tie_x) + abs($y - $tie_y)}]])}]
     }
     if {[llength $xs] > 0 && $farthest > $tie_reach} {
-        set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-        set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        # The middle of the inputs' pins, less the tie's own pin offset, is where the tie's pin lands
+        lassign [$inst getLocation] origin_x origin_y
+        set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - ($tie_x - $origin_x)}]
+        set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - ($tie_y - $origin_y)}]
         $inst setLocation $middle_x $middle_y
         $inst setPlacementStatus PLACED
         incr ties_moved

@@ -87,7 +87,11 @@ proc register_skew {} {
 # Routing moves the clock arrivals apart: in trial F3 the spread rose from 0.11 ns on the clock-tree stage's
 # estimates to 0.28 ns once extracted, with a few leaf nets well before the rest. A leaf net whose registers' mean
 # arrival is more than the window before the median gets a delay cell ahead of its driver; the round then routes it.
-set skew_window 0.09
+# At 6.25 ns routing took the spread from 0.18 to 0.37 ns, with a late tail 0.17 ns after the median that no delay
+# cell mends; with a window of 0.09 ns the stage ended at 0.265 ns on its own extraction, with 0.06 ns at 0.253 ns
+# (release 1.3 trial V1; sign-off read 0.026 ns less than this stage in run S1). A trial that also gave the late
+# leaves' drivers the next size (V2) ended at 0.368 ns.
+set skew_window 0.06
 set trim_cell sg13g2_buf_2
 proc trim_early_leaves {} {
     global block skew_window trim_cell

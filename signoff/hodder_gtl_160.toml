@@ -77,6 +77,14 @@ top = "regs_tb"
 files = ["tb/models/sg13g2_slgcp_1.v", "tb/regs_tb.sv"]
 plusargs = ["+test=counters"]
 
+# Unit bench of the pair-mass block, which checks the lookup indices and each mass against the specification's
+# formula over corner and random operands: zero and maximum pT, COSH equal to COS and either side of it, the largest
+# difference, and masses that carry into the top bits of the final adder, which the port-level runs seldom reach.
+[[extra_bench]]
+top = "pair_mass_tb"
+files = ["tb/pair_mass_tb.sv"]
+plusargs = ["+ops=20000"]
+
 # Own targets of release 1.3 that sign-off measures (specification, Targets of release 1.3)
 # Setup in func at the slow corner: 5% of the period beyond the uncertainty
 [[goal]]

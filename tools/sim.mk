@@ -151,3 +151,35 @@ sim-unit: $(SIM_DIR)/files_unit.f
 	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(UNIT_TOP).log
 
 .PHONY: sim-unit
+
+# Unit bench of the pair-mass block: make sim-pair-mass, and make sim-pair-mass-proof
+# The bench drives rtl/pair_mass.sv alone and compares each mass with the specification's formula.
+PAIR_MASS_TOP := pair_mass_tb
+PAIR_MASS_BENCH := tb/pair_mass_tb.sv
+PAIR_MASS_PLUSARGS := +ops=20000
+# The proof run flips bit 12 of every expected mass and must fail with the bench's mass error
+PAIR_MASS_PROOF_PLUSARGS := $(PAIR_MASS_PLUSARGS) +reference_flip=12
+
+$(SIM_DIR)/files_pair_mass.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' rtl/pair_mass.sv $(PAIR_MASS_BENCH) > $@
+
+sim-pair-mass: $(SIM_DIR)/files_pair_mass.f
+	@echo "make: unit bench $(PAIR_MASS_TOP) $(PAIR_MASS_PLUSARGS) under the simulator"
+	$(SIM_CMD) -f $< --top $(PAIR_MASS_TOP) --seed $(SEED) $(PAIR_MASS_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) \
+	    2>&1 | tee $(SIM_DIR)/$(PAIR_MASS_TOP).log
+	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(PAIR_MASS_TOP).log
+
+sim-pair-mass-proof: $(SIM_DIR)/files_pair_mass.f
+	@echo "make: unit bench $(PAIR_MASS_TOP) with a wrong reference, $(PAIR_MASS_PROOF_PLUSARGS)"
+	@if $(SIM_CMD) -f $< --top $(PAIR_MASS_TOP) --seed $(SEED) $(PAIR_MASS_PROOF_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(SIM_DIR)/$(PAIR_MASS_TOP)_proof.log 2>&1; then \
+	    echo "make: FAILED, the bench passed a wrong reference"; exit 1; fi
+	@grep -q 'mass of pT .* expected' $(SIM_DIR)/$(PAIR_MASS_TOP)_proof.log || \
+	    { echo "make: FAILED, the run failed without the bench's mass error, see $(SIM_DIR)/$(PAIR_MASS_TOP)_proof.log"; exit 1; }
+	@grep -m 1 'mass of pT .* expected' $(SIM_DIR)/$(PAIR_MASS_TOP)_proof.log
+	@! $(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(PAIR_MASS_TOP)_proof.log > /dev/null || \
+	    { echo "make: FAILED, the verdict script passed the run with a wrong reference"; exit 1; }
+	@echo "make: pair-mass bench proof passed, the wrong reference was caught"
+
+.PHONY: sim-pair-mass sim-pair-mass-proof

@@ -223,12 +223,91 @@ proc repair_clock_slews {} {
     return $resized
 }
 
+# SRAM clock leads on the routed parasitics
+# The lead of an SRAM is the mean clock arrival at the registers that capture its outputs less the arrival at its
+# clock pin. The clock-tree stage sets it near 0.95 ns on estimated wires, and routing moved it by up to 0.28 ns at
+# release 1.3 (1.228 ns at one SRAM against the window's upper end of 1.2 ns, specification, Release 1.3 budgets at
+# 6.25 ns). An SRAM whose lead is over the ceiling gets a delay cell ahead of its clock pin, which takes about
+# 0.1 ns off the lead and leaves it well above the window's lower end of 0.85 ns.
+set lead_ceiling 1.16
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm A_CLK]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend sram_clock_pins $iterm
+        }
+    }
+}
+proc eco_timer_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc sram_capture_pins {sram} {
+    set outputs {}
+    foreach iterm [$sram getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [eco_timer_pin $iterm]
+        }
+    }
+    set pins {}
+    foreach endpoint [get_fanout -from $outputs -endpoints_only] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $endpoint]]]
+        if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+            lappend pins [eco_timer_pin [$inst findITerm CLK]]
+        }
+    }
+    return [lsort -unique $pins]
+}
+foreach iterm $sram_clock_pins {
+    set sram_capture([[$iterm getInst] getName]) [sram_capture_pins [$iterm getInst]]
+    if {[llength $sram_capture([[$iterm getInst] getName])] == 0} {
+        error "eco: no capture register found behind [[$iterm getInst] getName]"
+    }
+}
+proc sram_lead {iterm} {
+    set name [[$iterm getInst] getName]
+    set sum 0.0
+    foreach pin $::sram_capture($name) {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $::sram_capture($name)] - [get_property [eco_timer_pin $iterm] arrival_max_rise]}]
+}
+proc leads_over_ceiling {} {
+    set over 0
+    foreach iterm $::sram_clock_pins {
+        if {[sram_lead $iterm] > $::lead_ceiling} {
+            incr over
+        }
+    }
+    return $over
+}
+proc trim_sram_leads {} {
+    global block trim_cell lead_ceiling
+    set delayed 0
+    foreach iterm $::sram_clock_pins {
+        set lead [sram_lead $iterm]
+        if {$lead <= $lead_ceiling} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $trim_cell -load_pins [list [eco_timer_pin $iterm]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_eco_lead -net_name clock_eco_lead
+        puts [format "eco: %s leads by %.3f ns, over %.2f ns: a delay cell ahead of its clock pin" [[$iterm getInst] getName] $lead $lead_ceiling]
+        incr delayed
+    }
+    return $delayed
+}
+
 # Decide whether anything needs repair
 proc needs_repair {} {
     global setup_target hold_target
     return [expr {[worst_slack slow max] < $setup_target || [worst_slack fast max] < $setup_target
         || [worst_slack slow min] < $hold_target || [worst_slack fast min] < $hold_target || [slew_violations] > 0
-        || [register_skew] > $::skew_target}]
+        || [register_skew] > $::skew_target || [leads_over_ceiling] > 0}]
 }
 
 # One round of repair: repair on the annotated parasitics (new nets are estimated until they are routed), let only
@@ -242,6 +321,7 @@ proc repair_round {round} {
 
     global_route -start_incremental
     repair_clock_slews
+    trim_sram_leads
     if {[register_skew] > $::skew_target} {
         trim_early_leaves
     }

@@ -1314,7 +1314,11 @@ path at 6.25 ns.
      - 0.85 to 1.2 ns at the slow corner, as in the 133 MHz grade. The lower
        end is the hold bound with 0.02 ns in hand. At the upper end the write
        path keeps 3.44 ns, and at the lower end the read path keeps 0.76 ns of
-       wire. The project's lead check holds the final layout to this window.
+       wire. The clock-tree stage aims at 0.95 ns on estimated wires; routing
+       moved the leads by up to 0.28 ns at release 1.3, so the ECO stage gives
+       an SRAM whose lead is over 1.16 ns on the routed parasitics a delay cell
+       ahead of its clock pin. The project's lead check holds the final layout
+       to this window.
    * - First-level gate enable
      - Flop next to the gate with no logic. The gate's clock is about 0.5 ns
        early, which leaves about 4.7 ns.
@@ -1514,7 +1518,10 @@ shared as follows.
   rows, at most 8 to a group, spanning at most 24 um along the strip and 16 um
   across it, and keeps one tie at each group's centre, so that legalizing may
   move it by 10 um within the bound. The shared nets are kept from repair,
-  whose own rule would give every tied SRAM input a tie of its own. The
+  whose own rule would give every tied SRAM input a tie of its own. After the
+  clock-tree stage's repair and legalizing, a tie whose pin lies more than
+  55 um from an input's pin is moved to the middle of its inputs, since at
+  release 1.3 one flop moved so far that its tie net reached 76 um. The
   floorplan check (``scripts/check_floorplan.py``) holds every tie net of the
   placed and the final layout to both bounds, pin to pin.
 

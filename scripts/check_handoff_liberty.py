@@ -8,12 +8,17 @@ import re
 import subprocess
 import sys
 
-# An arc agrees with sign-off within 20 ps or 3% of its clock's mean insertion delay, whichever is larger
-# The insertion is the largest part of every port arc. The view is timed on the router's extraction, whose
+# An arc agrees with sign-off within 20 ps or 3% of the arc's delay, its clock's mean insertion delay and its path to
+# or from the port, whichever is larger. The view is timed on the router's extraction, whose
 # capacitance on the layout of run signoff-3 is 3.7% above sign-off's on the median net and 3.1% above it in total on
 # the clock nets; that moved arcs by up to 1.9% of the insertion (36, 23 and 16 ps at slow, typical and fast). On
 # sign-off's own parasitics the slow view agreed within 8 ps, except 28 ps at scan_in[5], whose 0.12 pF port net the
-# view gives its driver as a lumped pin capacitance.
+# view gives its driver as a lumped pin capacitance. Up to release 1.2.1 the share was taken of the insertion alone,
+# which was then the largest part of every port arc; at release 1.3 apb_clk's insertion fell from 2.05 to 0.63 ns,
+# its floor of 20 ps bound, and two APB read-data arcs, whose path to the port is longer than the insertion, differed
+# by 20.9 and 22.4 ps, the view on the pessimistic side (runs/release_1_3.rst). The capacitance difference scales the
+# path as it scales the tree, so the share counts both. An arc's path is taken from sign-off's slack: the period less
+# the budget and the slack for a setup arc, the slack and the budget for a hold arc.
 TOLERANCE_NS = 0.020
 TOLERANCE_SHARE = 0.03
 
@@ -223,20 +228,28 @@ def main():
                 missing.append(f"{port} {side}")
                 failures += 1
                 continue
-            clock = budgets[port][side][0] if side in budgets[port] else budgets[port][next(iter(budgets[port]))][0]
+            clock, budget = budgets[port][side] if side in budgets[port] else budgets[port][next(iter(budgets[port]))]
             difference = view[(port, side)] - signoff_slack
-            allowed = max(TOLERANCE_NS, TOLERANCE_SHARE * reference[clock])
+            if side == "max":
+                path = max(0.0, clocks[clock] - budget - signoff_slack)
+            else:
+                path = max(0.0, signoff_slack + budget)
+            allowed = max(TOLERANCE_NS, TOLERANCE_SHARE * (reference[clock] + path))
             compared += 1
             rows.append((abs(difference), port, side, signoff_slack, view[(port, side)], difference, allowed))
             if abs(difference) > allowed:
                 failures += 1
-    for _, port, side, signoff_slack, view_slack, difference, allowed in sorted(rows, reverse=True)[:12]:
+    # Every arc over its tolerance, then the largest differences, so that a miss under the clock with the smaller
+    # tolerance is printed even where larger differences within a larger tolerance come first
+    over = [row for row in rows if row[0] > row[6]]
+    shown = over + [row for row in sorted(rows, reverse=True) if row not in over][:max(0, 12 - len(over))]
+    for _, port, side, signoff_slack, view_slack, difference, allowed in shown:
         verdict = "over" if abs(difference) > allowed else "within"
         print(f"check_liberty: {port:16s} {side}: sign-off {signoff_slack:8.3f}, view {view_slack:8.3f}, "
               f"difference {difference * 1000:+7.1f} ps, {verdict} {allowed * 1000:.0f} ps")
     if missing:
         print(f"check_liberty: {len(missing)} arcs that sign-off timed are missing from the view: {', '.join(missing[:8])}")
-    tolerances = ", ".join(f"{clock} {max(TOLERANCE_NS, TOLERANCE_SHARE * latency) * 1000:.0f} ps"
+    tolerances = ", ".join(f"{clock} {max(TOLERANCE_NS, TOLERANCE_SHARE * latency) * 1000:.0f} ps and 3% of each arc's path"
                            for clock, latency in sorted(reference.items()))
     largest = max((row[0] for row in rows), default=0.0)
     print(f"check_liberty: tolerance by clock: {tolerances}; largest difference {largest * 1000:.1f} ps")

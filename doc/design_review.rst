@@ -351,7 +351,12 @@ bench-2). The layout rows name the run that covers them.
        fix keeps the register block's ports and the cycle in which a read
        samples a counter, for example by registering a decode of the held
        address, which is stable through the handshake.
-     - RUN-TBD
+     - ``make sim-gates-proof`` in run signoff-13 (the unit window shifted by
+       one cycle fails with "unit gate enables 11111111, expected 00000000
+       from the instructions in C8 to C9", and the unit gate mutant is caught);
+       ``make sim-gates``, 12 of 12 bench runs; the locked unit bench
+       ``regs_tb`` in sign-off's bench and ``make sim-unit`` (run signoff-13),
+       with the register block's decode of the held address (commit 8c69a1c)
    * - R19
      - The interface told software that two ``EVENT_COUNT`` reads less than
        15.7 ms apart give the rate. At one decision every 200 ns the counter
@@ -376,8 +381,10 @@ bench-2). The layout rows name the run that covers them.
        ``eco/base.txt``. The patches stay in ``eco/release_1_2_1`` as the
        record of release 1.2.1, read by no target, and a metal-only ECO of the
        133 MHz parts is made on a branch from commit 79c67d3.
-     - CI on the first release 1.3 landing and the release run of release 1.3
-       from a clean checkout, neither run yet
+     - ``.ci/run`` from a clean clone with an empty ``HOME`` (commit 8e8d27e,
+       exit 0, 108 script tests; the landing's own CI is not in this tree's
+       records); the release runs signoff-12 and signoff-13 from clean
+       checkouts of abc0862 and 4ec1a21
    * - R21
      - A setup margin of +0.125 ns is less than release 1.1's rule of 5% of
        the period, +0.31 ns at 6.25 ns. Caps of 44,500 cells and 65 mW lay
@@ -391,7 +398,10 @@ bench-2). The layout rows name the run that covers them.
        registers counted in the specification from the trial. Release 1.2's
        missed targets stay open beside them (specification, section *Targets
        of release 1.3*).
-     - RUN-TBD
+     - the specification, section *Targets of release 1.3*: 28 registers
+       added and 464 removed, caps of 42,470 cells and 63.47 mW; run
+       signoff-13: setup +0.527 ns, 40,939 placed cells, 59.40 mW; the
+       README's target table
    * - R22
      - The block bounds paths from ``core_rst_n`` by one core period and took
        2.56 ns of it at the slow corner (run signoff-7). At 6.25 ns that leaves
@@ -408,4 +418,7 @@ bench-2). The layout rows name the run that covers them.
        views*; ``tests/test_handoff.py``, which sees the SDC check fail on a
        view without the bound and on one with a different bound, and pass
        with the bound of the constraints; ``make check-handoff`` on release
-       1.3's layout, not yet run
+       1.3's layout in run signoff-13 (the func view bounds ``core_rst_n`` by
+       6.25 ns and ``apb_rst_n`` by 20 ns, as the constraints do; the block
+       takes 2.64 ns of the core reset's bound at slow, leaving the chip
+       3.61 ns)

@@ -438,8 +438,8 @@ The resets are timed as asynchronous inputs. The constraints bound every path fr
 ``core_rst_n`` by one core period, 6.25 ns, and every path from ``apb_rst_n`` by
 one APB period, 20 ns, and `Using the Liberty views`_ gives the part of each
 bound that the block takes. The 160 MHz grade leaves your path to
-``core_rst_n`` about 3.69 ns at the slow corner instead of 4.94 ns, which is an
-interface change of the grade. Keep ``test_mode`` and ``scan_en`` at 0 in
+``core_rst_n`` 3.61 ns at the slow corner (run signoff-12) instead of 4.94 ns,
+which is an interface change of the grade. Keep ``test_mode`` and ``scan_en`` at 0 in
 functional use and change them only while both
 resets are asserted. With ``test_mode`` at 1 both reset synchronizers are bypassed,
 so each reset pin acts directly on the flops of its domain. A core reset released
@@ -853,22 +853,28 @@ take about 0.38 ns at the slow corner. At every corner the worst path from
      - Left to the chip at slow (ns)
    * - ``core_rst_n``, release 1.3 (160 MHz)
      - 6.25
-     - NEW-RESET-FIGURE-TBD (release 1.3's release run)
-     - 6.25 less the slow figure inside, about 3.69 if it stays at run
-       signoff-7's 2.56
+     - 2.64 / 1.64 / 1.09 (run signoff-12)
+     - 3.61
    * - ``core_rst_n``, releases 1.0 to 1.2.1 (133 MHz)
      - 7.5
      - 2.56 / 1.59 / 1.05 (run signoff-7)
      - 4.94
-   * - ``apb_rst_n``
+   * - ``apb_rst_n``, release 1.3
+     - 20
+     - 1.04 / 0.64 / 0.43 (run signoff-12)
+     - 18.96
+   * - ``apb_rst_n``, releases 1.0 to 1.2.1
      - 20
      - 2.54 / 1.57 / 1.05 (run signoff-7)
      - 17.46
 
 The share of ``core_rst_n`` is an interface change of the 160 MHz grade. The
 paths inside the block took 2.56 ns of the bound at the slow corner in run
-signoff-7, which left the chip 4.94 ns at 7.5 ns and leaves it about 3.69 ns
-at 6.25 ns. A chip whose reset reaches the pin in 4.0 ns meets the 133 MHz
+signoff-7, which left the chip 4.94 ns at 7.5 ns. In release 1.3 they take
+2.64 ns (run signoff-12: the worst path from ``core_rst_n``, to the catch flop
+of the core reset, with 3.614 ns of slack against the 6.25 ns bound, the flop's
+recovery time of 0.205 ns included), which leaves the chip 3.61 ns at the slow
+corner. A chip whose reset reaches the pin in 4.0 ns meets the 133 MHz
 grade's share, but in the 160 MHz grade its reset is caught one ``core_clk``
 edge late, and every edge of the reset table under `Resets`_ moves by a cycle.
 No Liberty arc carries the bound, so time your reset path with the hand-off

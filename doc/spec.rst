@@ -416,7 +416,13 @@ not reset, raises ``req``, waits for ``ack`` through a two-flop synchronizer,
 takes the response, and drops ``req``. It raises ``req`` again only after it has
 seen ``ack`` low. Its ``ack`` synchronizer resets to 1, so after an APB reset it
 waits for a real ``ack`` low before it starts. The core side executes when the
-synchronized ``req`` is 1, ``ack`` is 0 and its ``armed`` flag is 1.
+synchronized ``req`` is 1, ``ack`` is 0 and its ``armed`` flag is 1. From
+release 1.3 the core captures the held access in the cycle in which it takes the
+synchronized ``req``, and decodes its address into flops behind a clock gate of
+their own (``u_decode_gate``) before the access executes, so that the read
+multiplexer selects from flops; the acknowledge and the cycle in which a read
+samples a counter are as before, and the register block's unit bench checks
+both.
 
 The core reset reaches the APB side as the link state, through a catch flop that
 the core's internal reset clears asynchronously and two more flops on
@@ -1355,8 +1361,9 @@ too.
   the pin and the block's paths together stay within one period, because a
   later arrival is caught one edge later and moves every edge of the table by
   a cycle. Inside the block the paths took 2.56 ns at the slow corner in run
-  signoff-7 (release 1.1, at 7.5 ns), which leaves the chip 6.25 - 2.56 =
-  3.69 ns instead of 4.94 ns. This is an interface change of the 160 MHz
+  signoff-7 (release 1.1, at 7.5 ns), which would leave the chip 6.25 - 2.56 =
+  3.69 ns instead of 4.94 ns; release 1.3's own layout takes 2.64 ns and leaves
+  3.61 ns (run signoff-12). This is an interface change of the 160 MHz
   grade. The integration notes state it, with the share that release 1.3's
   own layout leaves, and the hand-off SDC carries the bound, which the hand-off
   check compares with the constraints. ``apb_rst_n`` stays bounded by one APB

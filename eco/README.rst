@@ -7,9 +7,10 @@ record of the next one.
 
 Release 1.3, the 160 MHz grade, is a new base on every layer with release
 1.2.1's function in its RTL, so the tree builds and signs off release 1.3
-alone. ``base.txt`` is the base of the next metal-only ECO. It is written from
-release 1.3's release run and holds that run's final DEF and GDS checksums and
-the thread count that built them. Until then the folder holds none. ``make
+alone. ``base.txt`` is the base of the next metal-only ECO. It was written from
+release 1.3's release runs (signoff-12 and signoff-13, at commits abc0862 and
+4ec1a21, which built the same final DEF and GDS) and holds their checksums and
+the thread count that built them (``THREADS=8``). ``make
 base-check`` compares the final DEF and GDS that make builds from the tree
 with ``base.txt`` and stops on a mismatch, or with "no base is recorded" while
 the record is missing, so that a patch lands on the released layout and on no

@@ -17,7 +17,10 @@ and signoff-4), and its rows for ``hodder_gtl_1_2_1`` from run signoff-10
 (release 1.2.1: ``make signoff SIGNOFF_ARGS=--record``, which runs ``signoff
 run signoff/hodder_gtl_1_2_1.toml --record`` on the patched layout). Run
 signoff-11, which signs off both configurations with ``--record`` at commit
-79c67d3, left both sets of rows unchanged. Its
+79c67d3, left both sets of rows unchanged. Its rows for ``hodder_gtl_160``,
+the 160 MHz grade of release 1.3, come from run signoff-13 (``make signoff
+SIGNOFF_ARGS=--record`` at commit 4ec1a21, which runs ``signoff run
+signoff/hodder_gtl_160.toml --record``). Its
 record check holds later runs to those figures. Runs up to signoff-3r were
 held to the figures of signoff-3. From run route-2 on, the overflow column
 gives the tracks over the share of each layer that global routing keeps back,
@@ -376,3 +379,83 @@ and it says when every such gcell edge still had free tracks.
      - 0
      - 757,164
      - release_1_2_1_eco_form.rst
+   * - T0
+     - a0d8947
+     - placement of release 1.2.1's RTL at 6.25 ns, ideal clocks; classes of failing paths
+     - -3.160 (one unit's compare), -0.030 (mass copy)
+     - -13.8
+     - not timed
+     - not routed
+     - not routed
+     - 701,215 (placed)
+     - release_1_3.rst
+   * - C0 to C3, D75, D80, D85
+     - a0d8947 to 2bc3bbe, working tree
+     - clock tree and global route: tree builder waiting, branch balance, skew bound, placement density
+     - +0.69 after the tree stage's repair
+     - 0
+     - +0.05 (fast)
+     - 3,784 to 15,018
+     - not routed
+     - about 700,000
+     - release_1_3.rst
+   * - B6
+     - 2bc3bbe, working tree
+     - detailed routing at 4,655 tracks over the kept-back share, with the stage's bound at 6,000
+     - +0.522 (extracted)
+     - 0
+     - +0.051 (fast)
+     - 4,655, all with free tracks
+     - 0
+     - not recorded
+     - release_1_3.rst
+   * - S1
+     - 33a064a
+     - whole sign-off of release 1.3's RTL, first layout: every check passed but the record, which had no row yet; the own tie check failed at 76.3 um
+     - +0.486
+     - 0
+     - +0.073 (fast)
+     - 2,858, all with free tracks
+     - 0
+     - 743,926
+     - release_1_3.rst
+   * - signoff-12
+     - abc0862, clean checkout
+     - release run: SIGNOFF PASS with ``--record`` (29 passed), own checks, unit benches and full-length runs pass; the hand-off Liberty check failed two APB arcs by 0.9 and 2.4 ps over its 20 ps floor
+     - +0.527
+     - 0
+     - +0.073 (fast)
+     - 2,705, all with free tracks
+     - 0
+     - 748,139
+     - release_1_3.rst
+   * - signoff-12r
+     - abc0862 (layout of signoff-12)
+     - release sign-off, SIGNOFF PASS (30 passed, record included)
+     - +0.527
+     - 0
+     - +0.073 (fast)
+     - not routed globally again
+     - 0
+     - 748,139
+     - release_1_3.rst
+   * - signoff-13
+     - 4ec1a21, clean checkout
+     - release run of release 1.3: the layout of signoff-12 again (same checksums), SIGNOFF PASS with ``--record``, own checks, unit benches, full-length runs, gate checker proof and hand-off checks pass
+     - +0.527
+     - 0
+     - +0.073 (fast)
+     - 2,705, all with free tracks
+     - 0
+     - 748,139
+     - release_1_3.rst
+   * - signoff-13r
+     - 4ec1a21 (layout of signoff-13)
+     - release sign-off, SIGNOFF PASS (30 passed, record included)
+     - +0.527
+     - 0
+     - +0.073 (fast)
+     - not routed globally again
+     - 0
+     - 748,139
+     - release_1_3.rst

@@ -1,11 +1,15 @@
 # Setup slack by class of path at the slow corner, for the run records
 #
 # Reads a stage's database (INPUT_DB) with the functional constraints through flow/setup.tcl, estimates parasitics
-# from placement (or reads none where the database is routed and PARASITICS=global is not asked), and writes one
+# from placement, and writes one
 # line per class: its name, the worst setup slack, and how many endpoints are below the target and below 1 ns.
 # A class is a set of endpoints, optionally reached only from some startpoints. A class that matches no endpoint
 # is reported as such, so that a renamed register can't pass for a clean class.
 
+# A database with its clock tree is timed with propagated clocks (CLOCK_TREE_BUILT=1), as the constraints say
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) eq "1"} {
+    set ::clock_tree_built 1
+}
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set target [expr {[info exists ::env(SLACK_TARGET)] ? $::env(SLACK_TARGET) : 0.31}]
 set out $::env(CLASSES_REPORT)

@@ -690,7 +690,8 @@ open while the chains shift.
 
 Each first-level enable comes straight from a flip-flop placed next to its gate,
 with no logic between them, because the gate sees an early clock and must meet
-its enable setup at 133 MHz. The enable is computed one cycle ahead from the
+its enable setup at 160 MHz (the clock gate enables kept +1.2 ns at slow after
+the clock tree of release 1.3's first trial). The enable is computed one cycle ahead from the
 valid bits of the stage before. A disabled cluster never opens its gate or
 selects its SRAMs.
 
@@ -700,6 +701,11 @@ cycle too late for the C2 capture. Its enable is the AND of the sequencer's
 issue valid and the cluster's enable flop, so one gate level lies between the
 flip-flops and the gate. Sign-off's gating check at the slow corner passes on
 it, with 4.43 ns of setup slack on the enable (run signoff-7; 4.08 ns in run signoff-4).
+
+From release 1.3 a second gate departs from it: the register block's decode
+flops of the held address sit behind ``u_decode_gate``, whose enable is the
+logic that takes an executing request, not a flop beside the gate. Sign-off's
+gating check and timing pass on it (run signoff-13).
 
 The decision output registers are not gated. They clear from the early reset at
 the edge at which the core enters reset, and no enable flop could open a gate in

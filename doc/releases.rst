@@ -80,6 +80,19 @@ routing stage's overflow bound (6,000 tracks), and the ECO stage's order of
 clock repairs, early-leaf window and SRAM lead trim. The trial, the classes,
 each fix and the release run are in ``runs/release_1_3.rst``.
 
+The release run (signoff-13) took a clean checkout of 4ec1a21 into an empty
+build folder. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` gave SIGNOFF
+PASS, 29 passed, and the own checks passed; the hand-off views, the unit
+benches, the gate checker's proof and both full-length runs passed, and
+``signoff run --release`` gave SIGNOFF PASS, 30 passed (signoff-13r). Setup at
+slow is +0.527 ns, hold at fast +0.073 ns, the register skew 0.215 ns and the
+mean insertion 1.886 ns; 40,939 cells are placed and the cells draw 59.40 mW at
+full load. The final DEF's MD5 is 0c4ac588e712b22079822866d887a145 and the
+GDS's 49e97de0043cd14de4168fdc47f32c5f, as in the first release run
+(signoff-12 at abc0862), whose hand-off Liberty check failed two APB arcs by
+under 3 ps beyond a tolerance that was then corrected. ``eco/base.txt`` holds
+these checksums.
+
 Release 1.2.1
 =============
 
@@ -512,8 +525,9 @@ another run.
   was not repeated here.
 * By the design review, the bench's argument for a core reset during a write
   keeps only about 0.25 ns at 6.25 ns. The bench is locked and was not changed.
-* Sign-off's mutants: over all modules 2, 13, 21 and 23 survive, 26 of 30,
-  which is the bar; in the control logic 90 and 94 survive, 18 of 20. Mutants
+* Sign-off's mutants: over all modules 2, 13, 21 and 23 survive, 26 of 30
+  (86.7% against a bar of 85%, so one more survivor would fail it); in the
+  control logic 90 and 94 survive, 18 of 20 (against 70%). Mutants
   2 and 21 stick a carry merge of the pair-mass block's final adder at 0 in one
   cluster; the pair-mass unit bench (``tb/pair_mass_tb.sv``, ``make
   sim-pair-mass``) catches both at unit level, but sign-off applies its mutants
@@ -545,8 +559,8 @@ another run.
   as the plan asks.
 * Some margins are small: the farthest tied input stands 59.0 um from its tie
   against the bound of 60 um; hold at the fast corner is 0.073 ns against the
-  ECO stage's target of 0.05 ns; the mutant score over all modules is at its
-  bar.
+  ECO stage's target of 0.05 ns; the mutant score over all modules is one
+  mutant above its bar.
 * At 6.25 ns the placement is sensitive to small changes: global routing went
   over its bound at densities 0.80 and 0.85, and the ECO stage's register skew
   moved between 0.251 and 0.281 ns with the tie and trim changes of the flow
@@ -569,6 +583,9 @@ another run.
 * After a core reset released with ``test_mode`` at 1, the gates of the
   clusters, sequencer, register-file banks and reduction stage still open once
   at the first edge; they load no register that a port shows.
+* Hold repair adds 1,291 cells (14 at the clock-tree stage, 481 after global
+  routing, 796 in the ECO stage, whose early-leaf and SRAM-lead trims move
+  the clock arrivals).
 * The power and IR figures rest on the SRAMs' typical-corner Liberty and are
   estimates.
 * Sign-off reports utilization over the rectangle of the core (39.3%); the

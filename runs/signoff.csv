@@ -17,6 +17,24 @@ hodder_gtl,setup_slack_ns,0.959163
 hodder_gtl,synth_cells,27855
 hodder_gtl,timed_endpoints,33694
 hodder_gtl,wire_length_um,3.66007e+06
+hodder_gtl_160,bench_cycles_per_event,32
+hodder_gtl_160,bench_latency_cycles,46
+hodder_gtl_160,bench_latency_malformed_cycles,67
+hodder_gtl_160,bench_window_end_ns,162128
+hodder_gtl_160,bench_window_start_ns,152372
+hodder_gtl_160,cell_area_um2,748139
+hodder_gtl_160,core_area_um2,4.32399e+06
+hodder_gtl_160,die_area_um2,4.6032e+06
+hodder_gtl_160,excepted_endpoints,3694
+hodder_gtl_160,exceptions,20
+hodder_gtl_160,hold_slack_ns,0.073344
+hodder_gtl_160,max_delays_ns,66.25
+hodder_gtl_160,period_ns,6.25
+hodder_gtl_160,power_mw,138.894
+hodder_gtl_160,setup_slack_ns,0.52744
+hodder_gtl_160,synth_cells,27331
+hodder_gtl_160,timed_endpoints,31952
+hodder_gtl_160,wire_length_um,3.68067e+06
 hodder_gtl_1_2_1,bench_cycles_per_event,32
 hodder_gtl_1_2_1,bench_latency_cycles,46
 hodder_gtl_1_2_1,bench_latency_malformed_cycles,67

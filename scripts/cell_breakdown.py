@@ -19,6 +19,7 @@ SRAM = re.compile(r"^RM_IHPSG13_")
 RULES = (
     ("clock tree: trunk and delay cells (flow/cts.tcl)", ("cts",), r"^clock_(trunk_root|apb_root|tap_|memory_|delay_|trim)", r"^sg13g2_(buf|inv)_"),
     ("clock tree: delay cells on early leaves after routing (flow/eco.tcl)", ("eco",), r"^clock_eco_trim", r"^sg13g2_buf_"),
+    ("clock tree: delay cells ahead of SRAM clock pins after routing (flow/eco.tcl)", ("eco",), r"^clock_eco_lead", r"^sg13g2_buf_"),
     ("clock tree: tree builder's buffers and inverters", ("cts",), r"^clk(buf|inv|load)_", r"^sg13g2_(buf|inv)_"),
     ("clock tree: buffers on long clock wires", ("cts",), r"^wire\d+$", r"^sg13g2_buf_"),
     ("port buffers (buffer_ports)", ("cts",), r"^(input|output)\d+$", r"^sg13g2_(buf_|dlygate)"),

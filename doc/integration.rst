@@ -26,8 +26,9 @@ in micrometres from the block's southwest corner, with the block placed in R0
 From release 1.3 the block is the 160 MHz grade, with ``core_clk`` at 6.25 ns.
 Run signoff-7 was timed at 7.5 ns, in the 133 MHz grade of releases 1.0 to
 1.2.1. Where the period changes what the chip must meet, this document gives
-the value at 6.25 ns, and it marks each figure that only release 1.3's release
-run will measure. Software that takes a decision rate from ``EVENT_COUNT`` must
+the value at 6.25 ns, and the clock insertion delays, port timing, reset shares
+and SRAM leads come from release 1.3's release run, signoff-13, where the text
+says so. Software that takes a decision rate from ``EVENT_COUNT`` must
 poll it more often than every 13.1 ms, because the counter can wrap that soon
 at 160 MHz and ``INFO`` reads the same in both grades (interface document,
 section *Counters and versions*).
@@ -320,46 +321,51 @@ that the specification derives for 6.25 ns (sections *Clock tree* and
 built after the registers', from every cell size and to a sharper slew aim, and
 the net of each memory tap gets a trunk buffer halfway to each load more than
 450 um away. Where an SRAM would lead its capture registers by less than 0.87 ns,
-every branch tap gets a delay cell. ``apb_clk`` enters on the west edge and has
+every branch tap gets a delay cell, and after routing an SRAM that leads by more
+than 1.16 ns gets a delay cell ahead of its clock pin. In release 1.3 the SRAMs
+lead their capture registers by 1.026 to 1.159 ns at the slow corner on the
+final layout (run signoff-13, ``make check-leads``). ``apb_clk`` enters on the west edge and has
 its own small tree on the west side. The two clocks are asynchronous, with any
 phase relation.
 
-.. figure-from: signoff-7
+.. figure-from: signoff-13
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Insertion delay from the clock pin to the register clock pins, min /
-       mean / max (ns), run signoff-7
+       mean / max (ns), run signoff-13, without the OCV derates
      - slow (1.08 V, 125 C)
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
-   * - ``core_clk``, 6,629 registers
-     - 1.765 / 1.856 / 1.989
-     - 1.096 / 1.166 / 1.255
-     - 0.725 / 0.776 / 0.840
+   * - ``core_clk``, 6,253 registers
+     - 1.783 / 1.886 / 1.997
+     - 1.113 / 1.185 / 1.261
+     - 0.730 / 0.788 / 0.863
    * - ``apb_clk``, 143 registers
-     - 2.020 / 2.034 / 2.039
-     - 1.253 / 1.264 / 1.271
-     - 0.844 / 0.852 / 0.860
+     - 0.621 / 0.627 / 0.635
+     - 0.389 / 0.393 / 0.402
+     - 0.260 / 0.263 / 0.270
 
-.. figure-from: signoff-7
+.. figure-from: signoff-13
 
-The skew of the ``core_clk`` registers is 0.223 ns at the slow corner. The port
-registers, which the budgets below count from, lie within 0.076 ns of their mean on
-``core_clk`` and within 0.014 ns on ``apb_clk`` at the slow corner, against the
-limits of 0.5 and 0.6 ns that sign-off sets. The clock pins load the chip's clock
-with 37.8 fF (``core_clk``) and 32.7 fF (``apb_clk``) at the slow corner, the net
-from the pin to a root buffer (``sg13g2_buf_16``).
+The skew of the ``core_clk`` registers is 0.215 ns at the slow corner. The port
+registers, which the budgets below count from, lie within 0.086 ns of their mean on
+``core_clk`` and within 0.006 ns on ``apb_clk`` at the slow corner, against the
+limits of 0.5 and 0.6 ns that sign-off sets. In release 1.1's layout (run
+signoff-7) the clock pins loaded the chip's clock with 37.8 fF (``core_clk``) and
+32.7 fF (``apb_clk``) at the slow corner, the net from the pin to a root buffer
+(``sg13g2_buf_16``); release 1.3 keeps that root buffer, and its pin loads were
+not measured again.
 
 The block was signed off with 0.2 ns of setup uncertainty and 50 ps of hold
 uncertainty on both clocks, with every input driven like an ``sg13g2_buf_4``.
 Jitter of your clock at the pins must stay within that uncertainty.
 
 Every port budget counts from a reference edge, which is the clock edge at the
-block's pin delayed by the mean insertion delay to the port registers (1.856 ns for
-``core_clk`` and 2.034 ns for ``apb_clk`` at the slow corner, as in the table).
+block's pin delayed by the mean insertion delay to the port registers (1.886 ns for
+``core_clk`` and 0.627 ns for ``apb_clk`` at the slow corner, as in the table).
 Your clock tree must therefore treat the block's clock pin as a sink with that
 insertion delay and clock the receiver's launching flops, the final-decision
 block's capture flops and the APB master in step with the reference edge. The skew
@@ -520,7 +526,7 @@ sign-off limits. The scan budgets are a quarter of their clock's period in each
 mode. Each budget counts from the reference edge given under `Clocks`_, and the
 minimum delay is 0 at every port in both directions.
 
-.. figure-from: signoff-7
+.. figure-from: signoff-13
 
 .. list-table::
    :header-rows: 1
@@ -529,52 +535,50 @@ minimum delay is 0 at every port in both directions.
    * - Ports
      - Clock
      - Outside budget, maximum (``func``), at 6.25 ns
-     - Worst setup slack at slow, run signoff-7 at 7.5 ns (ns)
-     - Worst hold slack at fast, run signoff-7 at 7.5 ns (ns)
+     - Worst setup slack at slow, run signoff-13 (ns)
+     - Worst hold slack at fast, run signoff-13 (ns)
    * - ``obj_*`` in
      - ``core_clk``
      - 2.7 ns input delay, driven like an ``sg13g2_buf_4``
-     - 2.692 (``obj_event[13]``)
-     - 0.137 (``obj_data[23]``)
+     - 1.624 (``obj_event[11]``)
+     - 0.132 (``obj_data[30]``)
    * - ``dec_*`` out
      - ``core_clk``
      - 3.8 ns output delay, 20 fF load
-     - 2.356 (``dec_event[6]``)
-     - 0.218 (``dec_event[1]``)
+     - 0.929 (``dec_event[14]``)
+     - 0.373 (``dec_word[33]``)
    * - APB requests in
      - ``apb_clk``
      - 9 ns input delay
-     - 9.796 (``apb_paddr[13]``)
-     - 0.084 (``apb_pwdata[5]``)
+     - 10.108 (``apb_paddr[13]``)
+     - 0.098 (``apb_paddr[5]``)
    * - APB responses out
      - ``apb_clk``
      - 9 ns output delay, 10 fF load
-     - 10.093 (``apb_prdata[20]``)
-     - 0.140 (``apb_prdata[15]``)
+     - 10.061 (``apb_prdata[1]``)
+     - 0.138 (``apb_prdata[24]``)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
      - 1.5625 ns each way in ``func`` (a quarter of 6.25 ns), 10 ns in
        ``shift``, 10 fF load
-     - 28.159 in ``shift``, 3.784 in ``func`` (``scan_out[1]``)
-     - 0.133 (``scan_in[7]``)
+     - 27.935 in ``shift``, 2.622 in ``func`` (``scan_out[5]``)
+     - 0.153 (``scan_in[4]``)
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``apb_clk``
      - 5 ns each way in ``func``, 10 ns in ``shift``, 10 fF load
-     - 28.800 in ``shift``, 13.800 in ``func`` (``scan_in[8]``)
-     - 0.112 (``scan_in[8]``)
+     - 29.066 in ``shift``, 14.066 in ``func`` (``scan_in[8]``)
+     - 0.127 (``scan_in[8]``)
    * - ``core_rst_n``, ``apb_rst_n``
      - asynchronous
      - no budget, bounded inside by 6.25 ns and 20 ns from the pin
-     - recovery at the catch flops, 4.947 and 17.458
+     - recovery at the catch flops, 3.614 and 18.957
      -
 
 The slack is the block's margin beyond the budget. Keep your paths within the
-budget, since later layouts need not keep that margin. The slacks above were
-measured at 7.5 ns in run signoff-7. The same layout at 6.25 ns would have
-1.25 ns less on every ``core_clk`` path, about +1.44 ns on ``obj_*``, +1.11 ns
-on ``dec_*`` and +3.70 ns of recovery from ``core_rst_n``, and release 1.3's
-own slacks follow from its release run. The budgets themselves do not change
-with the period, because the wires outside the block set them.
+budget, since later layouts need not keep that margin. In the 133 MHz grade
+(run signoff-7, 7.5 ns) the same ports had +2.692 ns on ``obj_*``, +2.356 ns on
+``dec_*`` and 4.947 ns of recovery from ``core_rst_n``. The budgets themselves
+do not change with the period, because the wires outside the block set them.
 
 Beyond the budgets, the chip must meet the following.
 
@@ -803,29 +807,29 @@ input budget and subtract it from each output budget, scaled by the late derate
 (1.05) for the setup budgets (``-max``) and by the early derate (0.95) for the
 hold budgets (``-min``).
 
-.. figure-from: signoff-7
+.. figure-from: signoff-13
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival at the registers (ns), run signoff-7
+   * - Mean arrival at the registers (ns), run signoff-13
      - slow
      - typical
      - fast
    * - ``core_clk``
-     - 1.856
-     - 1.166
-     - 0.776
+     - 1.886
+     - 1.185
+     - 0.788
    * - ``apb_clk``
-     - 2.034
-     - 1.264
-     - 0.852
+     - 0.627
+     - 0.393
+     - 0.263
 
-.. figure-from: signoff-7
+.. figure-from: signoff-13
 
 For example, at the slow corner the setup budget of ``obj_*`` becomes an input
-delay of 2.7 + 1.05 x 1.856 = 4.649 ns from the ``core_clk`` edge at the pin,
-and that of ``dec_*`` an output delay of 3.8 - 1.05 x 1.856 = 1.851 ns.
+delay of 2.7 + 1.05 x 1.886 = 4.680 ns from the ``core_clk`` edge at the pin,
+and that of ``dec_*`` an output delay of 3.8 - 1.05 x 1.886 = 1.820 ns.
 
 The views leave out the reset bounds. The block's constraints bound every path
 from ``core_rst_n`` by one core period, 6.25 ns (``set_max_delay``), and every

@@ -259,10 +259,12 @@ a0d8947 with the changes that each line names.
      - 2.68
      - 13,652
      - The tree builder made the trees wait for one another to spare hold
-       cells (CTS-0957), up to 1.76 ns later than they could end; the APB
+       cells (its own message on it stands in ``tools/README.rst``), up to 1.76 ns
+       later than they could end; the APB
        tree's own latency was 2.2 ns against 1.87 ns at 7.5 ns.
    * - C1
-     - the trees do not wait (``-no_tree_balance`` in the tool layer)
+     - the trees do not wait (an option of the tree builder, set in the tool
+       layer's make include)
      - 2.48
      - not run
      - The APB tree fell to 0.49 ns; 46 more hold cells.

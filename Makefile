@@ -8,10 +8,13 @@ SHELL := bash
 
 # Settings
 DESIGN_TOP := hodder_gtl
-BUILD ?= build
 THREADS ?= 4
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
+
+# The part, its description and its build folder
+include parts.mk
+BUILD ?= $(PART_BUILD)
 
 # Process kit, in the views that sign-off reads: the flow platform's where it has them, else the kit's own.
 # The platform's technology LEF holds the via rules that a DEF of the grid names.
@@ -53,7 +56,7 @@ DESIGN_PARAMETERS := $(if $(NUM_UNITS),NUM_UNITS=$(NUM_UNITS))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
-SIGNOFF_CONFIG := signoff/hodder_gtl_160.toml
+SIGNOFF_CONFIG := $(PART_SIGNOFF_CONFIG)
 # Point the configuration's files at this build, where it names its build folder as [vars] build
 SIGNOFF_VARS = $(if $(shell grep -s -E '^build *=' $(SIGNOFF_CONFIG)),-D build=$(BUILD))
 
@@ -75,7 +78,7 @@ LIBRARY_ARGUMENTS := --lib $(CELL_LIB_SLOW) $(addprefix --macro-lib ,$(MACRO_LIB
 synth: $(NETLIST)
 
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
-SYNTH_SETTINGS = $(SYNTH_VERSION) $(DESIGN_PARAMETERS) $(RESET_PORTS) $(KIT_VIEWS)
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(DESIGN_PARAMETERS) $(RESET_PORTS) $(KIT_VIEWS)$(if $(DESIGN_DEFINES), defines $(DESIGN_DEFINES))
 
 $(SYNTH_DIR)/inputs.md5: FORCE
 	@test -n "$(RTL_FILES)" || { echo "make: no RTL files found"; exit 1; }
@@ -93,7 +96,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 # flow/setup.tcl, the constraints or the settings changes, not their dates.
 STAGES := floorplan place cts route eco final
 floorplan_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
-place_SCRIPTS := flow/place.tcl flow/spares.tcl flow/spare_plan.txt flow/scan_stitch.tcl
+place_SCRIPTS := flow/place.tcl flow/spares.tcl $(PART_SPARE_PLAN) flow/scan_stitch.tcl
 cts_SCRIPTS := flow/cts.tcl
 route_SCRIPTS := flow/route.tcl
 eco_SCRIPTS := flow/eco.tcl
@@ -106,7 +109,8 @@ LAYOUT_ENV = DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM
     CELL_LIB_SLOW=$(CELL_LIB_SLOW) CELL_LIB_TYP=$(CELL_LIB_TYP) CELL_LIB_FAST=$(CELL_LIB_FAST) \
     MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)" MACRO_LIBS_TYP="$(MACRO_LIBS_TYP)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" \
     CTS_OPTIONS="$(PNR_CTS_OPTIONS)" MEMORY_CTS_OPTIONS="$(PNR_MEMORY_CTS_OPTIONS)" \
-    SPARE_CTS_OPTIONS="$(PNR_SPARE_CTS_OPTIONS)" PNR_HOOKS=$(abspath $(PNR_HOOKS))
+    SPARE_CTS_OPTIONS="$(PNR_SPARE_CTS_OPTIONS)" PNR_HOOKS=$(abspath $(PNR_HOOKS)) \
+    $(if $(FLOW_PART),FLOW_PART=$(abspath $(FLOW_PART)) SPARE_PLAN=$(abspath $(PART_SPARE_PLAN)))
 
 # Settings that reach the scripts from make's command line, such as CORE_SIDE=area, and decide a stage
 LAYOUT_KNOBS := CORE_SIDE END_MARGIN UNIT_CHANNEL BACK_GAP PLACE_DENSITY GRT_ADJUSTMENTS
@@ -116,7 +120,7 @@ LAYOUT_SETTINGS = $(foreach knob,$(LAYOUT_KNOBS),$(knob)=$($(knob))) $(PNR_CTS_O
 # One stage: $(1) stage, $(2) the database it starts from, empty for the netlist
 define LAYOUT_STAGE
 $(BUILD)/$(1)/inputs.md5: $(or $(2),$(NETLIST)) FORCE
-	@$$(STAMP) $$@ $(or $(2),$(NETLIST)) flow/setup.tcl $$(PNR_HOOKS) $$($(1)_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) \
+	@$$(STAMP) $$@ $(or $(2),$(NETLIST)) flow/setup.tcl $$(FLOW_PART) $$(PNR_HOOKS) $$($(1)_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    --settings "$$(PNR_VERSION) $$(KIT_VIEWS) $$(LAYOUT_SETTINGS)"
 
 $(BUILD)/$(1)/$(1).odb $(BUILD)/$(1)/$(1).def &: $(BUILD)/$(1)/inputs.md5

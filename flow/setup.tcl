@@ -28,6 +28,11 @@ if {![file exists $::env(PNR_HOOKS)]} {
 }
 source $::env(PNR_HOOKS)
 
+# Settings of the part, where make names a file of them (FLOW_PART); without one the scripts keep release 1.3's
+if {[info exists ::env(FLOW_PART)] && $::env(FLOW_PART) ne ""} {
+    source $::env(FLOW_PART)
+}
+
 # Scan flop for each plain flop, with the same pins plus SCD and SCE
 set scan_flop_map {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1

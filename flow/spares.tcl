@@ -10,7 +10,11 @@ set spare_dbu [$spare_block getDbUnitsPerMicron]
 set spare_modules 0
 set spare_distance_bound 0.0
 set spare_mix {}
-set channel [open [file join [file dirname [info script]] spare_plan.txt]]
+set spare_plan_file [file join [file dirname [info script]] spare_plan.txt]
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+    set spare_plan_file $::env(SPARE_PLAN)
+}
+set channel [open $spare_plan_file]
 foreach line [split [read $channel] "\n"] {
     set line [string trim [regsub {#.*$} $line ""]]
     if {$line eq ""} {

@@ -1,0 +1,32 @@
+# Parts that the tree builds, each from its own design description, build folder, sign-off configuration and
+# settings of the flow
+#   PART=u16 (the default): release 1.3, 16 condition units, design.json, build/, signoff/hodder_gtl_160.toml;
+#     the flow's scripts hold its settings, and its layout keeps its checksums (make base-check)
+#   PART=u20: the 20-unit derivative of release 2.0, designs/hodder_gtl_u20.json (which defines the unit count
+#     that the top's parameter default takes), build/u20/, signoff/hodder_gtl_u20.toml, and flow/u20/ for its
+#     floorplan, pins, grid, spare plan and settings
+PART ?= u16
+
+ifeq ($(PART),u16)
+DESIGN_JSON := design.json
+PART_BUILD := build
+PART_SIGNOFF_CONFIG := signoff/hodder_gtl_160.toml
+FLOW_PART :=
+PART_SPARE_PLAN := flow/spare_plan.txt
+else ifeq ($(PART),u20)
+DESIGN_JSON := designs/hodder_gtl_u20.json
+PART_BUILD := build/u20
+PART_SIGNOFF_CONFIG := signoff/hodder_gtl_u20.toml
+FLOW_PART := flow/u20/settings.tcl
+PART_SPARE_PLAN := flow/u20/spare_plan.txt
+else
+$(error PART is u16 (release 1.3) or u20 (the 20-unit derivative), not $(PART))
+endif
+export DESIGN_JSON
+
+# The unit count and defines that the part's description gives
+DESIGN_UNITS := $(shell $(PYTHON) scripts/design_json.py units)
+DESIGN_DEFINES := $(shell $(PYTHON) scripts/design_json.py defines)
+ifeq ($(DESIGN_UNITS),)
+$(error $(DESIGN_JSON) gives no unit count)
+endif

@@ -18,7 +18,7 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	@echo "make: equivalence of the $(EQUIV_STAGE) netlist with the RTL"
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
-	@$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -G ,$(DESIGN_PARAMETERS)) \
+	@$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -D ,$(DESIGN_DEFINES)) $(addprefix -G ,$(DESIGN_PARAMETERS)) \
 	    $(if $(EQUIV_SCAN),--remove-port scan_out) --findings $(EQUIV_DIR)/in/findings.txt \
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/reference.log
 	@$(STAMP) --check $(SYNTH_DIR)/inputs.md5 $(SYNTH_INPUTS) --settings "$(SYNTH_SETTINGS)"

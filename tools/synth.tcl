@@ -43,8 +43,13 @@ set_design_rules -same_polarity
 # Name the reset ports
 set_reset_inputs $::env(RESET_PORTS)
 
-# Read the sources, with any parameter that make overrides
+# Read the sources, with the defines of the part's design description and any parameter that make overrides
 set parameters {}
+if {[info exists ::env(DESIGN_DEFINES)]} {
+    foreach setting $::env(DESIGN_DEFINES) {
+        lappend parameters -define $setting
+    }
+}
 foreach setting $::env(DESIGN_PARAMETERS) {
     lappend parameters -parameter $setting
 }

@@ -36,24 +36,35 @@ if {[info exists ::env(CORE_SIDE)] && $::env(CORE_SIDE) eq "area"} {
     set core_side $::env(CORE_SIDE)
 }
 set arm [expr {$core_side / 2.0}]
-set l_area [expr {0.75 * $core_side * $core_side}]
 puts [format "floorplan: macros %.0f um2, cells after scan %.0f um2, derived side %.0f um, side used %.0f um" \
     $macro_area $cell_area $derived_side $core_side]
+
+# A part may give the L's bounding box apart from its notch, whose side is release 1.3's arm
+# The derivative's box follows from its macro stacks and the corner zone (specification, Outline of release 2.0).
+set notch_side [part_setting notch_side $arm]
+set core_width [part_setting core_width $core_side]
+set core_height [part_setting core_height $core_side]
+set l_area [expr {$core_width * $core_height - $notch_side * $notch_side}]
+if {[info exists ::part(core_width)]} {
+    set square_side [expr {sqrt(($macro_area + $cell_area) / $target_utilization + $notch_side * $notch_side)}]
+    puts [format "floorplan: box %.0f x %.0f um round a %.0f um notch, where a square at the target would be %.0f um" \
+        $core_width $core_height $notch_side $square_side]
+}
 puts [format "floorplan: L core %.0f um2, utilization now %.1f%%" $l_area [expr {100.0 * ($macro_area + $cell_area) / $l_area}]]
 
 # Place the core L inside the die, with room for the supply buses on the tapped edges
 # The south edge, the west leg's north edge and both notch edges carry taps, the west and east edges none.
 set core_x0 $edge_margin
 set core_y0 $bus_zone
-set die_width [expr {$core_side + 2.0 * $edge_margin}]
-set die_height [expr {$core_side + 2.0 * $bus_zone}]
-set notch_x [expr {$core_x0 + $arm + $bus_zone}]
-set notch_y [expr {$core_y0 + $arm + $bus_zone}]
+set die_width [expr {$core_width + 2.0 * $edge_margin}]
+set die_height [expr {$core_height + 2.0 * $bus_zone}]
+set core_corner_x [expr {$core_x0 + $core_width - $notch_side}]
+set core_corner_y [expr {$core_y0 + $core_height - $notch_side}]
+set notch_x [expr {$core_corner_x + $bus_zone}]
+set notch_y [expr {$core_corner_y + $bus_zone}]
 set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
-set core_corner_x [expr {$core_x0 + $arm}]
-set core_corner_y [expr {$core_y0 + $arm}]
-set core_x1 [expr {$core_x0 + $core_side}]
-set core_y1 [expr {$core_y0 + $core_side}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
 set core_polygon [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $core_corner_y \
     $core_corner_x $core_corner_y $core_corner_x $core_y1 $core_x0 $core_y1]
 
@@ -136,13 +147,13 @@ set decision_pins [concat [ports_in_order dec_valid] [ports_in_order dec_error] 
 set decision_start [expr {$core_corner_x - 0.5 * $pin_pitch_metal2 * [llength $decision_pins]}]
 place_pins_along $decision_pins Metal2 south 0.0 $decision_start $pin_pitch_metal2 0.0
 
-# Centre APB, resets and test on the west edge of the corner square
+# Centre APB, resets and test on the west edge of the corner square, or where the part puts their centre
 set west_pins [concat [ports_in_order apb_clk] [ports_in_order apb_rst_n] [ports_in_order apb_psel] \
     [ports_in_order apb_penable] [ports_in_order apb_pwrite] [ports_in_order apb_paddr*] \
     [ports_in_order apb_pwdata*] [ports_in_order apb_prdata*] [ports_in_order apb_pready] \
     [ports_in_order apb_pslverr] [ports_in_order core_rst_n] [ports_in_order test_mode] \
     [ports_in_order scan_en] [ports_in_order scan_in*] [ports_in_order scan_out*]]
-set west_start [expr {$core_y0 + 0.5 * $arm - 0.5 * $pin_pitch_metal3 * [llength $west_pins]}]
+set west_start [expr {$core_y0 + [part_setting west_pin_centre [expr {0.5 * $arm}]] - 0.5 * $pin_pitch_metal3 * [llength $west_pins]}]
 place_pins_along $west_pins Metal3 west 0.0 $west_start $pin_pitch_metal3 0.0
 
 # Check that every port has been placed
@@ -236,10 +247,15 @@ proc place_in_arm {arm_name inst p0 q0 width height pins_toward_corner} {
 # Nearest the corner lie a band for the operand registers and the pair-mass unit, then the lookup SRAMs facing
 # that band. The parameter SRAMs follow in facing pairs around a channel that holds the units they feed.
 # Their near ends leave a free column along the corner side, through which operands and mass reach the channels.
+# The stack is laid out over the notch's side from the inner corner in both arms. An arm holds the part's
+# arm_parameters SRAMs (all of them in release 1.3), and the procedure returns those left over.
 proc place_cluster {arm_name cluster_path} {
-    global wide_width narrow_width sram_height back_gap lookup_gap unit_channel far_margin end_margin arm
+    global wide_width narrow_width sram_height back_gap lookup_gap unit_channel far_margin end_margin notch_side
+    set arm $notch_side
     set lookups [find_macros RM_IHPSG13_1P_256x16_c2_bm_bist "^${cluster_path}\[./\]"]
-    set parameters [find_macros RM_IHPSG13_1P_256x64_c2_bm_bist "^${cluster_path}\[./\]"]
+    set all_parameters [find_macros RM_IHPSG13_1P_256x64_c2_bm_bist "^${cluster_path}\[./\]"]
+    set in_arm [part_setting arm_parameters [llength $all_parameters]]
+    set parameters [lrange $all_parameters 0 [expr {$in_arm - 1}]]
     set pairs [expr {([llength $parameters] + 1) / 2}]
     set stack [expr {$sram_height + $pairs * (2 * $sram_height + $unit_channel + $back_gap) + $far_margin}]
     set band [expr {$arm - $stack}]
@@ -260,11 +276,11 @@ proc place_cluster {arm_name cluster_path} {
         place_in_arm $arm_name $inst $near_end $q $wide_width $sram_height [expr {!$facing_up}]
         set q [expr {$q + $sram_height + ($facing_up ? $unit_channel : $back_gap)}]
     }
+    return [lrange $all_parameters $in_arm end]
 }
 
 # Place cluster 0 in the north arm and cluster 1 in the east arm
-place_cluster north u_cluster0
-place_cluster east u_cluster1
+set left_over [concat [place_cluster north u_cluster0] [place_cluster east u_cluster1]]
 
 # Place the instruction SRAM below the register file band, pins up, with its low-order outputs at its east end
 set instruction_srams [find_macros RM_IHPSG13_1P_256x64_c2_bm_bist {^u_seq[./]}]
@@ -274,6 +290,29 @@ if {[llength $instruction_srams] != 1} {
 set instruction_x [expr {$core_corner_x - 2.0 * $far_margin - $wide_width}]
 set instruction_y [expr {$core_corner_y - $register_file_band - $sram_height}]
 place_on_grid [lindex $instruction_srams 0] $instruction_x $instruction_y [orientation_for north east]
+
+# Place the parameter SRAMs that the arms leave over, in the 20-unit part each cluster's fifth, as one facing pair in
+# the corner square's west side: below the instruction SRAM, back to back with it, from the arms' end margin at the
+# west edge, cluster 0's above and cluster 1's below a unit channel that holds both clusters' last two units. They
+# stay out of the band between the instruction SRAM and the corner, which the register file, crossbars and
+# instruction register keep (specification, Floorplan of release 2.0).
+if {[llength $left_over] > 0} {
+    if {[llength $left_over] != 2 || ![part_setting corner_pair 0]} {
+        error "floorplan: [llength $left_over] parameter SRAMs left over by the arms, and no place for them"
+    }
+    set pair_x [expr {$core_x0 + $end_margin}]
+    if {[part_setting corner_pair_south_margin ""] ne ""} {
+        set pair_bottom_y [expr {$core_y0 + [part_setting corner_pair_south_margin ""]}]
+        set pair_top_y [expr {$pair_bottom_y + $sram_height + $unit_channel}]
+    } else {
+        set pair_top_y [expr {$instruction_y - $back_gap - $sram_height}]
+        set pair_bottom_y [expr {$pair_top_y - $unit_channel - $sram_height}]
+    }
+    place_on_grid [lindex $left_over 0] $pair_x $pair_top_y [orientation_for south east]
+    place_on_grid [lindex $left_over 1] $pair_x $pair_bottom_y [orientation_for north east]
+    puts [format "floorplan: corner pair from x %.0f um, channel %.0f to %.0f um, %.0f um above the core's south edge" \
+        $pair_x [expr {$pair_bottom_y + $sram_height}] $pair_top_y [expr {$pair_bottom_y - $core_y0}]]
+}
 
 # Check that every macro has been placed
 foreach inst [$block getInsts] {

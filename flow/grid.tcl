@@ -290,9 +290,10 @@ puts "grid: [llength $straps] TopMetal1 straps, $jumpers Metal5 jumpers with $cu
 # Make the block's supply pins, exactly the tap shapes where the chip's TopMetal2 straps cross the outline
 # Two sit on the west leg's north edge, two on the south edge and one at the notch's inner corner. The VDD tap
 # lies on the outer bus at the outline and the VSS tap beside it on the inner bus, under the chip's VSS strap.
+set north_edge [part_setting north_edge [expr {$core_side / 2.0}]]
 set taps [list \
-    north [expr {$core_x0 + $core_side / 8.0}] \
-    north [expr {$core_x0 + 3.0 * $core_side / 8.0}] \
+    north [expr {$core_x0 + $north_edge / 4.0}] \
+    north [expr {$core_x0 + 3.0 * $north_edge / 4.0}] \
     south [expr {$core_x0 + $core_side / 4.0}] \
     south [expr {$core_x0 + 3.0 * $core_side / 4.0}] \
     corner $notch_x]

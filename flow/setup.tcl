@@ -29,6 +29,13 @@ if {![file exists $::env(PNR_HOOKS)]} {
 source $::env(PNR_HOOKS)
 
 # Settings of the part, where make names a file of them (FLOW_PART); without one the scripts keep release 1.3's
+# A part's file sets ::part(NAME), and a script asks for a setting with the value that release 1.3 takes.
+proc part_setting {name default} {
+    if {[info exists ::part($name)]} {
+        return $::part($name)
+    }
+    return $default
+}
 if {[info exists ::env(FLOW_PART)] && $::env(FLOW_PART) ne ""} {
     source $::env(FLOW_PART)
 }

@@ -29,6 +29,22 @@ set classes {
     {"object input ports" {*/D} {obj_*}}
     {"decision output ports" {dec_*} {}}
     {"core reset" {*} {core_rst_n}}
+    {"APB reset" {*} {apb_rst_n}}
+    {"unit compare (C8)" {*u_unit.*_c8*/D} {}}
+}
+
+# Each channel's operand and mass copies, by cluster, so that the far channels stand apart
+foreach cluster {0 1} {
+    for {set index 0} {$index < 10} {incr index} {
+        set copies [get_pins -quiet "u_cluster${cluster}.channels*${index}*.mass_copy_c7*/D"]
+        if {[llength $copies] == 0} {
+            break
+        }
+        lappend classes [list "cluster $cluster channel $index mass copy" \
+            [list "u_cluster${cluster}.channels*${index}*.mass_copy_c7*/D"] {}]
+        lappend classes [list "cluster $cluster channel $index operand copy" \
+            [list "u_cluster${cluster}.channels*${index}*.pair_copy_c7*/D"] {}]
+    }
 }
 
 set channel [open $out w]

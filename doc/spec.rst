@@ -1863,6 +1863,148 @@ Release 1.2's two missed targets stay open beside these, in
 well-founded attempts miss stays open with its best figure and its cause.
 
 
+Release 2.0: the 20-unit derivative
+===================================
+
+Release 2.0 is a derivative of release 1.3 for a chip whose menus need more
+conditions per event: 20 condition units, two clusters of ten, five parameter
+SRAMs per cluster, 15 SRAMs in all, and 640 condition evaluations per event, at
+the 160 MHz grade. Its sign-off level is ``hodder_gtl_u20``. Everything in this
+specification holds for it as release 1.3 has it (clocks, modes, corners, OCV
+and uncertainties, ports and their budgets, edges, layers, tap rule, power
+ratios, gating, memory enables, IR rule, 32 cycles per event, at most 52
+cycles of latency), except where this section says otherwise. Release 1.3
+stays the hand-off of the 16-unit part.
+
+One tree, two parts
+-------------------
+
+The tree builds both parts. ``make TARGET`` builds release 1.3 and
+``make TARGET PART=u20`` the derivative (``parts.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - What
+     - Release 1.3
+     - Release 2.0
+   * - Design description
+     - ``design.json``
+     - ``designs/hodder_gtl_u20.json``, which defines ``GTL_NUM_UNITS=20``
+   * - Unit count
+     - the top's parameter default, 16 where no define is given
+     - the same default, which takes the define; the bench overrides no
+       parameter and picks its cases from ``INFO``
+   * - Build folder
+     - ``build/``
+     - ``build/u20/``
+   * - Sign-off
+     - ``signoff/hodder_gtl_160.toml``
+     - ``signoff/hodder_gtl_u20.toml``
+   * - Flow settings
+     - the flow's scripts
+     - ``flow/u20/settings.tcl`` and ``flow/u20/spare_plan.txt``, which every
+       layout stage reads; release 1.3's layout keeps its checksums
+       (``make base-check``)
+
+Sizing of the first 20-unit synthesis
+-------------------------------------
+
+The first synthesis at 20 units (commit 31f0060, release 1.3's RTL with the
+define) gave these counts, against release 1.3's synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synthesized netlist
+     - Release 1.3
+     - Release 2.0
+     - Ratio
+   * - Standard cells
+     - 27,331
+     - 31,494
+     - 1.152
+   * - Registers (the RTL's, without spare flops)
+     - 6,336
+     - 7,093
+     - 1.119
+   * - Clock gates
+     - 153
+     - 162
+     -
+   * - Standard-cell area (um2)
+     - 513,035
+     - 580,225
+     - 1.131
+   * - SRAMs and their area (um2)
+     - 13, 951,133
+     - 15, 1,137,494
+     -
+
+95.00% of the 7,093 flops stand behind clock gates in two levels (12.3% in
+one level, 82.7% in two), against the target of 92% (the project's gating
+check on the synthesized netlist).
+
+Targets of release 2.0
+----------------------
+
+Every target of the statement of work, with ``core_clk`` at 6.25 ns and 20
+units, and these own targets. The two caps were written from the first 20-unit
+synthesis above before any closure of the derivative started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Target
+     - Limit
+     - Checked by
+   * - Setup in ``func`` at the slow corner
+     - at least +0.31 ns
+     - sign-off goal
+   * - Hold at the fast corner
+     - at least 0.05 ns beyond its uncertainty
+     - sign-off goal
+   * - ``core_clk`` register skew at the slow corner
+     - at most 0.25 ns
+     - sign-off goal
+   * - ``core_clk`` mean insertion delay at the slow corner
+     - at most 2.0 ns
+     - sign-off goal
+   * - SRAM clock leads over their registers at the slow corner
+     - release 1.3's window, 0.85 to 1.2 ns
+     - the project's lead check
+   * - Placed cells without fill and SRAMs
+     - at most 40,939 x 31,494 / 27,331 x 1.02 = 48,118, plus 20 cells for
+       each spare module beyond release 1.3's 60
+     - sign-off's size figure
+   * - Standard-cell power at full load, at 160 MHz
+     - at most 59.40 mW x 7,093 / 6,336 x 1.02 = 67.82 mW
+     - the project's power check
+   * - Idle and partial-load standard-cell power
+     - at most 15% and 55% of that full load; partial load is one cluster of
+       ten units on an eight-instruction menu
+     - the project's power check
+   * - Static IR drop
+     - at most 2% per rail at 1.25 times the full load
+     - the project's IR map, and sign-off's drop check at 1.6%
+   * - Utilization of the L
+     - 50% within 5 points, cells and macros without fill over the L's core
+     - the project's floorplan check
+   * - Spare cells
+     - every register within 200 um of a module, so the count follows the
+       floorplan
+     - the project's spare check
+
+The cell cap scales release 1.3's 40,939 placed cells (run signoff-13) by the
+synthesized cells, and adds 2% for the larger die's wires. A spare module is
+20 cells (15 gates, flop and clock gate, and 5 ties, section `Spare cells`_).
+The power cap scales release 1.3's 59.40 mW of standard cells at full load (run
+signoff-13) by the RTL's registers, and adds 2%.
+
+
 Sign-off
 ========
 

@@ -12,12 +12,18 @@ set part(notch_side) 1040.0
 set part(core_width) 2250.0
 set part(core_height) 2250.0
 
-# Four parameter SRAMs in each arm, and the fifth of each cluster in the corner pair
+# Four parameter SRAMs in each arm, and the fifth of each cluster in the corner pair, which stands in the corner
+# square's south-west, 20 um above the core's south edge as the arms' far SRAMs stand from theirs. Back to back with
+# the instruction SRAM (trial T0 in the run record of release 2.0), the pair and the instruction SRAM made one wall
+# across the corner square from the west edge to 40 um short of the corner, and the register block's read response
+# went round it (-1.31 ns at placement); in the south-west (trial A) the logic between the wall and the pair is one
+# band over the square's width and the response met +1.07 ns, with no class below +0.29 ns.
 set part(arm_parameters) 4
 set part(corner_pair) 1
+set part(corner_pair_south_margin) 20.0
 
-# APB, resets and test on the corner square's west edge, centred below the corner pair
-set part(west_pin_centre) 200.0
+# APB, resets and test centred on the corner square's west edge, as in release 1.3
+set part(west_pin_centre) 605.0
 
 # Taps on the west leg's north edge at the quarter points of that edge, which runs from the core's west edge to
 # the notch

@@ -192,31 +192,47 @@ check-floorplan: $(BUILD)/place/place.def
 # Continuous integration: synthesis through global placement, with its checks
 ci-flow: synth check-synth floorplan place check-place check-floorplan
 
-# Continuous integration, as the README gives it: the sign-off command's source checks, the flow through
-# placement with its checks, equivalence of the placed netlist, early sign-off and the project's own script tests
+# A BUILD given on the command line is release 1.3's folder, and the derivative's is its u20 subfolder
+part_build = $(if $(filter command line,$(origin BUILD)),BUILD=$(BUILD)$(if $(filter u20,$(1)),/u20))
+
+# Continuous integration, as the README gives it, for both parts: the sign-off command's source checks, the flow
+# through placement with its checks, equivalence of the placed netlist and early sign-off of each part, then the
+# generated cases against their generator and the project's own script tests
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_PARTS ?= u16 u20
 
 ci:
-	@echo "make: sign-off checks $(CI_CHECKS) on the sources"
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS) $(SIGNOFF_VARS)
 	@echo "make: generated test cases against their generator"
 	$(PYTHON) model/make_cases.py --check
+	@$(foreach part,$(CI_PARTS),$(MAKE) --no-print-directory ci-part PART=$(part) $(call part_build,$(part)) &&) true
+	@echo "make: tests of the project's own scripts"
+	$(PYTHON) -m pytest -q tests tools
+
+# One part's share of continuous integration
+ci-part:
+	@echo "make: sign-off checks $(CI_CHECKS) on the sources of $(SIGNOFF_CONFIG)"
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS) $(SIGNOFF_VARS)
 	$(MAKE) ci-flow
 	$(MAKE) equiv EQUIV_STAGE=place
 	$(MAKE) early
-	@echo "make: tests of the project's own scripts"
-	$(PYTHON) -m pytest -q tests tools
 
 # Constraints and taps before routing, judged by sign-off
 early: $(BUILD)/place/place.def
 	@echo "make: early sign-off on $<"
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early -j $(THREADS) $(SIGNOFF_VARS)
 
-# Whole sign-off of the layout that this tree builds, with the project's own checks of the targets that sign-off does
-# not measure. SIGNOFF_ARGS passes more options, such as --record, which writes the run's row of runs/signoff.csv.
+# Whole sign-off of the layouts that this tree builds, with the project's own checks of the targets that sign-off does
+# not measure: both parts, release 1.3's first, or the one part that PART names on the command line. SIGNOFF_ARGS
+# passes more options, such as --record, which writes the run's row of runs/signoff.csv. Each part runs to its end
+# whatever the other's verdict, and make fails if either failed.
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS) $(BUILD)/final/$(DESIGN_TOP).v
-	@echo "make: sign-off of $(BUILD)/final"
+SIGNOFF_PARTS := $(if $(filter command line,$(origin PART)),$(PART),u16 u20)
+signoff:
+	@status=0; $(foreach part,$(SIGNOFF_PARTS),{ $(MAKE) --no-print-directory signoff-part PART=$(part) $(call part_build,$(part)) \
+	    || { status=1; echo "make: sign-off of part $(part) failed"; }; };) exit $$status
+
+signoff-part: $(FINAL_GDS) $(BUILD)/final/$(DESIGN_TOP).v
+	@echo "make: sign-off of $(BUILD)/final, part $(PART)"
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 
@@ -299,4 +315,4 @@ help:
 
 FORCE:
 
-.PHONY: congestion ci synth $(STAGES) check-synth check-place check-floorplan ci-flow early signoff final-checks handoff picture cases clean help FORCE equiv sim sim-all
+.PHONY: congestion ci ci-part signoff-part synth $(STAGES) check-synth check-place check-floorplan ci-flow early signoff final-checks handoff picture cases clean help FORCE equiv sim sim-all

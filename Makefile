@@ -187,7 +187,7 @@ check-place: $(BUILD)/place/place.odb
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place/place.def
 	@echo "make: floorplan and scan targets on $<"
-	$(PYTHON) scripts/check_floorplan.py $< 2>&1 | tee $(BUILD)/place/check_floorplan.log
+	$(PYTHON) scripts/check_floorplan.py $< --units $(DESIGN_UNITS) 2>&1 | tee $(BUILD)/place/check_floorplan.log
 
 # Continuous integration: synthesis through global placement, with its checks
 ci-flow: synth check-synth floorplan place check-place check-floorplan
@@ -242,7 +242,7 @@ FINAL_DIR ?= $(BUILD)/final
 PLACED_DEF ?= $(BUILD)/place/place.def
 final-checks:
 	@echo "make: floorplan and scan targets of $(FINAL_DIR)/final.def"
-	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def 2>&1 | tee $(FINAL_DIR)/check_floorplan.log
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def --units $(DESIGN_UNITS) 2>&1 | tee $(FINAL_DIR)/check_floorplan.log
 	$(MAKE) check-gating NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v
 	$(MAKE) check-scan check-reset NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v DEF=$(FINAL_DIR)/final.def
 	$(MAKE) check-spares SPARE_PLACED_DEF=$(PLACED_DEF) SPARE_FINAL_DEF=$(FINAL_DIR)/final.def

@@ -1947,6 +1947,118 @@ define) gave these counts, against release 1.3's synthesis.
 one level, 82.7% in two), against the target of 92% (the project's gating
 check on the synthesized netlist).
 
+Floorplan of release 2.0
+------------------------
+
+The chip keeps its link receiver bank, so the notch stays 1,040 x 1,040 um in
+the core, and the L grows round it. With the notch fixed, the north arm stays
+1,040 um tall, and its stack of release 1.3 (a logic band of 106 um, the two
+lookup SRAMs, two facing pairs of parameter SRAMs round 148 um channels, the
+gaps) already fills it, so a fifth parameter SRAM can't join the north arm's
+stack. The east arm would take one only on a box about 2,320 um high, and the
+two clusters would then differ. Each cluster's fifth parameter SRAM therefore
+stands in the corner square's west side, by one rule for both:
+
+* Each arm keeps release 1.3's stack of two lookup and four parameter SRAMs,
+  laid out from the notch's inner corner exactly as in release 1.3 (band,
+  lookups, pairs, the 198 um free column along the notch side).
+* The fifth parameter SRAMs of both clusters form one facing pair round a
+  148 um unit channel, cluster 0's above and cluster 1's below, from the arms'
+  end margin (58 um) at the core's west edge and 20 um above its south edge,
+  as the arms' far SRAMs stand from theirs. The pair and its channel take
+  784.5 x 385.6 um.
+* The register file, crossbars, instruction register and sequencer keep the
+  zone of release 1.3 at the notch's corner: the band of 300 um between the
+  corner and the instruction SRAM's pin face, over the instruction SRAM's
+  824 um, with the instruction SRAM 40 um west of the corner. No fifth SRAM
+  stands between the instruction SRAM and the crossbars.
+* The box is square, so that both arms and both clusters see the same
+  distances from the corner, and its side sets the utilization of the L near
+  50%.
+
+The side came from the first 20-unit synthesis: 1,137,494 um2 of SRAMs and
+683,423 um2 of cells after the scan swap, which grew by 1.24 times to the
+placed cells in release 1.3 (605,220 to 748,139 um2), about 845,000 um2. At
+50% the L then needs 3.96 mm2, a square side of 2,246 um round the notch; the
+core is a 2,250 um square and the die 2,270 x 2,362 um (5.362 mm2) with
+release 1.3's margins. The trial placement (run record of release 2.0) chose
+the pair's place: back to back with the instruction SRAM, the two made one
+wall across the corner square, and the register block's read response went
+round it.
+
+.. figure-from: u20-signoff-1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.3 (run signoff-13)
+     - Release 2.0, first pass (run u20-signoff-1)
+   * - Core box, notch
+     - 2,080 x 2,080 um, 1,040 x 1,040 um
+     - 2,250 x 2,250 um, 1,040 x 1,040 um
+   * - Die
+     - 2,100 x 2,192 um
+     - 2,270 x 2,362 um
+   * - Notch's inner corner in the core, on the die
+     - (1050, 1096), (1106, 1152)
+     - (1220, 1266), (1276, 1322)
+   * - Rows of the L
+     - 3,242,741 um2
+     - 3,978,689 um2
+   * - SRAMs
+     - 951,133 um2
+     - 1,137,494 um2
+   * - Placed cells without fill
+     - 748,139 um2
+     - 855,390 um2
+   * - Utilization of the L (the project's floorplan check)
+     - 52.4%
+     - 50.1%
+
+Regions of the derivative, in the core's coordinates from its southwest
+corner, with the notch's inner corner at (1210, 1210):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Region
+     - Box
+     - Contents
+   * - Corner square
+     - x 0 to 1210, y 0 to 1210
+     - register file and crossbars at its northeast corner, the instruction
+       SRAM at x 386 to 1170 and y 791 to 910, the corner pair of fifth
+       parameter SRAMs at x 58 to 842 and y 20 to 406, the sequencer, APB,
+       configuration, reduction and output between them and towards the south
+       edge near x = 1210
+   * - North arm
+     - x 0 to 1210, y 1210 to 2250
+     - cluster 0's stack as in release 1.3, from x 228 to 1012, and a free
+       strip of 170 um along its west edge
+   * - East arm
+     - x 1210 to 2250, y 0 to 1210
+     - cluster 1's stack as in release 1.3, from y 1102 down to 190, and a
+       free strip of 170 um along its south edge
+
+Pins keep their edges and rules: the object stream and ``core_clk`` on the
+notch's inner edges from 20 um beyond the inner corner, the decision port on
+the south edge centred at the corner square's east side (x = 1210 in the
+core), and APB, resets and test on the west edge, centred on the corner
+square's west edge (605 um above the core's south edge). Signals stay on
+Metal1 to Metal5, the grid on Metal5 and TopMetal1. Each rail has five taps:
+two on the west leg's north edge at its quarter points (x = 302.5 and 907.5 um
+in the core), two on the south edge at its quarter points (x = 562.5 and
+1687.5 um) and one at the notch's inner corner. Spare modules follow release
+1.2's rule, every register within 200 um of one: the derivative's plan has 72
+modules (farthest register 171 um in run u20-signoff-1), against release 1.3's
+60 on 19% less area.
+
+The pipeline, latency and unit order are release 1.3's; the 20-unit reduction
+tree's third level is the one stage that the unit count adds.
+
 Targets of release 2.0
 ----------------------
 

@@ -13,12 +13,16 @@ space := $(subst ,, )
 BENCH_PERIOD_NS := 6.25
 BENCH_TOP = $(shell $(PYTHON) scripts/design_json.py bench-top)
 BENCH_FILES = $(shell $(PYTHON) scripts/design_json.py bench-files)
+# The part's defines, such as its unit count, go into every file list
+SIM_DEFINES = $(addprefix +define+,$(DESIGN_DEFINES))
+# Every run of the main bench must report the part's unit count, read from INFO
+BENCH_VERDICT = $(PYTHON) scripts/bench_verdict.py --units $(DESIGN_UNITS)
 SIM_MODEL_FILES = $(filter-out $(BENCH_FILES),$(sort $(wildcard tb/models/*.v tb/models/*.sv))) $(MACRO_MODELS)
 
-# Write the file list: macro models in their functional form, cell models, RTL, bench
+# Write the file list: macro models in their functional form, the part's defines, cell models, RTL, bench
 $(SIM_DIR)/files.f: FORCE
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' +define+FUNCTIONAL $(SIM_MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $@.new
+	@printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(SIM_MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Build the bench under Verilator once for all runs
@@ -35,13 +39,13 @@ ifeq ($(SIMULATOR),verilator)
 sim: $(VERILATOR_BENCH)
 	@echo "make: bench run $(PLUSARGS) under Verilator"
 	$(VERILATOR_BENCH) $(PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$(RUN_NAME).log
-	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(RUN_NAME).log
+	$(BENCH_VERDICT) $(SIM_DIR)/$(RUN_NAME).log
 else
 sim: $(SIM_DIR)/files.f
 	@echo "make: bench run $(PLUSARGS) under the simulator"
 	$(SIM_CMD) -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $(SEED) \
 	    $(PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$(RUN_NAME).log
-	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(RUN_NAME).log
+	$(BENCH_VERDICT) $(SIM_DIR)/$(RUN_NAME).log
 endif
 
 # Run every bench run that design.json lists, and count them
@@ -53,6 +57,29 @@ sim-all:
 	done < <($(PYTHON) scripts/design_json.py plusargs); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The verdict must fail on a design of the other part: make sim-units-proof
+# One run builds the other part's description, whose unit count differs, and is judged against this part's count.
+# It passes here only when the bench itself passed and the verdict failed for the unit count alone.
+UNITS_PROOF_PART := $(if $(filter u20,$(PART)),u16,u20)
+UNITS_PROOF_RUN := +test=idle
+UNITS_PROOF_BUILD := $(SIM_DIR)/units_proof
+UNITS_PROOF_LOG := $(UNITS_PROOF_BUILD)/sim/$(subst +,,$(UNITS_PROOF_RUN)).log
+
+sim-units-proof:
+	@echo "make: bench run $(UNITS_PROOF_RUN) of part $(UNITS_PROOF_PART) judged against $(DESIGN_UNITS) units"
+	@mkdir -p $(UNITS_PROOF_BUILD)
+	@if $(MAKE) --no-print-directory sim PART=$(UNITS_PROOF_PART) BUILD=$(UNITS_PROOF_BUILD) DESIGN_UNITS=$(DESIGN_UNITS) \
+	    PLUSARGS="$(UNITS_PROOF_RUN)" SIMULATOR=$(SIMULATOR) > $(UNITS_PROOF_BUILD)/make.log 2>&1; then \
+	    echo "make: FAILED, the verdict passed a design of part $(UNITS_PROOF_PART), see $(UNITS_PROOF_BUILD)/make.log"; exit 1; fi
+	@grep -q '^BENCH PASS$$' $(UNITS_PROOF_LOG) || \
+	    { echo "make: FAILED, the run failed for another reason, see $(UNITS_PROOF_BUILD)/make.log"; exit 1; }
+	@grep -m 1 '^bench: NUM_UNITS' $(UNITS_PROOF_LOG)
+	@grep 'FAILED: the design reports NUM_UNITS [0-9]*, expected $(DESIGN_UNITS)$$' $(UNITS_PROOF_BUILD)/make.log || \
+	    { echo "make: FAILED, the verdict failed without the unit count's reason, see $(UNITS_PROOF_BUILD)/make.log"; exit 1; }
+	@echo "make: units proof passed, the verdict failed a design of $(UNITS_PROOF_PART) for its unit count"
+
+.PHONY: sim-units-proof
 
 # Every bench run again with the clock gate enable checker bound into each cluster
 # The checker reaches inside the design, so it stays out of the bench that sign-off also runs on the netlists.
@@ -66,7 +93,7 @@ sim-gates: $(SIM_DIR)/files_gates.f
 	while read -r run; do \
 	    name=gates_$$(echo "$$run" | tr -d '+' | tr ' ' '_'); \
 	    if $(SIM_CMD) -f $(SIM_DIR)/files_gates.f --top $(BENCH_TOP) --seed $(SEED) $$run +period_ns=$(BENCH_PERIOD_NS) \
-	        > $(SIM_DIR)/$$name.log 2>&1 && $(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$$name.log; then \
+	        > $(SIM_DIR)/$$name.log 2>&1 && $(BENCH_VERDICT) $(SIM_DIR)/$$name.log; then \
 	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "make: FAILED $$run with the gate checker"; fi; \
 	done < <($(PYTHON) scripts/design_json.py plusargs); \
 	echo "gate checker: $$passed passed, $$failed failed"; \
@@ -115,11 +142,11 @@ WRAP_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST))
 WRAP_NAME = event_wrap$(if $(WRAP_NETLIST),_$(basename $(notdir $(WRAP_NETLIST))))
 WRAP_BENCH_FILES = $(filter-out tb/models/%,$(BENCH_FILES))
 
-# Write the netlist's file list: kit models, netlist, bench
+# Write the netlist's file list: the part's defines, kit models, netlist, bench
 $(SIM_DIR)/files_wrap_netlist.f: FORCE
 	@mkdir -p $(SIM_DIR)
 	@test -s "$(WRAP_NETLIST)" || { echo "make: netlist $(WRAP_NETLIST) not found"; exit 1; }
-	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(MACRO_MODELS) $(abspath $(WRAP_NETLIST)) $(WRAP_BENCH_FILES) > $@
+	@printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(CELL_MODELS) $(MACRO_MODELS) $(abspath $(WRAP_NETLIST)) $(WRAP_BENCH_FILES) > $@
 
 # Run it, print its run time, and judge its log
 sim-wrap: $(if $(WRAP_NETLIST),$(SIM_DIR)/files_wrap_netlist.f,$(SIM_DIR)/files.f)
@@ -129,7 +156,7 @@ sim-wrap: $(if $(WRAP_NETLIST),$(SIM_DIR)/files_wrap_netlist.f,$(SIM_DIR)/files.
 	    +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$(WRAP_NAME).log; } || status=$$?; \
 	echo "make: $(WRAP_NAME) took $$(( $$(date +%s) - start )) s, log $(SIM_DIR)/$(WRAP_NAME).log"; \
 	test $$status -eq 0 || { echo "make: the simulator exited with $$status"; exit 1; }
-	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(WRAP_NAME).log
+	$(BENCH_VERDICT) $(SIM_DIR)/$(WRAP_NAME).log
 
 .PHONY: sim-wrap
 
@@ -142,7 +169,7 @@ UNIT_MODEL_FILES = $(sort $(wildcard tb/models/*.v tb/models/*.sv)) $(MACRO_MODE
 $(SIM_DIR)/files_unit.f: FORCE
 	@mkdir -p $(SIM_DIR)
 	@test -f $(UNIT_BENCH) || { echo "make: $(UNIT_BENCH) not found; this tree has no unit bench"; exit 1; }
-	@printf '%s\n' +define+FUNCTIONAL $(UNIT_MODEL_FILES) $(RTL_FILES) $(UNIT_BENCH) > $@
+	@printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(UNIT_MODEL_FILES) $(RTL_FILES) $(UNIT_BENCH) > $@
 
 # Run it and judge its log
 sim-unit: $(SIM_DIR)/files_unit.f
@@ -162,7 +189,7 @@ PAIR_MASS_PROOF_PLUSARGS := $(PAIR_MASS_PLUSARGS) +reference_flip=12
 
 $(SIM_DIR)/files_pair_mass.f: FORCE
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' rtl/pair_mass.sv $(PAIR_MASS_BENCH) > $@
+	@printf '%s\n' $(SIM_DEFINES) rtl/pair_mass.sv $(PAIR_MASS_BENCH) > $@
 
 sim-pair-mass: $(SIM_DIR)/files_pair_mass.f
 	@echo "make: unit bench $(PAIR_MASS_TOP) $(PAIR_MASS_PLUSARGS) under the simulator"
@@ -183,3 +210,36 @@ sim-pair-mass-proof: $(SIM_DIR)/files_pair_mass.f
 	@echo "make: pair-mass bench proof passed, the wrong reference was caught"
 
 .PHONY: sim-pair-mass sim-pair-mass-proof
+
+# Unit bench of the register block at 20 units: make sim-regs-u20, and make sim-regs-u20-proof
+# The register block's own unit bench stays at 16 units. This one checks INFO, the parameter words of units 16 to
+# 19 and the refusal of every unit from 20 on, the cluster split and the 20-bit REDUCE masks.
+REGS_U20_TOP := regs_u20_tb
+REGS_U20_BENCH := tb/regs_u20_tb.sv
+REGS_U20_PLUSARGS := +seed=1
+# The proof run flips bit 5 of the expected value of unit 19's first parameter word and must fail with the read-back
+REGS_U20_PROOF_PLUSARGS := $(REGS_U20_PLUSARGS) +reference_flip=5
+
+$(SIM_DIR)/files_regs_u20.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(UNIT_MODEL_FILES) $(RTL_FILES) $(REGS_U20_BENCH) > $@
+
+sim-regs-u20: $(SIM_DIR)/files_regs_u20.f
+	@echo "make: unit bench $(REGS_U20_TOP) under the simulator"
+	$(SIM_CMD) -f $< --top $(REGS_U20_TOP) --seed $(SEED) $(REGS_U20_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) \
+	    2>&1 | tee $(SIM_DIR)/$(REGS_U20_TOP).log
+	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(REGS_U20_TOP).log
+
+sim-regs-u20-proof: $(SIM_DIR)/files_regs_u20.f
+	@echo "make: unit bench $(REGS_U20_TOP) with a wrong reference, $(strip $(REGS_U20_PROOF_PLUSARGS))"
+	@if $(SIM_CMD) -f $< --top $(REGS_U20_TOP) --seed $(SEED) $(REGS_U20_PROOF_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(SIM_DIR)/$(REGS_U20_TOP)_proof.log 2>&1; then \
+	    echo "make: FAILED, the bench passed a wrong reference"; exit 1; fi
+	@grep -q 'parameter word 00 of unit 19 at .* expected' $(SIM_DIR)/$(REGS_U20_TOP)_proof.log || \
+	    { echo "make: FAILED, the run failed without the bench's read-back error, see $(SIM_DIR)/$(REGS_U20_TOP)_proof.log"; exit 1; }
+	@grep -m 1 'parameter word 00 of unit 19 at .* expected' $(SIM_DIR)/$(REGS_U20_TOP)_proof.log
+	@! $(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(REGS_U20_TOP)_proof.log > /dev/null || \
+	    { echo "make: FAILED, the verdict script passed the run with a wrong reference"; exit 1; }
+	@echo "make: register bench proof passed, the wrong reference was caught"
+
+.PHONY: sim-regs-u20 sim-regs-u20-proof

@@ -202,8 +202,9 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PARTS ?= u16 u20
 
 ci:
-	@echo "make: generated test cases against their generator"
+	@echo "make: generated test cases against their generators"
 	$(PYTHON) model/make_cases.py --check
+	$(PYTHON) tests/cases/make_mass_carry.py --check
 	@$(foreach part,$(CI_PARTS),$(MAKE) --no-print-directory ci-part PART=$(part) $(call part_build,$(part)) &&) true
 	@echo "make: tests of the project's own scripts"
 	$(PYTHON) -m pytest -q tests tools
@@ -280,6 +281,7 @@ picture: $(BUILD)/$(PICTURE_STAGE)/$(PICTURE_STAGE).def
 cases:
 	@echo "make: test cases from the reference model"
 	$(PYTHON) model/make_cases.py
+	$(PYTHON) tests/cases/make_mass_carry.py
 
 # Remove this build's stages
 clean:

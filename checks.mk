@@ -36,15 +36,15 @@ check-reset:
 	@mkdir -p $(CHECKS_DIR)
 	@echo "make: reset simulation of the RTL and of $(STAGE_NETLIST)"
 	@status=0; \
-	env $(CHECK_ENV) $(PYTHON) scripts/reset_xcheck.py rtl $(CHECK_MODELS) --build $(CHECKS_DIR)/reset_rtl 2>&1 \
+	env $(CHECK_ENV) $(PYTHON) scripts/reset_xcheck.py rtl $(CHECK_MODELS) --units $(DESIGN_UNITS) --build $(CHECKS_DIR)/reset_rtl 2>&1 \
 	    | tee $(CHECKS_DIR)/reset_xcheck_rtl.log || status=1; \
-	env $(CHECK_ENV) $(PYTHON) scripts/reset_xcheck.py $(STAGE_NETLIST) $(CHECK_MODELS) --build $(CHECKS_DIR)/reset_netlist 2>&1 \
+	env $(CHECK_ENV) $(PYTHON) scripts/reset_xcheck.py $(STAGE_NETLIST) $(CHECK_MODELS) --units $(DESIGN_UNITS) --build $(CHECKS_DIR)/reset_netlist 2>&1 \
 	    | tee $(CHECKS_DIR)/reset_xcheck_netlist.log || status=1; \
 	exit $$status
 
-# Spare-cell modules of the placed and final layouts against the plan
+# Spare-cell modules of the placed and final layouts against the part's plan
 # SPARES_USED=1 lets used spares pass, for the layout of a metal-only ECO.
-SPARE_PLAN := flow/spare_plan.txt
+SPARE_PLAN := $(PART_SPARE_PLAN)
 SPARE_LEFS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
 SPARE_PLACED_DEF ?= $(BUILD)/place/place.def
 SPARE_FINAL_DEF ?= $(BUILD)/final/final.def

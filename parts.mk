@@ -9,12 +9,14 @@ PART ?= u16
 
 ifeq ($(PART),u16)
 DESIGN_JSON := design.json
+PART_UNITS := 16
 PART_BUILD := build
 PART_SIGNOFF_CONFIG := signoff/hodder_gtl_160.toml
 FLOW_PART :=
 PART_SPARE_PLAN := flow/spare_plan.txt
 else ifeq ($(PART),u20)
 DESIGN_JSON := designs/hodder_gtl_u20.json
+PART_UNITS := 20
 PART_BUILD := build/u20
 PART_SIGNOFF_CONFIG := signoff/hodder_gtl_u20.toml
 FLOW_PART := flow/u20/settings.tcl
@@ -24,9 +26,8 @@ $(error PART is u16 (release 1.3) or u20 (the 20-unit derivative), not $(PART))
 endif
 export DESIGN_JSON
 
-# The unit count and defines that the part's description gives
-DESIGN_UNITS := $(shell $(PYTHON) scripts/design_json.py units)
+# The defines that the part's description gives, and the unit count that every own check of the part expects the
+# bench or the design to report. The count is the part's own, not read from the description, so that a check given
+# another part's description (DESIGN_JSON on the command line) fails on the design's report.
 DESIGN_DEFINES := $(shell $(PYTHON) scripts/design_json.py defines)
-ifeq ($(DESIGN_UNITS),)
-$(error $(DESIGN_JSON) gives no unit count)
-endif
+DESIGN_UNITS := $(PART_UNITS)

@@ -27,7 +27,7 @@ POWER_BENCH_FILES := $(shell $(PYTHON) scripts/design_json.py bench-files)
 POWER_CASES := $(wildcard tests/cases/*/workload.* tests/cases/*/idle.* tests/cases/*/partial.*)
 POWER_RATIOS = $(PYTHON) scripts/power_ratios.py $(POWER_VIEWS) \
     $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) $(addprefix --model ,$(MACRO_MODELS)) --define FUNCTIONAL \
-    $(addprefix --bench ,$(POWER_BENCH_FILES))
+    $(addprefix --bench ,$(POWER_BENCH_FILES)) --units $(DESIGN_UNITS)
 IR_MAP = $(PYTHON) scripts/ir_map.py $(POWER_VIEWS) --activity $(POWER_ACTIVITY) --scale $(IR_SCALE)
 
 # Run the three workloads on the layout's netlist and judge idle and partial against full load

@@ -21,6 +21,8 @@ HARNESS_TOP = "power_dump"
 SCOPE = "power_dump/bench/dut"
 WORKLOADS = ("workload", "idle", "partial")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+# The bench prints the unit count once it has read INFO
+UNITS_LINE = re.compile(r"^bench: NUM_UNITS (\d+),")
 
 
 class CannotRun(Exception):
@@ -59,6 +61,7 @@ def parse_arguments():
     parser.add_argument("--root", type=pathlib.Path, default=pathlib.Path.cwd(),
                         help="project root, from which the bench runs (default: here)")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
+    parser.add_argument("--units", type=int, help="unit count that every run's INFO must report (default: not checked)")
     parser.add_argument("--idle-max-pct", type=float, default=15.0, help="idle limit in %% of full load")
     parser.add_argument("--partial-max-pct", type=float, default=55.0, help="partial limit in %% of full load")
     parser.add_argument("--activity-dir", type=pathlib.Path,
@@ -298,6 +301,7 @@ def simulate(arguments, bench_folder, workload, period_ns, activity_dir):
     verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
     if result.returncode != 0 or not verdicts or verdicts[-1] != "BENCH PASS" or "BENCH FAIL" in verdicts:
         raise CannotRun(f"gate-level run {workload} did not pass, see {log_path}")
+    check_units(lines, arguments.units, workload, log_path)
     figures = {}
     for line in lines:
         found = re.match(r"FIGURE (window_start_ns|window_end_ns) ([0-9.]+)", line)
@@ -314,6 +318,19 @@ def simulate(arguments, bench_folder, workload, period_ns, activity_dir):
     return workload, figures, changes, simulated, time.monotonic() - started - simulated
 
 
+def check_units(lines, expected, workload, log_path):
+    """Fail a run whose design did not report the expected unit count."""
+    if expected is None:
+        return
+    reported = [int(found.group(1)) for found in map(UNITS_LINE.match, lines) if found]
+    if not reported:
+        raise CannotRun(f"gate-level run {workload} reports no unit count, expected {expected}, see {log_path}")
+    wrong = [units for units in reported if units != expected]
+    if wrong:
+        raise CannotRun(f"gate-level run {workload} reports NUM_UNITS {wrong[0]}, expected {expected}, "
+                        f"see {log_path}")
+
+
 def make_activity(arguments, netlist, period_ns, activity_dir):
     """Build the bench and run the three workloads side by side."""
     bench_folder = build_bench(arguments, netlist)
@@ -322,7 +339,8 @@ def make_activity(arguments, netlist, period_ns, activity_dir):
         for stale in (activity_dir / f"{workload}.vcd", activity_dir / f"{workload}.window"):
             if stale.exists():
                 stale.unlink()
-    log(f"running {', '.join(WORKLOADS)} on the netlist at {period_ns} ns")
+    log(f"running {', '.join(WORKLOADS)} on the netlist at {period_ns} ns"
+        + (f", each of which must report {arguments.units} units" if arguments.units is not None else ""))
     workers = max(1, min(len(WORKLOADS), arguments.threads))
     with concurrent.futures.ProcessPoolExecutor(max_workers=workers) as pool:
         jobs = [pool.submit(simulate, arguments, bench_folder, workload, period_ns, activity_dir)

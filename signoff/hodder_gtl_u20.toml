@@ -85,6 +85,24 @@ top = "pair_mass_tb"
 files = ["tb/pair_mass_tb.sv"]
 plusargs = ["+ops=20000"]
 
+# Unit bench of the register block at 20 units, beside the one above, which stays at 16: INFO, the parameter words
+# of all 20 units against their cluster, SRAM and half, the refusal of every address of units 20 to 31, the cluster
+# split at unit 10, and the 20-bit REDUCE masks with their reserved bits
+[[extra_bench]]
+top = "regs_u20_tb"
+files = ["tb/models/sg13g2_slgcp_1.v", "tb/regs_u20_tb.sv"]
+plusargs = ["+seed=1"]
+
+# The design's own bench on a case of its own beside the regular runs: masses whose final addition in the pair-mass
+# unit carries into bit 12 through bits 10 and 11, or into bit 40 through bits 36 to 39, each compared with its
+# threshold at the exact mass, in both senses and in both clusters. The regular runs compare masses of powers of two,
+# and seldom put a threshold within one step of a mass that needs such a carry, so a carry lost there changed no
+# decision in them. tests/cases/make_mass_carry.py writes the case with the reference model.
+[[extra_bench]]
+top = "hodder_gtl_tb"
+files = ["tb/models/sg13g2_slgcp_1.v", "tb/hodder_gtl_tb.sv"]
+plusargs = ["+test=mass_carry"]
+
 # Own targets of release 2.0 that sign-off measures (specification, Targets of release 2.0)
 # Setup in func at the slow corner: 5% of the period beyond the uncertainty
 [[goal]]
@@ -104,6 +122,12 @@ max = 0.25
 [[goal]]
 figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
 max = 2.0
+
+# Placed cells without fill and SRAMs: release 1.3's 40,939 scaled by the first 20-unit synthesis (31,494 against
+# 27,331 cells) plus 2%, which is 48,118, and 20 cells for each of the 12 spare modules beyond release 1.3's 60
+[[goal]]
+figure = "placed_cells"
+max = 48358
 
 # Inputs that the design ignores
 [[allow]]

@@ -1,5 +1,6 @@
 """Four-state reset check on a small stand-in of the block."""
 
+import json
 import os
 import pathlib
 import subprocess
@@ -73,11 +74,20 @@ endmodule
 """
 
 
-def run(tmp_path, text, environment=None):
+# The stand-in answers an INFO read with the unit count that a define gives, 16 without it
+INFO_STAND_IN = STAND_IN.replace("module hodder_gtl (", """`ifndef STAND_IN_UNITS
+`define STAND_IN_UNITS 16
+`endif
+
+module hodder_gtl (""").replace("        apb_prdata <= apb_pwdata;\n",
+                                "        apb_prdata <= (apb_paddr == 16'h000C) ? {16'h0002, 8'(`STAND_IN_UNITS)} : apb_pwdata;\n")
+
+
+def run(tmp_path, text, environment=None, arguments=()):
     """Run the check on a design text; return its exit code and output."""
     design = tmp_path / "stand_in.sv"
     design.write_text(text)
-    command = [sys.executable, str(SCRIPT), str(design), "--build", str(tmp_path / "build")]
+    command = [sys.executable, str(SCRIPT), str(design), "--build", str(tmp_path / "build"), *arguments]
     result = subprocess.run(command, capture_output=True, text=True, check=False, timeout=300, env={**os.environ, **(environment or {})})
     print(result.stdout, result.stderr)
     return result.returncode, result.stdout
@@ -114,5 +124,53 @@ def test_missing_simulator_cannot_pass(tmp_path):
 def test_design_that_does_not_build_cannot_pass(tmp_path):
     """A design the simulator can't build leaves no results, which is a failure."""
     code, output = run(tmp_path, STAND_IN.replace("endmodule", ""))
+    assert code == 2
+    assert "FAIL cannot run" in output
+
+
+def test_unit_count_from_info_passes(tmp_path):
+    """INFO reads 16 units after the release, as asked."""
+    code, output = run(tmp_path, INFO_STAND_IN, arguments=["--units", "16"])
+    assert code == 0
+    assert "INFO reports 16 units" in output
+
+
+def test_wrong_unit_count_fails(tmp_path):
+    """A design whose INFO reads 16 units fails where 20 are expected, with every output known."""
+    code, output = run(tmp_path, INFO_STAND_IN, arguments=["--units", "20"])
+    assert code == 1
+    assert "0 of 5 control outputs unknown after reset (none)" in output
+    assert "INFO reports 16 units, expected 20" in output
+
+
+def test_design_without_info_fails(tmp_path):
+    """A design that answers INFO with something else fails the unit count."""
+    code, output = run(tmp_path, STAND_IN, arguments=["--units", "16"])
+    assert code == 1
+    assert "INFO reports 0 units, expected 16" in output
+
+
+def test_description_defines_reach_the_rtl(tmp_path):
+    """The RTL run takes its files and defines from the description that DESIGN_JSON names."""
+    (tmp_path / "rtl").mkdir()
+    (tmp_path / "rtl" / "stand_in.sv").write_text(INFO_STAND_IN)
+    description = tmp_path / "part.json"
+    description.write_text(json.dumps({"files": ["rtl/stand_in.sv"], "defines": {"STAND_IN_UNITS": "20"}}))
+    environment = {**os.environ, "DESIGN_JSON": str(description)}
+    outputs = {}
+    for units in (20, 16):
+        command = [sys.executable, str(SCRIPT), "rtl", "--rtl-root", str(tmp_path), "--units", str(units),
+                   "--build", str(tmp_path / f"build_{units}")]
+        result = subprocess.run(command, capture_output=True, text=True, check=False, timeout=300, env=environment)
+        print(result.stdout, result.stderr)
+        outputs[units] = (result.returncode, result.stdout)
+    assert "STAND_IN_UNITS=20" in outputs[20][1]
+    assert outputs[20][0] == 0 and "INFO reports 20 units" in outputs[20][1]
+    assert outputs[16][0] == 1 and "INFO reports 20 units, expected 16" in outputs[16][1]
+
+
+def test_missing_description_cannot_pass(tmp_path):
+    """A description that does not exist fails the check."""
+    code, output = run(tmp_path, STAND_IN, {"DESIGN_JSON": str(tmp_path / "absent.json")})
     assert code == 2
     assert "FAIL cannot run" in output

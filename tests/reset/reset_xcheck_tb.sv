@@ -10,6 +10,10 @@ module reset_xcheck_tb;
   localparam real APB_PHASE_NS = 3.0;
   localparam real RESET_NS = 101.3;
   localparam real RUN_NS = 200.0;
+  localparam real APB_DRIVE_NS = 2.0;
+  localparam logic [15:0] INFO_ADDRESS = 16'h000C;
+  localparam int INFO_ATTEMPTS = 20;
+  localparam int READY_TIMEOUT_CYCLES = 64;
 
   // Ports
   logic core_clk = 1'b0;
@@ -116,15 +120,61 @@ module reset_xcheck_tb;
     return count;
   endfunction
 
+  // Read INFO over APB, retrying while the design still answers with an error after the release
+  task automatic read_info(output bit answered, output logic [31:0] data, output int attempts);
+    int waited;
+    bit stuck;
+    answered = 1'b0;
+    stuck = 1'b0;
+    data = 'x;
+    attempts = 0;
+    while (!answered && !stuck && attempts < INFO_ATTEMPTS) begin
+      attempts++;
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = INFO_ADDRESS;
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+      apb_penable = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge apb_clk);
+        waited++;
+      end while (apb_pready !== 1'b1 && waited < READY_TIMEOUT_CYCLES);
+      if (apb_pready !== 1'b1) begin
+        $display("XCHECK INFO read %0d: no apb_pready within %0d cycles", attempts, READY_TIMEOUT_CYCLES);
+        stuck = 1'b1;
+      end else if (apb_pslverr === 1'b0) begin
+        answered = 1'b1;
+        data = apb_prdata;
+      end
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+  endtask
+
   // Print one output's result
   task automatic report(string name, string kind, int unknown, int samples, logic [63:0] value, int width);
     $display("XCHECK output %s kind %s unknown_samples %0d samples %0d unknown_bits_at_end %0d width %0d value %b",
              name, kind, unknown, samples, unknown_bits(value, width), width, value);
   endtask
 
-  // Hold both resets, release them, run and report
+  // Hold both resets, release them, run and report, then read the unit count from INFO where +units=N asks for it
   initial begin
     int control_unknown;
+    int expected_units;
+    int attempts;
+    bit answered;
+    bit units_ok;
+    logic [31:0] info;
+    expected_units = -1;
+    units_ok = 1'b1;
+    void'($value$plusargs("units=%d", expected_units));
     $display("XCHECK start: both resets low, clocks running, test_mode 0");
     #(RESET_NS);
     core_rst_n = 1'b1;
@@ -141,11 +191,27 @@ module reset_xcheck_tb;
     report("dec_event", "data", unknown_dec_event, core_samples, dec_event, 16);
     report("apb_prdata", "data", unknown_apb_prdata, apb_samples, apb_prdata, 32);
     control_unknown = unknown_dec_valid + unknown_dec_error + unknown_apb_pready + unknown_apb_pslverr + unknown_scan_out;
-    if (control_unknown == 0) begin
+    if (expected_units >= 0) begin
+      read_info(answered, info, attempts);
+      if (answered && !$isunknown(info[7:0])) begin
+        $display("XCHECK units expected %0d read %0d version %0d after %0d reads", expected_units, info[7:0], info[15:8],
+                 attempts);
+        units_ok = (info[7:0] == 8'(expected_units));
+      end else begin
+        $display("XCHECK units expected %0d read none after %0d reads, INFO %h", expected_units, attempts, info);
+        units_ok = 1'b0;
+      end
+    end
+    if (control_unknown == 0 && units_ok) begin
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL");
-      $error("reset: %0d unknown samples of control outputs", control_unknown);
+      if (control_unknown != 0) begin
+        $error("reset: %0d unknown samples of control outputs", control_unknown);
+      end
+      if (!units_ok) begin
+        $error("reset: INFO does not report %0d units", expected_units);
+      end
     end
     $finish;
   end

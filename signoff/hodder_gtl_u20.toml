@@ -180,3 +180,11 @@ reason = "the core's response is held from before the acknowledge rises until th
 # apb_clk edge after the release. Only the link-up and link-down flags move one core cycle earlier, and the core
 # waits for the link in both cases before it answers an access. The test_reset run holds accesses right after each
 # release, and no port shows the difference.
+# At 20 units the draw also leaves three survivors that change no port, each run by hand against every bench run:
+# - 25: unit 0's fold held at 1 in unit 6's clock gate enable keeps that gate open more often, which costs power only.
+#   The project's clock gate enable checker (make sim-gates) catches it; the port-level bench can't.
+# - 90: the register block's write_ok without execute_state. Every register that write_ok feeds is clocked by a gate
+#   that opens only in the execute cycle, or at the last edge in reset while those registers are still held, so all
+#   twelve runs pass with it.
+# - 94: cluster 1's COS lookup SRAM also reads during a table write. The read data is not used before the next real
+#   read, so all twelve runs and the carry case pass with it.

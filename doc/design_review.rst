@@ -10,7 +10,9 @@ second one. Rows C1 to C10 come from a review of the first signed-off layout,
 run signoff-3, for hand-off. Rows R13 to R17 come from the review of the
 release 1.2 plan: R13 to R15 concern the spare cells and the metal-only ECO, R16
 and R17 the counter change of release 1.2.1. Rows R18 to R22 come from the
-review of the release 1.3 plan, the 160 MHz grade. Each row gives
+review of the release 1.3 plan, the 160 MHz grade, and rows R23 to R25 from the
+review of the release 2.0 plan, the 20-unit derivative, whose closure is still
+open. Each row gives
 the failing case, its severity, the fix now in the specification, the RTL or
 the flow, and the test or run that covers it. No requirement was eased.
 
@@ -422,3 +424,60 @@ bench-2). The layout rows name the run that covers them.
        6.25 ns and ``apb_rst_n`` by 20 ns, as the constraints do; the block
        takes 2.64 ns of the core reset's bound at slow, leaving the chip
        3.61 ns)
+   * - R23
+     - In release 1.3 each arm's stack fills its 1,040 um, and a fifth
+       parameter SRAM with a channel adds 230 to 280 um: the north arm can't
+       grow with the notch fixed, the east arm would need a box about 2,320 um
+       high, the two clusters would differ, and a box sized from the plan's
+       square breaks a die-area goal taken from it.
+     - high
+     - Both clusters' fifth SRAMs follow one rule (the arms' far ends or the
+       corner square's west side); a cluster may take one more register stage
+       on its operand and mass copies for every unit alike within 52 cycles;
+       the outline follows from the stacks and the corner zone; the die-area
+       goal joins the limits after the first full pass.
+     - the specification, section *Floorplan of release 2.0*: both fifth SRAMs
+       in one facing pair in the corner square's west side, the arms' stacks
+       as in release 1.3, a 2,250 um core square from the first 20-unit
+       synthesis; the run record of release 2.0: trial A's classes by channel
+       (the far channels' mass copies at +0.467 and +0.391 ns at placement,
+       +0.539 ns at sign-off), SRAM clock leads 0.967 to 1.060 ns, mean
+       insertion delay 2.114 ns (open), utilization of the L 50.1% in run
+       u20-signoff-1; no stage was added; the die-area goal is not yet in the
+       derivative's limits
+   * - R24
+     - In release 1.3 the band between the instruction SRAM and the north arm
+       holds the register file, crossbars, instruction register and sequencer
+       at the notch's corner. A fifth SRAM and its channel there would leave
+       about 0.1 mm2, so the register file or the instruction SRAM would move
+       and lengthen the one-cycle operand select.
+     - high
+     - The register file, crossbars and instruction register keep a zone at
+       the notch's corner at least as large as release 1.3's, and no fifth
+       SRAM stands between the instruction SRAM and the crossbars.
+     - the floorplan places the instruction SRAM and its 300 um band from the
+       corner as in release 1.3 (``flow/floorplan.tcl``); the own floorplan
+       check fails a fifth SRAM in that band (``tests/test_check_floorplan.py``)
+       and passed run u20-signoff-1's layout; operand select (C2) at
+       +1.050 ns at trial A's placement, against +1.347 ns in release 1.3's
+       trial
+   * - R25
+     - The design description was read by fixed path and the simulation
+       targets passed no define, so every derivative check would elaborate
+       and pass at 16 units; the RTL had not run at 20 units since before the
+       reduction-tree packing and release 1.3's retiming; the register
+       block's unit bench is fixed at 16 units.
+     - high
+     - Run every bench run, the gate checker and its proof, the pair-mass
+       unit bench and the four-state reset run at 20 units on release 1.3's
+       RTL, and measure the latencies again; every own check of the
+       derivative takes its file list and define from its description and
+       fails unless the bench reports 20 units; a test of the 20-unit
+       register decode.
+     - the run record of release 2.0, section *Verification at 20 units*:
+       twelve runs, gate checker and proof, pair-mass and reset runs pass at
+       20 units, latency 49 cycles (limit 52), 32 cycles per event; each
+       check seen to fail on the 16-unit design and ``make sim-units-proof``;
+       ``tb/regs_u20_tb.sv`` (``make sim-regs-u20`` and its proof, an extra
+       bench of the derivative); CI runs the derivative's design, bench,
+       coverage and mutants

@@ -14,6 +14,16 @@ number of condition units. Each of the two clusters holds ``NUM_UNITS/2`` of
 them. Wherever a figure below depends on it, the figure for 16 units is given
 with the rule for the others.
 
+Release 1.3 is the block at 16 units. Release 2.0, the 20-unit derivative, is
+the same RTL with ``NUM_UNITS`` at 20, which its design description sets by a
+define that the parameter's default takes; its ports, registers and behaviour
+are those below with the 20-unit figures: ``INFO`` reads ``0x0000_0214``, the
+parameter tables end at ``0xCFFC``, the ``REDUCE`` masks have 20 bits, and a
+32-instruction menu with no wait gives its decision 47 cycles after the last
+word. Over all bench runs at 20 units the worst latency of an event inside the
+contract was 49 cycles (run record of release 2.0, section *Verification at 20
+units*), within the bound of 52. The derivative's layout is not signed off yet.
+
 
 Ports
 =====

@@ -7,7 +7,8 @@ one whose files the run used, and the record beside it gives the failing
 paths, the diagnosis and the fix that followed. Setup figures are at the slow
 corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncertainty; hold figures at the
 same corner with 50 ps uncertainty. Before the clock tree, clocks are ideal.
-Cell area excludes the 13 macros (951,133 um2).
+Cell area excludes the macros: 13 (951,133 um2) in release 1.3 and before, 15
+(1,137,494 um2) in the 20-unit derivative, whose runs are named u20-*.
 
 ``signoff.csv`` is written by the sign-off command itself. Its rows for
 ``hodder_gtl`` come from run signoff-9 (release 1.2: ``make signoff
@@ -459,3 +460,63 @@ and it says when every such gcell edge still had free tracks.
      - 0
      - 748,139
      - release_1_3.rst
+   * - u20-synth-1
+     - 31f0060, ``PART=u20``
+     - first synthesis of the 20-unit derivative: 31,494 cells, 7,093 registers, 162 clock gates, 95.0% of flops gated in two levels; the caps were written from it
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 580,225 (15 SRAMs, 1,137,494)
+     - release_2_0.rst
+   * - u20-place-T0
+     - 3cc25ff, ``PART=u20``
+     - trial placement, the corner pair back to back with the instruction SRAM: the register block's read response went round the wall they made
+     - -1.312
+     - -2.080
+     - -0.683 (ideal clocks)
+     - not routed
+     - not routed
+     - 781,667
+     - release_2_0.rst
+   * - u20-place-A
+     - b075256, ``PART=u20``
+     - trial placement, the corner pair in the corner square's south-west: no class below +0.29 ns (the SRAM reads, before their clock lead); IR 0.88% and 0.74% at 1.25 times full load
+     - +0.290
+     - 0
+     - -0.488 (ideal clocks)
+     - not routed
+     - not routed
+     - 782,263
+     - release_2_0.rst
+   * - u20-signoff-1
+     - b075256, ``PART=u20``
+     - first full pass of the derivative to GDS and ``signoff run signoff/hodder_gtl_u20.toml``: SIGNOFF FAIL, 28 passed, register skew 0.2548 ns and mean insertion delay 2.114 ns over their goals, no recorded row
+     - +0.539
+     - 0
+     - +0.073 (fast)
+     - 2,334, all with free tracks
+     - 0
+     - 855,390
+     - release_2_0.rst
+   * - u16-base-2
+     - 32c099b, release 1.3 (``PART=u16``)
+     - release 1.3's layout from this tree, with the flow's scripts that read the derivative's settings: ``make base-check THREADS=8`` matches ``eco/base.txt`` (final DEF 0c4ac588, GDS 49e97de0); an earlier rebuild from synthesis with the scripts of 3cc25ff (u16-base-1) matched too
+     - +0.527
+     - 0
+     - +0.073 (fast)
+     - 2,705, all with free tracks
+     - 0
+     - 748,139
+     - release_2_0.rst
+   * - u20-signoff-2
+     - 6346c41 with the pending rows of a75a678 and the power and spare rows, layout of u20-signoff-1
+     - the first pass's layout signed off again with the derivative's final configuration (placed-cell goal, the 20-unit register decode bench and the carry case): SIGNOFF OPEN, 28 passed, open goals (skew, insertion) and record; placed cells 48,338 against 48,358
+     - +0.539
+     - 0
+     - +0.073 (fast)
+     - not routed globally again
+     - 0
+     - 855,390
+     - release_2_0.rst

@@ -8,6 +8,13 @@ configured over APB while stopped. It is one flat block of 40,939 placed cells, 
 their ties, and 13 SRAMs on an L-shaped outline around the chip's link receiver bank. The current hand-off is
 release 1.3; the 133 MHz grade (releases 1.0 to 1.2.1) is built from its own commits.
 
+Release 2.0 is a derivative for a chip whose menus need more conditions per event: 20 condition units in two
+clusters of ten, five parameter SRAMs per cluster, 15 SRAMs in all, at the same 160 MHz grade, on a larger L round
+the same 1,040 x 1,040 um notch. The same tree builds it with `PART=u20` (its design description
+`designs/hodder_gtl_u20.json` defines the unit count that the top's parameter default takes; sign-off level
+`hodder_gtl_u20`). Its configuration, verification at 20 units, caps, floorplan, trial placement and first full
+pass to GDS and sign-off have landed; its closure and hand-off views are open (section Closed and open).
+
 ![Macros, spare-cell modules, cell density and pins of release 1.3, run signoff-13](runs/pictures/overview_signoff-13.png)
 
 The picture shows the SRAMs, the spare-cell modules, the cell density and the pins by interface of release 1.3's
@@ -68,24 +75,60 @@ Targets of release 1.3) and the missed targets of earlier releases.
 | Hand-off views | SOW | each built and checked, the core reset bound in the SDC | seven views; Liberty arcs within 41.3, 24.7 and 15.4 ps at slow, typical and fast; both reset bounds in the SDC | signoff-13, `make handoff check-handoff` | met |
 | Sign-off | SOW | SIGNOFF PASS | PASS with `--record` (29 passed) and with `--release` (30 passed) | signoff-13, signoff-13r | met |
 
+### Release 2.0, the 20-unit derivative: first full pass
+
+Figures of run u20-signoff-1 unless a row says otherwise: `make final PART=u20 THREADS=8` at commit b075256, then
+`signoff run signoff/hodder_gtl_u20.toml` on that layout and the own checks (`make final-checks PART=u20`). Run
+u20-signoff-2 is the same layout signed off again with the configuration's final goals and extra benches (commit
+6346c41) and the pending rows of `signoff/pending`. The caps come from the first 20-unit synthesis (run u20-synth-1;
+specification, Targets of release 2.0). Records: [runs/release_2_0.rst](runs/release_2_0.rst).
+
+| Target | From | Limit | Release 2.0, first pass | Run, checked by | State |
+|---|---|---|---|---|---|
+| Setup margin in `func` at slow | 2.0 | at least +0.31 ns | +0.539 ns | u20-signoff-1, sign-off goal | met |
+| Hold margin at fast | 2.0 | 0.05 ns beyond the uncertainty | +0.073 ns | u20-signoff-1, sign-off goal | met |
+| `core_clk` register skew at slow | 2.0 | at most 0.25 ns | 0.2548 ns | u20-signoff-1, sign-off goal | **missed**, pending |
+| `core_clk` mean insertion delay at slow | 2.0 | at most 2.0 ns | 2.114 ns | u20-signoff-1, sign-off goal | **missed**, pending |
+| SRAM clock leads at slow | 2.0 | 0.85 to 1.2 ns | 0.967 to 1.060 ns | u20-signoff-1, own lead check | met |
+| Placed cells without fill and SRAMs | 2.0 | at most 48,358 (48,118 + 20 x 12 spare modules beyond 60) | 48,338 | u20-signoff-2, sign-off goal | met |
+| Standard-cell power at full load, 160 MHz | 2.0 | at most 67.82 mW | 69.77 mW | u20-signoff-1, own power check | **missed**, pending |
+| Idle and partial-load power | SOW | at most 15% and 55% (partial: one cluster of ten units, eight instructions) | 10.2% and 28.9% | u20-signoff-1, own power check | met |
+| Static IR drop at 1.25 times full load | SOW | at most 2% per rail | 0.99% VDD, 0.82% VSS | u20-signoff-1, own IR map | met |
+| Static IR drop at full load | limits | at most 1.6% | 0.798% | u20-signoff-1, sign-off ir | met |
+| Utilization of the L | SOW | 50%, within 5 points | 50.1% of 3,978,689 um2 | u20-signoff-1, own floorplan check | met |
+| Outline | SOW | L round the 1,040 um notch; the die-area goal joins the limits from this pass | die 2,270 x 2,362 um (5,361,740 um2), core 2,250 um square | u20-signoff-1, own floorplan check | no goal yet |
+| Edges, layers, taps, fifth SRAMs | SOW, 2.0 | pins on their edges, Metal1 to Metal5, five taps per rail, fifth SRAMs in the corner square's west side | all as required | u20-signoff-1, own floorplan check, sign-off routing and grid | met |
+| Clock gating | SOW | at least 92% in two levels | 95.00% of 7,093 flops (synthesis), 95.05% of 7,165 (final) | u20-synth-1, u20-signoff-1, own gating check | met |
+| Scan chains | SOW | eight core chains within one flop, one APB chain | 877 x 7, 876 and 135, each shifted clean | u20-signoff-1, own scan shift | met |
+| Reset | SOW | no control output unknown after reset | none, on the RTL and the final netlist, 20 units read | u20-signoff-1, own four-state simulation | met |
+| Spare cells | 2.0 | every register within 200 um of a module, none used | 72 modules, worst 173.0 um; one spare flop in use | u20-signoff-1, own spare check | **missed**, pending |
+| Throughput and latency | SOW | 32 cycles per event, at most 52 cycles | 32; 49 worst inside the contract | u20-signoff-1, sign-off bench and goals; the bench runs of the record | met |
+| Bench, coverage, mutants | limits | every run, 90% of lines and branches, the mutant bars | 12 runs and four extra benches; 100% and 100%; 86.7% and 90.0% by the design's own bench | u20-signoff-2, sign-off | met |
+| Equivalence, DRC, LVS, antennas, electrical, crossings | limits | clean | clean | u20-signoff-1, sign-off | met |
+| Sign-off | SOW | SIGNOFF PASS | FAIL in u20-signoff-1 (goals and record; no pending rows yet), OPEN in u20-signoff-2 | u20-signoff-1, u20-signoff-2 | **open** |
+
 ## Releases
 
 | Release | Commit | What it changed | Runs | Built now by |
 |---|---|---|---|---|
+| 2.0, first pass | b075256 (layout), 6346c41 (sign-off configuration) | the 20-unit derivative: its design description, floorplan and flow settings beside release 1.3's in one tree | u20-signoff-1, u20-signoff-2 | `make final PART=u20 THREADS=8` in this tree; not signed off |
 | 1.3 | 4ec1a21 | `core_clk` at 160 MHz, release 1.2.1's function in the RTL and bench, shallower pair-mass, compare and register read paths with no stage added, a new layout on every layer | signoff-13, signoff-13r | `make signoff THREADS=8` in this tree; `make base-check` against [eco/base.txt](eco/base.txt) |
 | 1.2.1 | 79c67d3 | `EVENT_COUNT` wraps, `INFO` reads version `0x02`, by a metal-only ECO with 9 spare gates and a spare tie (the same layouts were built at d6330e6 in an earlier form) | signoff-11, signoff-11r | `make signoff THREADS=8` at 79c67d3, which patches release 1.2 with [eco/release_1_2_1](eco/README.rst) |
 | 1.2 | 0a46a35 | 60 spare-cell modules in the base layers, a spare-cell map, a check of the SRAM clock leads | signoff-9, signoff-9r | `make signoff THREADS=8` (or `make final`) at 79c67d3 |
 | 1.1 | 3572b2f | the flow: shared ties, fewer buffers, smaller register trees, repeated SRAM trees | signoff-7, signoff-8, signoff-8r | `make final THREADS=8` at 3572b2f |
 | 1.0 | 7ae4124 | the first signed-off layout | signoff-4, signoff-4r | `make final THREADS=8` at 7ae4124 |
 
-The tree holds release 1.3, and `make ci` and `make signoff` build and sign off it alone. The patches of release
-1.2.1 stay in `eco/release_1_2_1` as its record; they apply to the tree of 79c67d3, and no target of this tree
-reads them. A metal-only ECO of the 133 MHz parts is made on a branch from 79c67d3. `eco/base.txt` holds release
-1.3's final DEF and GDS checksums from its release run, the base that the next metal-only ECO patches. The commits
-after the release commit 4ec1a21 change documents, records, `signoff/pending` and the record scripts
-`scripts/path_classes.tcl` and `scripts/cell_breakdown.py` only (`git diff 4ec1a21 -- rtl tb model tests/cases
-constraints flow tools Makefile '*.mk' design.json signoff/hodder_gtl_160.toml .ci` is empty). The narratives, the tables of releases 1.0 and
-1.1, and the missed targets' attempts are in [doc/releases.rst](doc/releases.rst).
+The tree holds release 1.3 and the 20-unit derivative. `make ci` and `make signoff` build and check both parts,
+release 1.3 first (`PART=u16`, the default, in `build/`) and then the derivative (`PART=u20`, in `build/u20/`);
+`PART=...` on the command line takes one. Since the release commit 4ec1a21 the tree gained the derivative: the top's
+parameter default takes a define, the flow's scripts read the derivative's settings from `flow/u20/`, and the tool
+layer passes the defines. None of it moves release 1.3's layout: built from this tree, it gives the final DEF and GDS
+checksums of `eco/base.txt` (`make base-check THREADS=8`, run u16-base-2 at commit 32c099b), so release 1.3 is built
+from this tree. The patches of release 1.2.1 stay in `eco/release_1_2_1` as its record; they apply to the tree of
+79c67d3, and no target of this tree reads them. A metal-only ECO of the 133 MHz parts is made on a branch from
+79c67d3. `eco/base.txt` holds release 1.3's final DEF and GDS checksums from its release run, the base that the next
+metal-only ECO patches. The narratives, the tables of releases 1.0 and 1.1, and the missed targets' attempts are in
+[doc/releases.rst](doc/releases.rst).
 
 ## Building
 
@@ -95,12 +138,13 @@ equivalence), OpenROAD, Verilator, KLayout, Python 3 with pytest, the IHP SG13G2
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): sign-off's lock, design, bench, coverage and mutants, the generated cases against their generator, the flow through placement with its checks, equivalence of the placed netlist, early sign-off, tests of the own scripts |
-| `make final` | the flow into `build/`, stage by stage |
-| `make signoff` | the layout from a clean checkout, its whole sign-off with `signoff/hodder_gtl_160.toml`, and the own checks (floorplan, gating, scan, reset, spares, SRAM leads, power, IR, the gate checker on every bench run); `SIGNOFF_ARGS=--record` records the configuration's rows |
+| `make ci` | the test command (`.ci/run`): the generated cases against their generators, then for each part sign-off's lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist and early sign-off, then the tests of the own scripts |
+| `make final`, `make final PART=u20` | release 1.3's flow into `build/`, or the derivative's into `build/u20/`, stage by stage |
+| `make signoff` | both parts' layouts, each one's whole sign-off (`signoff/hodder_gtl_160.toml`, `signoff/hodder_gtl_u20.toml`) and its own checks (floorplan, gating, scan, reset, spares, SRAM leads, power, IR, the gate checker on every bench run); `PART=u20` takes one part; `SIGNOFF_ARGS=--record` records the configuration's rows |
 | `make base-check` | the final DEF and GDS against `eco/base.txt` |
 | `make handoff check-handoff` | the hand-off views (GDS, LEF, netlist, SPEF, Liberty by corner, SDC by mode, spare-cell map) into `build/handoff`, each checked against the layout or the sign-off run |
 | `make sim-gates-proof`, `make sim-unit`, `make sim-pair-mass-proof`, `make sim-wrap` | the gate checker seen to fail, the unit benches, and the full-length wrap run |
+| `make sim-regs-u20 PART=u20`, `make sim-units-proof PART=u20` | the 20-unit register decode's unit bench, and a run of the other part's design that must fail for its unit count |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files, and a stage is
 redone only when the content of its inputs changes. The base's checksums hold for `THREADS=8`.
@@ -125,6 +169,24 @@ Open, in `signoff/pending` as the project's own rows, with their attempts in
 Release 1.2's and release 1.1's power targets, scaled to 160 MHz (61.0 and 59.9 mW), are met with 59.40 mW, so
 their rows are closed.
 
+Release 2.0, the 20-unit derivative, is **not signed off**. Closed: its configuration (one tree, two parts, its own
+description, build folder, sign-off configuration and flow settings), verification at 20 units on release 1.3's RTL
+(twelve runs, gate checker and proof, pair-mass and reset runs, latency 49 cycles, a 20-unit register decode bench,
+each own check seen to fail on the 16-unit design), the caps from its first synthesis, its floorplan (each cluster's
+fifth parameter SRAM in the corner square's west side, a 2,250 um core square, 50.1% of the L) and its trial placement
+(no class below +0.29 ns after the floorplan fix, no stage added). Its first full pass reached GDS, and sign-off
+passed 28 checks (run u20-signoff-1). Open, in `signoff/pending` under the derivative's keys, with their figures and
+causes in [runs/release_2_0.rst](runs/release_2_0.rst):
+
+* `hodder_gtl_u20:goals:clock_skew_ns`: 0.2548 ns against 0.25 ns.
+* `hodder_gtl_u20:goals:clock_arrival_core_clk_func_slow_1p08V_125C_ns`: 2.114 ns against 2.0 ns.
+* `hodder_gtl_u20:record`: no recorded row until the derivative's release run.
+* `release-2.0:cell_power`: 69.77 mW of cells at full load against the cap of 67.82 mW.
+* `release-2.0:spare_cells`: one spare flop left in use by the clock-tree stage's repair.
+
+Also open for the derivative: the die-area goal (it joins the limits from this pass's measured areas), closure, the
+hand-off views, and the integration notes' core reset share and clock arrivals for its layout.
+
 Known weaknesses, each described in [doc/releases.rst](doc/releases.rst), section Known weaknesses:
 
 * By the design review, the locked STATUS probe cases cover 15 of the 16 phases of the 6.25 ns to 20 ns clock ratio; no further case was added, and the count was not repeated here.
@@ -145,3 +207,16 @@ Known weaknesses, each described in [doc/releases.rst](doc/releases.rst), sectio
 * Hold repair adds 1,291 cells, 796 of them in the ECO stage after the early-leaf and SRAM-lead trims of the clock tree.
 * Power and IR figures rest on the SRAMs' typical-corner Liberty and are estimates.
 * Sign-off reports utilization over the core's rectangle (39.3%); the project's own check measures it over the L.
+* The own floorplan check now counts rows a full site high; on release 1.3's final layout it reads 52.4% where run signoff-13's check read 52.5%.
+
+Known weaknesses of the derivative, from its first pass and its verification (run record of release 2.0):
+
+* Sign-off applies mutants to the whole design only, so extra benches whose top is a block (the register and pair-mass unit benches, the 20-unit register decode bench) can never catch one; only a bench of the top counts.
+* Over all modules 26 of 30 mutants are caught by the design's own bench (86.7%, one above the 85% bar); the carry case that catches mutants 2 and 23 is an extra bench, which binds no release. Survivors 13, 25, 90 and 94 change no port.
+* The carry case exists at 20 units only, and `make cases` writes it with its own generator, not the model's case generator.
+* The four-state reset bench runs the core clock at 7.5 ns, not 6.25 ns.
+* The power check's `--reuse-activity` mode judges earlier runs and does not check their unit count again.
+* The power cap scales by register count, which undercounts the derivative's added registers, mostly busy cluster flops; the first pass misses it by 2.9%.
+* The fifth SRAMs stand about 1 mm from the units they feed, which the placer draws towards the corner; their read data crosses the corner square, and their units' classes met at placement with +1.18 ns (unit compare), but they have no register stage in reserve beyond the one the plan allows.
+* Only synthetic cases exercise a non-square outline in the floorplan check; the derivative's box is square.
+* The first pass took 2,440 hold cells, against release 1.3's 1,291.

@@ -34,6 +34,20 @@ at 160 MHz and ``INFO`` reads the same in both grades (interface document,
 section *Counters and versions*).
 
 
+The 20-unit derivative of release 2.0 is not yet handed off. Its first full
+pass (run u20-signoff-1, layout of commit b075256) has a die of 2,270 x
+2,362 um round the same 1,040 x 1,040 um notch, whose inner corner lies at
+(1276, 1322) on the die, the same edges and tap rule (taps on the west leg's
+north edge at about x = 312.5 and 917.5 um, on the south edge at x = 572.5 and
+1697.4 um, and at the inner corner), and the same ports and budgets
+(specification, section *Floorplan of release 2.0*). Its clocks' mean
+arrivals at the registers in that pass were, at slow, typical and fast,
+2.114, 1.333 and 0.891 ns for ``core_clk`` and 0.678, 0.426 and 0.283 ns for
+``apb_clk`` (sign-off's figures). These, the core reset's share and the port
+timing are stated again for the derivative's signed-off layout, with its
+hand-off views, at its closure; until then no figure below is the
+derivative's.
+
 Outline and notch
 =================
 

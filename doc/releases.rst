@@ -5,8 +5,11 @@ Releases
 Hodder-GTL has been released five times. Releases 1.0 to 1.2 each built a new
 layout from the RTL, at 133 MHz. Release 1.2.1 changed the function by a
 metal-only ECO on release 1.2's layout. Release 1.3 is the 160 MHz grade, a
-new layout on every layer with release 1.2.1's function in the RTL; the tree
-holds release 1.3, and ``make signoff`` builds and signs off it alone.
+new layout on every layer with release 1.2.1's function in the RTL. The tree
+holds release 1.3 and the 20-unit derivative of release 2.0, whose first full
+pass has landed but which is not released; ``make signoff`` builds and signs
+off both parts, and release 1.3's layout built from this tree keeps its
+checksums (run u16-base-2, ``make base-check``).
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +53,11 @@ holds release 1.3, and ``make signoff`` builds and signs off it alone.
      - the first signed-off layout
      - signoff-4, signoff-4r
      - ``make final THREADS=8`` at commit 7ae4124
+
+Release 2.0, the 20-unit derivative (``PART=u20``), is not released. Its
+first full pass (runs u20-signoff-1 and u20-signoff-2, layout of commit
+b075256) and what stays open before its release are in the run record of
+release 2.0 and the README.
 
 A metal-only ECO of the 133 MHz parts (releases 1.2 and 1.2.1) is made on a
 branch from commit 79c67d3, whose make targets copy, patch and sign off that

@@ -2043,6 +2043,39 @@ corner, with the notch's inner corner at (1210, 1210):
      - cluster 1's stack as in release 1.3, from y 1102 down to 190, and a
        free strip of 170 um along its south edge
 
+Macro placement of the derivative, lower-left corners in die coordinates as
+the floorplan script placed them in run u20-signoff-1 (the core starts at
+(10, 56), the notch's inner corner is at (1276, 1322) on the die):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - SRAMs
+     - Orientation
+     - Place (um)
+   * - ``u_cluster0.u_cosh_ram``, ``u_cos_ram``
+     - R0
+     - (508.80, 1372.14), (785.76, 1372.14)
+   * - ``u_cluster0.parameter_rams[0]`` to ``[3]``
+     - MX, R0, MX, R0
+     - x 238.08; y 1504.44, 1769.04, 1901.34, 2165.94
+   * - ``u_cluster1.u_cos_ram``, ``u_cosh_ram``
+     - R180
+     - (1417.44, 1039.50), (1694.40, 1039.50)
+   * - ``u_cluster1.parameter_rams[0]`` to ``[3]``
+     - MY, R180, MY, R180
+     - x 1417.44; y 910.98, 642.60, 514.08, 245.70
+   * - ``u_seq.u_instruction_ram``
+     - R180
+     - (395.52, 846.72)
+   * - ``u_cluster0.parameter_rams[4]``
+     - MY
+     - (68.16, 343.98)
+   * - ``u_cluster1.parameter_rams[4]``
+     - R180
+     - (68.16, 75.60)
+
 Pins keep their edges and rules: the object stream and ``core_clk`` on the
 notch's inner edges from 20 um beyond the inner corner, the decision port on
 the south edge centred at the corner square's east side (x = 1210 in the

@@ -8,7 +8,7 @@ paths, the diagnosis and the fix that followed. Setup figures are at the slow
 corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncertainty; hold figures at the
 same corner with 50 ps uncertainty. Before the clock tree, clocks are ideal.
 Cell area excludes the macros: 13 (951,133 um2) in release 1.3 and before, 15
-(1,137,494 um2) in the 20-unit derivative, whose runs are named u20-*.
+(1,137,494 um2) in the 20-unit derivative, whose runs are named ``u20-...``.
 
 ``signoff.csv`` is written by the sign-off command itself. Its rows for
 ``hodder_gtl`` come from run signoff-9 (release 1.2: ``make signoff

@@ -1,6 +1,6 @@
-======================================================
+========================================================
 Release 2.0: the 20-unit derivative, first pass (record)
-======================================================
+========================================================
 
 Release 2.0 is the 20-unit derivative of release 1.3 at the 160 MHz grade:
 two clusters of ten units, five parameter SRAMs per cluster, 15 SRAMs, 640

@@ -19,7 +19,10 @@ u16-base-1, the scripts of commit 3cc25ff), gave the final DEF
 0c4ac588e712b22079822866d887a145 and GDS 49e97de0043cd14de4168fdc47f32c5f of
 its base, and again at commit 32c099b (run u16-base-2, ``make base-check
 THREADS=8``, where the floorplan stage was redone and wrote the same
-database). U16_SIGNOFF
+database). Its sign-off on this tree, ``signoff run
+signoff/hodder_gtl_160.toml`` on run u16-base-2's layout (run signoff-14),
+gave SIGNOFF PASS, 30 passed with the record check, with signoff-13's figures
+(setup +0.527 ns, hold at fast +0.073 ns, 40,939 placed cells).
 
 Verification at 20 units
 ========================
@@ -454,6 +457,16 @@ Failures of the first pass, by class
   listed as ``release-2.0:spare_cells``.
 * Everything else that sign-off judges passed (28 checks), and every other own
   check passed.
+
+Continuous integration
+======================
+
+``.ci/run`` (``make ci``) from a clean clone of commit 8428570 with an empty
+HOME passed in 497 s on this machine: for each part sign-off's design, bench,
+coverage and mutants, synthesis, floorplan and placement with their checks,
+equivalence of the placed netlist and early sign-off, then the generated
+cases against their generators and 140 script tests. Both parts' placements
+fit well within the 20 minutes that CI aims at, so CI places both.
 
 What closure would do first
 ===========================

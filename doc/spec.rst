@@ -1787,6 +1787,32 @@ cover it.
      - ``make sim-wrap`` on the RTL, and ``make sim-wrap NETLIST=FILE`` on a
        final netlist
 
+The 20-unit derivative adds two runs of its own, both extra benches of
+``signoff/hodder_gtl_u20.toml``, and each own check of the derivative fails
+unless the bench or the design reports 20 units (``make sim-units-proof``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Run
+     - What it does and checks
+     - Where it runs
+   * - ``regs_u20_tb``
+     - A unit bench of ``u_regs`` at 20 units (``tb/regs_u20_tb.sv``), beside
+       ``regs_tb``, which stays at 16: ``INFO``, the parameter words of all 20
+       units against their cluster, SRAM and half, every address of units 20
+       to 31 refused, the cluster split at unit 10, and the 20-bit ``REDUCE``
+       masks with their reserved bits.
+     - the derivative's sign-off as an extra bench, ``make sim-regs-u20`` and
+       its proof
+   * - ``mass_carry``
+     - ``+test=mass_carry`` of the main bench on a 20-unit case of its own
+       (``tests/cases/make_mass_carry.py``): masses whose final addition in the
+       pair-mass unit carries into bit 12 or bit 40, compared with thresholds
+       at the exact mass in both senses and both clusters.
+     - the derivative's sign-off as an extra bench
+
 The layout items are covered by runs of the flow. R6 is covered by run place-1.
 R7 is covered by the sign-off grid and IR checks and R8 by hold after the clock
 tree, both first in run signoff-3. R9 is covered by the bench at each accepted

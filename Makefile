@@ -239,17 +239,24 @@ signoff-part: $(FINAL_GDS) $(BUILD)/final/$(DESIGN_TOP).v
 
 # The project's own checks of a finished layout, the flow's final one unless FINAL_DIR names another
 # The layout's files are passed by name, so that no check's prerequisite names a target of the flow's stages.
+# Every check runs whatever the others' verdicts, and the target fails at the end, naming those that failed.
 FINAL_DIR ?= $(BUILD)/final
 PLACED_DEF ?= $(BUILD)/place/place.def
 final-checks:
 	@echo "make: floorplan and scan targets of $(FINAL_DIR)/final.def"
-	$(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def --units $(DESIGN_UNITS) 2>&1 | tee $(FINAL_DIR)/check_floorplan.log
-	$(MAKE) check-gating NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v
-	$(MAKE) check-scan check-reset NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v DEF=$(FINAL_DIR)/final.def
-	$(MAKE) check-spares SPARE_PLACED_DEF=$(PLACED_DEF) SPARE_FINAL_DEF=$(FINAL_DIR)/final.def
-	$(MAKE) check-leads LEADS_DB=$(FINAL_DIR)/final.odb LEADS_DEF=$(FINAL_DIR)/final.def
-	$(MAKE) check-power check-ir POWER_DEF=$(FINAL_DIR)/final.def
-	$(MAKE) sim-gates
+	@failed=""; \
+	{ $(PYTHON) scripts/check_floorplan.py $(FINAL_DIR)/final.def --units $(DESIGN_UNITS) 2>&1 | tee $(FINAL_DIR)/check_floorplan.log; } \
+	    || failed="$$failed floorplan"; \
+	$(MAKE) check-gating NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v || failed="$$failed gating"; \
+	$(MAKE) check-scan NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v DEF=$(FINAL_DIR)/final.def || failed="$$failed scan"; \
+	$(MAKE) check-reset NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v DEF=$(FINAL_DIR)/final.def || failed="$$failed reset"; \
+	$(MAKE) check-spares SPARE_PLACED_DEF=$(PLACED_DEF) SPARE_FINAL_DEF=$(FINAL_DIR)/final.def || failed="$$failed spares"; \
+	$(MAKE) check-leads LEADS_DB=$(FINAL_DIR)/final.odb LEADS_DEF=$(FINAL_DIR)/final.def || failed="$$failed leads"; \
+	$(MAKE) check-power POWER_DEF=$(FINAL_DIR)/final.def || failed="$$failed power"; \
+	$(MAKE) check-ir POWER_DEF=$(FINAL_DIR)/final.def || failed="$$failed ir"; \
+	$(MAKE) sim-gates || failed="$$failed gates"; \
+	if [ -n "$$failed" ]; then echo "make: own checks failed:$$failed"; exit 1; fi; \
+	echo "make: every own check passed"
 
 include handoff.mk
 include records.mk

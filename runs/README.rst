@@ -522,7 +522,7 @@ and it says when every such gcell edge still had free tracks.
      - release_2_0.rst
    * - signoff-14
      - 32c099b, release 1.3, layout of u16-base-2
-     - release 1.3 signed off again on this tree (``signoff run signoff/hodder_gtl_160.toml``): SIGNOFF PASS, 30 passed, record included, with signoff-13's figures
+     - release 1.3 signed off again on this tree (``signoff run signoff/hodder_gtl_160.toml``): SIGNOFF PASS, 30 passed, record included, with signoff-13's figures; its own checks (``make final-checks``) pass with signoff-13's figures
      - +0.527
      - 0
      - +0.073 (fast)

@@ -22,7 +22,12 @@ THREADS=8``, where the floorplan stage was redone and wrote the same
 database). Its sign-off on this tree, ``signoff run
 signoff/hodder_gtl_160.toml`` on run u16-base-2's layout (run signoff-14),
 gave SIGNOFF PASS, 30 passed with the record check, with signoff-13's figures
-(setup +0.527 ns, hold at fast +0.073 ns, 40,939 placed cells).
+(setup +0.527 ns, hold at fast +0.073 ns, 40,939 placed cells), and its own
+checks (``make final-checks`` on that layout, with the checks as they now take
+the part's unit count) passed with signoff-13's figures: 52.4% of the L,
+94.48% gated, every chain shifted, 16 units read after reset, 60 spare modules
+none used, leads 1.026 to 1.159 ns, 59.40 mW at full load, idle 10.3%, partial
+30.1%, IR 0.88% and 0.73%, and 12 runs with the gate checker.
 
 Verification at 20 units
 ========================

@@ -356,9 +356,12 @@ scan enable's worst pin has 0.591 ns against 0.625 ns at slow.
 Own checks of the first pass
 ============================
 
-``make final-checks PART=u20`` on run u20-signoff-1's final layout (and
-``make -k check-leads check-power check-ir sim-gates PART=u20`` for the checks
-after the spare check, which stopped the target):
+``make final-checks PART=u20`` on run u20-signoff-1's final layout. The
+spare check's failure first stopped the target, and the lead, power, IR and
+gate checks were run by hand (``make -k check-leads check-power check-ir
+sim-gates PART=u20``); the target now runs every check and fails at the end
+(commit 0400820), and run again that way it gave the same figures and failed
+on the spare check alone (``make: own checks failed: spares``):
 
 .. list-table::
    :header-rows: 1

@@ -32,8 +32,9 @@ none used, leads 1.026 to 1.159 ns, 59.40 mW at full load, idle 10.3%, partial
 Verification at 20 units
 ========================
 
-Release 1.3's RTL, unchanged, with the derivative's design description, which
-defines ``GTL_NUM_UNITS=20`` for the top's parameter default. Every own check
+Release 1.3's RTL, whose text changed only where the top's parameter default
+takes the define, with the derivative's design description, which defines
+``GTL_NUM_UNITS=20``. Every own check
 of the derivative takes its file list and defines from that description and
 fails unless the bench or the design reports the part's own unit count, which
 ``parts.mk`` gives and the command line's description can't change. Each was

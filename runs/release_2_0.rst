@@ -471,7 +471,7 @@ Continuous integration
 ======================
 
 ``.ci/run`` (``make ci``) from a clean clone of commit 8428570 with an empty
-HOME passed in 497 s on this machine: for each part sign-off's design, bench,
+HOME passed in 497 s on this machine, and at commit 6e5e7ce in 500 s: for each part sign-off's design, bench,
 coverage and mutants, synthesis, floorplan and placement with their checks,
 equivalence of the placed netlist and early sign-off, then the generated
 cases against their generators and 140 script tests. Both parts' placements

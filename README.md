@@ -125,8 +125,9 @@ parameter default takes a define, the flow's scripts read the derivative's setti
 layer passes the defines. None of it moves release 1.3's layout: built from this tree, it gives the final DEF and GDS
 checksums of `eco/base.txt` (`make base-check THREADS=8`, run u16-base-2 at commit 32c099b), so release 1.3 is built
 from this tree, and its sign-off on this tree (run signoff-14, `signoff run signoff/hodder_gtl_160.toml` on that
-layout) gave SIGNOFF PASS, 30 passed with the record check, and its own checks passed, all with signoff-13's figures. `.ci/run` passed at commit
-8428570 in 497 s from a clean clone with an empty HOME, both parts placed. The patches of release 1.2.1 stay in `eco/release_1_2_1` as its record; they apply to the tree of
+layout) gave SIGNOFF PASS, 30 passed with the record check, and its own checks passed, all with signoff-13's figures. `.ci/run` passed at commits
+8428570 (497 s) and 6e5e7ce (500 s) from a clean clone with an empty HOME, both parts placed; later commits change
+documents only. The patches of release 1.2.1 stay in `eco/release_1_2_1` as its record; they apply to the tree of
 79c67d3, and no target of this tree reads them. A metal-only ECO of the 133 MHz parts is made on a branch from
 79c67d3. `eco/base.txt` holds release 1.3's final DEF and GDS checksums from its release run, the base that the next
 metal-only ECO patches. The narratives, the tables of releases 1.0 and 1.1, and the missed targets' attempts are in

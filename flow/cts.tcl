@@ -185,16 +185,169 @@ foreach branch $branches {
     puts [format "cts: tap %s at (%.0f, %.0f) with %d loads" $branch $x $y [llength $branch_loads($branch)]]
 }
 
+# An early root beside the root, where the part asks for one, drives the taps whose trees end before the registers'
+# and get delay cells: the spare tap, the memory taps and the far groups that the part places early. The root then
+# keeps within the fanout limit of 8 with the branch taps and the other far groups' trunks: with every tap on the root
+# it drove 12 (tree trial TT4 in the run record of release 2.0).
+set early_net $root_net
+if {[part_setting early_root 0]} {
+    lassign [$root getLocation] x y
+    set early_root [trunk_buffer clock_trunk_early_root [microns $x] [microns $y] $root_net]
+    set early_net [[$early_root findITerm X] getNet]
+}
+
+# Far taps, where the part names far load groups
+# A branch's tree is balanced to its farthest registers, and the tree builder reaches them through many small cells:
+# on the 20-unit outline the register block and reduction lie up to 1.4 mm from the corner, and each cluster's fifth
+# parameter SRAM stands in the corner square's far corner, so a cluster gate's tree spans 1.8 mm and the near
+# registers wait for the far ones. Each far group named by the part gets a tap of its own at its registers' mean
+# place instead, reached from the root by a trunk of trunk cells at most one step apart, and becomes a branch of its
+# own, built and balanced as the others are. A tap load whose name matches a group moves to the group's tap. A clock
+# gate on a tap whose own loads match a group is copied for the group: the copy takes the same enable and test
+# inputs, hangs on the group's tap and clocks the matching loads, so the original gate keeps the near loads alone.
+# A group is {name patterns place}: without a place its trunk starts at the root, with "early" at the early root,
+# and with "beside" it gets no tap: its gates' copies stand at its registers' mean place on their gates' own taps.
+set far_groups [part_setting far_groups {}]
+set far_step [part_setting far_trunk_step 450.0]
+set far_branches {}
+proc is_clock_gate {inst} {
+    return [expr {[$inst findITerm GCLK] ne "NULL"}]
+}
+proc name_matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+# Mean place of the register clock pins below a load, through clock gates, or of the load itself
+proc clock_pins_below {iterm} {
+    set inst [$iterm getInst]
+    if {![is_clock_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+        return [list $iterm]
+    }
+    set pins {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+            lappend pins {*}[clock_pins_below $load]
+        }
+    }
+    return $pins
+}
+proc load_place {iterm} {
+    return [centroid [clock_pins_below $iterm]]
+}
+# A tap at a place, reached from a net at the root by a trunk of trunk cells at most one step apart, across and then
+# along
+proc far_trunk {name x y input_net} {
+    global root far_step
+    lassign [$root getLocation] root_x root_y
+    set root_x [microns $root_x]
+    set root_y [microns $root_y]
+    set dx [expr {$x - $root_x}]
+    set dy [expr {$y - $root_y}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set cells [expr {max(1, int(ceil($length / $far_step)))}]
+    for {set k 1} {$k <= $cells} {incr k} {
+        set along [expr {$length * $k / $cells}]
+        if {$along <= abs($dx)} {
+            set cell_x [expr {$root_x + ($dx < 0 ? -$along : $along)}]
+            set cell_y $root_y
+        } else {
+            set cell_x $x
+            set cell_y [expr {$root_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+        }
+        set cell [trunk_buffer [expr {$k == $cells ? $name : "${name}_trunk_$k"}] $cell_x $cell_y $input_net]
+        set input_net [[$cell findITerm X] getNet]
+    }
+    puts [format "cts: %s %.0f um from the root in %d cells" $name $length $cells]
+    return $cell
+}
+foreach group $far_groups {
+    lassign $group group_name patterns place
+    # The tap loads that match, and the clock gates on the taps with loads that match
+    set moves {}
+    set gate_loads [dict create]
+    set places {}
+    foreach branch $branches {
+        set tap_net [[$tap($branch) findITerm X] getNet]
+        foreach iterm [$tap_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[name_matches [$inst getName] $patterns]} {
+                lappend moves $iterm
+                lappend places {*}[clock_pins_below $iterm]
+            } elseif {[is_clock_gate $inst]} {
+                foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                    if {![$load isOutputSignal] && [name_matches [[$load getInst] getName] $patterns]} {
+                        dict lappend gate_loads [$inst getName] $load
+                        lappend places {*}[clock_pins_below $load]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $places] == 0} {
+        error "cts: far group $group_name matches no load"
+    }
+    # The group's place: the mean place of its registers
+    lassign [centroid $places] group_x group_y
+    # The gate copies stand at the group's place
+    dict for {gate_name matched} $gate_loads {
+        set inst [$block findInst $gate_name]
+        set copy_name "clock_copy_${group_name}_[regsub -all {[^A-Za-z0-9]+} $gate_name _]"
+        set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+        $copy setLocation [expr {round($group_x * $dbu)}] [expr {round($group_y * $dbu)}]
+        $copy setPlacementStatus PLACED
+        foreach pin {GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block ${copy_name}_gclk]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach load $matched {
+            $load disconnect
+            $load connect $copy_net
+        }
+        if {$place eq "beside"} {
+            [$copy findITerm CLK] connect [[$inst findITerm CLK] getNet]
+        } else {
+            lappend moves [$copy findITerm CLK]
+        }
+        puts "cts: far group $group_name: gate $gate_name copied for [llength $matched] loads"
+    }
+    # A group placed beside its gates keeps their taps: only its gates are copied, and it needs no tap
+    if {$place eq "beside"} {
+        if {[llength $moves] > 0} {
+            error "cts: far group $group_name is placed beside its gates, but tap loads match it"
+        }
+        puts [format "cts: far group %s round (%.0f, %.0f) beside its gates" $group_name $group_x $group_y]
+        continue
+    }
+    # The trunk from the root to the group's tap at the group's place
+    set cell [far_trunk clock_tap_far_$group_name $group_x $group_y [expr {$place eq "early" ? $early_net : $root_net}]]
+    set tap(far_$group_name) $cell
+    foreach iterm $moves {
+        $iterm disconnect
+        $iterm connect [[$cell findITerm X] getNet]
+    }
+    lappend far_branches far_$group_name
+    puts [format "cts: far tap %s at (%.0f, %.0f) with %d loads" $group_name $group_x $group_y [llength $moves]]
+}
+
 # Give the spare clock gates a tap of their own beside the others
 # The tap's tree is first built with the registers' and then again with options of its own. Left unclocked while
 # the register trees were built, the spare flops on the chains made the corner branch's tree four levels deeper and
 # 0.3 ns later (trial S7 in the record of release 1.2).
-set tap(spare) [trunk_buffer clock_tap_spare [expr {$core_corner_x - 5.0}] [expr {$core_corner_y - 5.0}] $root_net]
+set tap(spare) [trunk_buffer clock_tap_spare [expr {$core_corner_x - 5.0}] [expr {$core_corner_y - 5.0}] $early_net]
 foreach iterm $spare_clock_pins {
     $iterm connect [[$tap(spare) findITerm X] getNet]
 }
 puts "cts: tap spare with [llength $spare_clock_pins] loads"
-set register_branches [concat $branches spare]
+set register_branches [concat $branches $far_branches spare]
 
 # Hang each branch's SRAMs on a memory tap of their own beside the branch's tap, at the corner, earlier than its
 # registers
@@ -203,15 +356,44 @@ set memory_branches {}
 foreach branch $branches {
     set memory_pins($branch) {}
 }
+# SRAMs of a far memory group that the part names hang on a memory tap at their mean place, reached by a trunk
+set far_memory_branches {}
+foreach group [part_setting far_memory_groups {}] {
+    lassign $group group_name patterns place
+    set memory_pins(far_$group_name) {}
+    set far_memory_place(far_$group_name) $place
+    lappend far_memory_branches far_$group_name
+}
 foreach iterm $sram_clock_pins {
-    lappend memory_pins([branch_of [$iterm getInst]]) $iterm
+    set memory_branch [branch_of [$iterm getInst]]
+    foreach group [part_setting far_memory_groups {}] {
+        lassign $group group_name patterns
+        if {[name_matches [[$iterm getInst] getName] $patterns]} {
+            set memory_branch far_$group_name
+            break
+        }
+    }
+    lappend memory_pins($memory_branch) $iterm
+}
+foreach branch $far_memory_branches {
+    if {[llength $memory_pins($branch)] == 0} {
+        error "cts: far memory group $branch matches no SRAM"
+    }
+    lassign [centroid $memory_pins($branch)] x y
+    set memory_tap($branch) [far_trunk clock_memory_$branch $x $y [expr {$far_memory_place($branch) eq "root" ? $root_net : $early_net}]]
+    set memory_net [[$memory_tap($branch) findITerm X] getNet]
+    foreach iterm $memory_pins($branch) {
+        $iterm connect $memory_net
+    }
+    lappend memory_branches $branch
+    puts "cts: memory tap $branch with [llength $memory_pins($branch)] SRAMs"
 }
 foreach branch $branches {
     if {[llength $memory_pins($branch)] == 0} {
         continue
     }
     lassign [$tap($branch) getLocation] x y
-    set memory_tap($branch) [trunk_buffer clock_memory_$branch [microns $x] [microns $y] $root_net]
+    set memory_tap($branch) [trunk_buffer clock_memory_$branch [microns $x] [microns $y] $early_net]
     set memory_net [[$memory_tap($branch) findITerm X] getNet]
     foreach iterm $memory_pins($branch) {
         $iterm connect $memory_net
@@ -237,7 +419,7 @@ detailed_placement
 # it from its tap or root for the build, with the tree builder's own options from the tool layer
 delete_clock [get_clocks {core_clk apb_clk}]
 create_clock -name branch_apb -period 20.0 [sta::find_pin clock_apb_root/X]
-foreach branch $branches {
+foreach branch [concat $branches $far_branches] {
     create_clock -name branch_$branch -period 6.25 [sta::find_pin clock_tap_$branch/X]
 }
 create_clock -name branch_spare -period 6.25 [sta::find_pin clock_tap_spare/X]
@@ -366,6 +548,10 @@ set balance_target 0.0
 foreach branch $register_branches {
     set balance_target [expr {max($balance_target, [mean_arrival $branch_pins($branch)])}]
 }
+# Where the part asks for it, the spare tap aims that much before the target: its tree spreads its 72 flops over the
+# whole core, and its latest leaves came out of routing as the latest registers of the 20-unit outline (tree trial
+# TT9 in the run record of release 2.0)
+set spare_balance_offset [part_setting spare_balance_offset 0.0]
 set balanced_branches {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
     foreach branch $register_branches {
@@ -374,7 +560,8 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     puts "cts: branch latencies at slow [join [lmap branch $register_branches {format {%s %.3f} $branch $latency($branch)}] {, }] ns"
     set added 0
     foreach branch $register_branches {
-        if {$branch in $balanced_branches || $balance_target - $latency($branch) <= $branch_tolerance} {
+        set target [expr {$branch eq "spare" ? $balance_target - $spare_balance_offset : $balance_target}]
+        if {$branch in $balanced_branches || $target - $latency($branch) <= $branch_tolerance} {
             if {$branch ni $balanced_branches} {
                 lappend balanced_branches $branch
             }
@@ -485,15 +672,38 @@ foreach iterm $sram_clock_pins {
 
 # Hold every SRAM's lead at the lower end of its window at least: the lower end comes from hold at the SRAM inputs
 # (specification, Clock tree). Where the farthest SRAMs' trees cannot be made earlier, the registers are made later
-# all alike, by a delay cell ahead of each branch's tap, which keeps their skew.
+# all alike, by a delay cell ahead of each branch's tap, which keeps their skew. Where the part asks for it, only the
+# branches that hold the capture registers of the SRAMs below the floor are made later: on the 20-unit outline that was
+# the far pair's branch, whose SRAMs lie farthest from the root, and delaying every branch for it raised the mean
+# register latency by 0.1 ns (tree trial TT2 in the run record of release 2.0).
 set sram_lead_floor 0.85
+set lead_floor_by_capture [part_setting lead_floor_by_capture 0]
 for {set round 0} {$round < $balance_rounds} {incr round} {
-    set least_lead [tcl::mathfunc::min {*}[lmap iterm $sram_clock_pins {sram_lead $iterm}]]
-    puts [format "cts: least SRAM lead %.3f ns at slow" $least_lead]
+    set leads [lsort -real -index 0 [lmap iterm $sram_clock_pins {list [sram_lead $iterm] [[$iterm getInst] getName] $iterm}]]
+    lassign [lindex $leads 0] least_lead least_sram
+    puts [format "cts: least SRAM lead %.3f ns at slow, %s" $least_lead $least_sram]
     if {$least_lead >= $sram_lead_floor + 0.02} {
         break
     }
-    foreach branch $register_branches {
+    set late_branches $register_branches
+    if {$lead_floor_by_capture} {
+        set late_branches {}
+        foreach lead $leads {
+            lassign $lead value name iterm
+            if {$value >= $sram_lead_floor + 0.02} {
+                continue
+            }
+            foreach branch $register_branches {
+                foreach pin $capture_pins($iterm) {
+                    if {$pin in $branch_pins($branch) && $branch ni $late_branches} {
+                        lappend late_branches $branch
+                    }
+                }
+            }
+        }
+        puts "cts: branches made later for the SRAM leads: $late_branches"
+    }
+    foreach branch $late_branches {
         lassign [$tap($branch) getLocation] x y
         insert_buffer -buffer_cell $delay_cell -load_pins [list [timer_pin [$tap($branch) findITerm A]]] \
             -location [list [microns $x] [microns $y]] -buffer_name clock_delay_$branch -net_name clock_delay_$branch
@@ -547,6 +757,35 @@ proc report_corner_slack {stage} {
     }
 }
 report_corner_slack "cts before repair"
+
+# Keep repair off the spare flops' outputs, where the part asks for it
+# A spare flop's output drives its own gate's enable, which holds the gate shut, and the next flop of its scan chain.
+# Repair that buffers the net for the chain hop takes the enable behind its buffer too, and the spare check then
+# counts the flop as used (spare_69 in the first full pass of release 2.0, run u20-signoff-1). The chain hop gets a buffer of its own
+# beside the spare flop instead, whose output net repair may take, and the spare flop's output net is kept.
+if {[part_setting spare_chain_buffers 0]} {
+    set chain_buffers 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d{2})_sdfrbpq_\d+$} [$inst getName] -> module]} {
+            continue
+        }
+        set output_net [[$inst findITerm Q] getNet]
+        set hop_pins {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "spare_${module}_slgcp_0"} {
+                lappend hop_pins [timer_pin $iterm]
+            }
+        }
+        if {[llength $hop_pins] > 0} {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $hop_pins -location [list [microns $x] [microns $y]] \
+                -buffer_name chain_hop_buffer -net_name chain_hop
+            incr chain_buffers
+        }
+        $output_net setDoNotTouch 1
+    }
+    puts "cts: $chain_buffers spare flops' chain hops buffered, their output nets kept"
+}
 
 # Repair setup at the slow corner first, then hold at both corners
 estimate_parasitics -placement

@@ -93,8 +93,19 @@ proc register_skew {} {
 # leaves' drivers the next size (V2) ended at 0.368 ns.
 set skew_window 0.06
 set trim_cell sg13g2_buf_2
+# Where the part asks for it, every round trims towards the median of the first round. Taken again in each round,
+# the median rises with the leaves that the round before delayed, and the trims chase it: on the 20-unit outline
+# three rounds delayed 97, 155 and 208 leaf nets towards a median that rose from 2.059 to 2.091 ns, for a register
+# skew of 0.243 to 0.214 ns, and the mean register latency rose by 0.04 ns (tree trial TT5 in the run record of
+# release 2.0).
+set trim_fixed_median [part_setting trim_fixed_median 0]
+# Where the part asks for it, early leaf nets behind clock gates are trimmed too. Each spare flop has a gate of its own,
+# and without this its early leaves were never trimmed: on the 20-unit outline the spare tree spreads 0.24 ns after
+# routing, and its leaves set both ends of the register skew (tree trials TT9 and TT10 in the run record of
+# release 2.0).
+set trim_gated_leaves [part_setting trim_gated_leaves 0]
 proc trim_early_leaves {} {
-    global block skew_window trim_cell
+    global block skew_window trim_cell trim_fixed_median trim_median trim_gated_leaves
     set groups [dict create]
     set arrivals {}
     foreach pin $::skew_pins {
@@ -106,6 +117,12 @@ proc trim_early_leaves {} {
     }
     set arrivals [lsort -real $arrivals]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    if {$trim_fixed_median} {
+        if {![info exists trim_median]} {
+            set trim_median $median
+        }
+        set median $trim_median
+    }
     set delayed 0
     dict for {net_name values} $groups {
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -118,12 +135,21 @@ proc trim_early_leaves {} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+        if {$driver eq "NULL"} {
             continue
+        }
+        # A leaf net that a clock gate drives, such as a spare flop's, is delayed ahead of the gate's clock pin where
+        # the part asks for it
+        set input_pin A
+        if {[$driver findITerm A] eq "NULL"} {
+            if {!$trim_gated_leaves || [$driver findITerm GCLK] eq "NULL"} {
+                continue
+            }
+            set input_pin CLK
         }
         lassign [$driver getLocation] x y
         set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $trim_cell -load_pins [list [sta::find_pin "[$driver getName]/A"]] \
+        insert_buffer -buffer_cell $trim_cell -load_pins [list [sta::find_pin "[$driver getName]/$input_pin"]] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_eco_trim -net_name clock_eco_trim
         incr delayed
     }

@@ -17,11 +17,13 @@ SRAM = re.compile(r"^RM_IHPSG13_")
 # Names that each step gives its new cells: kind, stages, name pattern, cell pattern
 # Hold repair can resize a port buffer or a placement buffer into a delay cell, which keeps its first kind here.
 RULES = (
-    ("clock tree: trunk and delay cells (flow/cts.tcl)", ("cts",), r"^clock_(trunk_root|apb_root|tap_|memory_|delay_|trim)", r"^sg13g2_(buf|inv)_"),
+    ("clock tree: trunk and delay cells (flow/cts.tcl)", ("cts",), r"^clock_(trunk_root|trunk_early_root|apb_root|tap_|memory_|delay_|trim)", r"^sg13g2_(buf|inv)_"),
     ("clock tree: delay cells on early leaves after routing (flow/eco.tcl)", ("eco",), r"^clock_eco_trim", r"^sg13g2_buf_"),
     ("clock tree: delay cells ahead of SRAM clock pins after routing (flow/eco.tcl)", ("eco",), r"^clock_eco_lead", r"^sg13g2_buf_"),
+    ("clock tree: copies of clock gates for far load groups (flow/cts.tcl)", ("cts",), r"^clock_copy_", r"^sg13g2_s?lgcp_"),
     ("clock tree: tree builder's buffers and inverters", ("cts",), r"^clk(buf|inv|load)_", r"^sg13g2_(buf|inv)_"),
     ("clock tree: buffers on long clock wires", ("cts",), r"^wire\d+$", r"^sg13g2_buf_"),
+    ("spare flops' chain-hop buffers (flow/cts.tcl)", ("cts",), r"^chain_hop_buffer\d*$", r"^sg13g2_buf_"),
     ("port buffers (buffer_ports)", ("cts",), r"^(input|output)\d+$", r"^sg13g2_(buf_|dlygate)"),
     ("repair buffers: slew, load and fanout", ("place", "route", "eco"), r"^(load_slew|max_cap|fanout|max_length|wire)\d+$", r"^sg13g2_(buf_|inv_|dlygate)"),
     ("repair buffers: timing-driven placement's rebuffering", ("place",), r"^(rebuffer|split)\d+$", r"^sg13g2_(buf_|inv_|dlygate)"),

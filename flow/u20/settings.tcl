@@ -28,3 +28,45 @@ set part(west_pin_centre) 605.0
 # Taps on the west leg's north edge at the quarter points of that edge, which runs from the core's west edge to
 # the notch
 set part(north_edge) [expr {$part(core_width) - $part(notch_side)}]
+
+# Clock tree (flow/cts.tcl)
+# Far groups: the corner branch's register block and the reset stages, the sequencer and the reduction levels, the
+# reduction's tail and the object input, and each cluster's fifth parameter SRAM's capture registers lie 0.8 to
+# 1.8 mm from the root at the inner corner. Each gets a tap of its own at its registers' mean place, reached by a
+# trunk, where in one tree with the near registers they set the branch's latency and the near ones waited for them
+# (first full pass: corner branch 2.089 ns and cluster 0 2.169 ns at the tree stage, mean 2.111 ns). Each cluster's
+# four arm SRAMs' capture registers get a copy of the cluster gate beside it on the cluster's tap, so that the cluster
+# gate's tree no longer spans the arm and the cluster's own logic at once: the tree builder moved the cluster gate
+# towards the arm, and its tree went out to the arm and back to the units (cluster 1's branch 1.84 ns at the tree
+# stage, with the copy 1.68 ns; tree trials TT2 and TT3 in the run record of release 2.0). The names are instance
+# name patterns of tap loads, or of loads of a gate on a tap; the reduction's tail, an early branch, starts at the
+# early root.
+set part(far_groups) {
+    {regs {u_regs.* u_core_reset.*}}
+    {seq {u_seq.* u_reduce.levels*}}
+    {south {u_reduce.* u_obj_in.*} early}
+    {pair {u_cluster?.parameter_rams??4??.*}}
+    {north {u_cluster0.parameter_rams???*} beside}
+    {east {u_cluster1.parameter_rams???*} beside}
+}
+# The fifth parameter SRAMs get a memory tap of their own at the pair, reached by a trunk from the root: from the
+# cluster's memory tap at the corner, and from the early root, their clock led their capture registers by too little,
+# and the floor on the leads made the pair's registers the latest (tree trials TT2 and TT8)
+set part(far_memory_groups) {
+    {pair {u_cluster?.parameter_rams??4??.*} root}
+}
+# The spare and memory taps hang on an early root, so that the root keeps within the fanout limit of 8 with the
+# branch taps and the far groups' trunks
+set part(early_root) 1
+# An SRAM lead below the floor makes only its capture registers' branch later, not every branch
+set part(lead_floor_by_capture) 1
+# The spare flops' chain hops get buffers of their own, and repair keeps off the spare flops' output nets
+set part(spare_chain_buffers) 1
+
+# ECO stage (flow/eco.tcl): the early-leaf trims aim at the first round's median
+set part(trim_fixed_median) 1
+
+# The spare tap aims 0.05 ns before the other branches, and the ECO stage trims early spare leaves behind their own
+# gates: the spare tree spreads its 72 flops over the core, and its leaves set both ends of the register skew
+set part(spare_balance_offset) 0.05
+set part(trim_gated_leaves) 1

@@ -75,3 +75,20 @@ power-breakdown:
 records: overview timing-record cell-breakdown
 
 .PHONY: overview nets-picture timing-record cell-breakdown placement-buffers power-breakdown records
+
+# Clock tree of a stage in both modes: make tree-report TREE_STAGE=cts (estimates) or a routed stage (extracted)
+TREE_STAGE ?= cts
+TREE_DB = $(BUILD)/$(TREE_STAGE)/$(TREE_STAGE).odb
+tree-report:
+	$(call need_file,$(TREE_DB))
+	@mkdir -p $(RECORDS_DIR)
+	@for mode in func shift; do \
+	    echo "make: clock tree of $(TREE_DB), mode $$mode"; \
+	    env $(LAYOUT_ENV) SDC_FUNC=$(abspath constraints/$$mode.sdc) INPUT_DB=$(abspath $(TREE_DB)) \
+	        TREE_EXTRACT=$(if $(filter place cts,$(TREE_STAGE)),0,1) \
+	        TREE_REPORT=$(abspath $(RECORDS_DIR))/tree_$(TREE_STAGE)_$$mode.txt \
+	        $(PNR) scripts/tree_report.tcl > $(RECORDS_DIR)/tree_$(TREE_STAGE)_$$mode.log 2>&1 \
+	        || { echo "make: tree report failed, see $(RECORDS_DIR)/tree_$(TREE_STAGE)_$$mode.log"; exit 1; }; \
+	    cat $(RECORDS_DIR)/tree_$(TREE_STAGE)_$$mode.txt; \
+	done
+.PHONY: tree-report

@@ -139,7 +139,9 @@ for {set chain 0} {$chain < $core_chain_count} {incr chain} {
 
 # A stretch of flops that all lack a reset (such as the object register file's storage) takes the nearest flop with
 # a reset from the stretch after it, or else before it, in exchange for its own last flop, so that every chain can
-# end on a flop with a reset
+# end on a flop with a reset. A stretch gives a flop only while it keeps another with a reset, and the search goes on
+# to the stretches farther off: in a trial of the 20-unit part's narrowed clusters one stretch held a single flop
+# with a reset, gave it, and then had none.
 proc first_reset_index {flops from step} {
     for {set index $from} {$index >= 0 && $index < [llength $flops]} {incr index $step} {
         if {[has_reset [lindex $flops $index]]} {
@@ -148,20 +150,33 @@ proc first_reset_index {flops from step} {
     }
     return -1
 }
+proc reset_count {flops} {
+    set count 0
+    foreach inst $flops {
+        if {[has_reset $inst]} {
+            incr count
+        }
+    }
+    return $count
+}
 for {set chain 0} {$chain < $core_chain_count} {incr chain} {
     set flops [lindex $core_chains $chain]
     if {[first_reset_index $flops 0 1] >= 0} {
         continue
     }
     set donor -1
-    foreach {other from step} [list [expr {$chain + 1}] 0 1 [expr {$chain - 1}] end -1] {
+    set candidates {}
+    for {set distance 1} {$distance < $core_chain_count} {incr distance} {
+        lappend candidates [expr {$chain + $distance}] 0 1 [expr {$chain - $distance}] end -1
+    }
+    foreach {other from step} $candidates {
         if {$other < 0 || $other >= $core_chain_count} {
             continue
         }
         set other_flops [lindex $core_chains $other]
         set start_index [expr {$from eq "end" ? [llength $other_flops] - 1 : 0}]
         set found [first_reset_index $other_flops $start_index $step]
-        if {$found >= 0} {
+        if {$found >= 0 && [reset_count $other_flops] >= 2} {
             set donor $other
             break
         }

@@ -23,7 +23,7 @@ RULES = (
     ("clock tree: copies of clock gates for far load groups (flow/cts.tcl)", ("cts",), r"^clock_copy_", r"^sg13g2_s?lgcp_"),
     ("clock tree: tree builder's buffers and inverters", ("cts",), r"^clk(buf|inv|load)_", r"^sg13g2_(buf|inv)_"),
     ("clock tree: buffers on long clock wires", ("cts",), r"^wire\d+$", r"^sg13g2_buf_"),
-    ("spare flops' chain-hop buffers (flow/cts.tcl)", ("cts",), r"^chain_hop_buffer\d*$", r"^sg13g2_buf_"),
+    ("spare flops' chain-hop buffers (flow/cts.tcl)", ("cts",), r"^chain_hop_buffer\d*$", r"^sg13g2_(buf_|dlygate)"),
     ("port buffers (buffer_ports)", ("cts",), r"^(input|output)\d+$", r"^sg13g2_(buf_|dlygate)"),
     ("repair buffers: slew, load and fanout", ("place", "route", "eco"), r"^(load_slew|max_cap|fanout|max_length|wire)\d+$", r"^sg13g2_(buf_|inv_|dlygate)"),
     ("repair buffers: timing-driven placement's rebuffering", ("place",), r"^(rebuffer|split)\d+$", r"^sg13g2_(buf_|inv_|dlygate)"),

@@ -21,6 +21,14 @@ PNR = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 # deeper to hold it, and the mean register latency after balance was 2.28 ns. With a bound of 0.15 ns it was
 # 1.92 ns and the register spread 0.20 ns against 0.22 ns, on the same placement (same record)
 PNR_CTS_OPTIONS := -max_skew 0.15 -no_tree_balance -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+# The derivative's register trees aim at a leaf slew of 0.12 ns, where laypnr's own aim from the libraries is 0.084 ns
+# (LPN-0154). With the far groups' taps its trees held 2,832 clock cells for 17.16 mW of the clock network's power at
+# full load (tree trial TT10 in runs/release_2_0.rst); aimed at 0.12 ns they held 2,187 for 16.14 mW, and the ECO stage
+# ended with no clock pin over the 0.30 ns limit (TT11). Aimed at 0.15 ns, 73 pins came out of routing over the limit and the
+# ECO stage left 4 of them (tree trial TT2 at 0.15 ns there), so the aim keeps to 40% of the limit.
+ifeq ($(PART),u20)
+PNR_CTS_OPTIONS += -max_slew 0.12
+endif
 # The memory taps' trees take every cell size, the same skew bound, and aim at a slew of 0.18 ns, 60% of the clock
 # limit of 0.30 ns: aimed at the limit, a memory tree's net came out of routing at 0.44 ns (trial P8)
 PNR_MEMORY_CTS_OPTIONS := -max_skew 0.1 -max_slew 0.18

@@ -14,6 +14,7 @@ PART_BUILD := build
 PART_SIGNOFF_CONFIG := signoff/hodder_gtl_160.toml
 FLOW_PART :=
 PART_SPARE_PLAN := flow/spare_plan.txt
+PART_BASE_RECORD := eco/base.txt
 else ifeq ($(PART),u20)
 DESIGN_JSON := designs/hodder_gtl_u20.json
 PART_UNITS := 20
@@ -21,6 +22,7 @@ PART_BUILD := build/u20
 PART_SIGNOFF_CONFIG := signoff/hodder_gtl_u20.toml
 FLOW_PART := flow/u20/settings.tcl
 PART_SPARE_PLAN := flow/u20/spare_plan.txt
+PART_BASE_RECORD := eco/base_u20.txt
 else
 $(error PART is u16 (release 1.3) or u20 (the 20-unit derivative), not $(PART))
 endif

@@ -101,6 +101,27 @@ sim-gates: $(SIM_DIR)/files_gates.f
 
 .PHONY: sim-gates
 
+# Register loads of each cluster in the full-load workload, with the load monitor bound into each cluster:
+# make sim-loads PART=u20. The monitor reaches inside the design, as the gate checker does. The run must pass, and
+# the report fails where the monitor's lines are missing or don't parse.
+LOAD_MONITOR_FILES := tb/load_monitor.sv
+LOAD_RUN := +test=workload
+LOAD_LOG := $(SIM_DIR)/loads_workload.log
+LOAD_TABLE := $(SIM_DIR)/loads_workload.rst
+
+$(SIM_DIR)/files_loads.f: $(SIM_DIR)/files.f
+	@cat $< > $@
+	@printf '%s\n' $(LOAD_MONITOR_FILES) >> $@
+
+sim-loads: $(SIM_DIR)/files_loads.f
+	@echo "make: bench run $(LOAD_RUN) with the load monitor"
+	$(SIM_CMD) -f $(SIM_DIR)/files_loads.f --top $(BENCH_TOP) --seed $(SEED) $(LOAD_RUN) +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(LOAD_LOG) 2>&1 || { tail -n 20 $(LOAD_LOG); echo "make: the run failed, see $(LOAD_LOG)"; exit 1; }
+	$(BENCH_VERDICT) $(LOAD_LOG)
+	$(PYTHON) scripts/load_report.py $(LOAD_LOG) --units $(DESIGN_UNITS) --out $(LOAD_TABLE)
+
+.PHONY: sim-loads
+
 # The checker must fail on a wrong expectation and on the unit gate mutant: make sim-gates-proof
 # The first run shifts the expected unit window by one cycle. The second runs the RTL with every unit gate enable
 # stuck at 1, a change that no port shows. Each passes here only when the simulator reports the checker's error.

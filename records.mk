@@ -72,9 +72,9 @@ power-breakdown:
 	    $(addprefix --macro-liberty ,$(MACRO_LIBS_TYP)) --wire-rc $(PLATFORM_DIR)/setRC.tcl --threads $(THREADS) \
 	    --name $(RUN_NAME) --rst $(RECORDS_DIR)/power_breakdown.rst 2>&1 | tee $(RECORDS_DIR)/power_breakdown.txt
 
-records: overview timing-record cell-breakdown
+records: overview timing-record cell-breakdown port-slacks
 
-.PHONY: overview nets-picture timing-record cell-breakdown placement-buffers power-breakdown records
+.PHONY: overview nets-picture timing-record cell-breakdown placement-buffers power-breakdown records port-slacks
 
 # Clock tree of a stage in both modes: make tree-report TREE_STAGE=cts (estimates) or a routed stage (extracted)
 TREE_STAGE ?= cts
@@ -92,3 +92,9 @@ tree-report:
 	    cat $(RECORDS_DIR)/tree_$(TREE_STAGE)_$$mode.txt; \
 	done
 .PHONY: tree-report
+
+# Worst setup and hold slack of each port group, and the resets' recovery, from the sign-off run
+port-slacks:
+	$(call need_file,$(SIGNOFF_RUN)/report.json)
+	@mkdir -p $(RECORDS_DIR)
+	$(PYTHON) scripts/port_slacks.py $(SIGNOFF_RUN) --name $(RUN_NAME) --out $(RECORDS_DIR)/ports.rst

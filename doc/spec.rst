@@ -2118,6 +2118,45 @@ modules (farthest register 171 um in run u20-signoff-1), against release 1.3's
 The pipeline, latency and unit order are release 1.3's; the 20-unit reduction
 tree's third level is the one stage that the unit count adds.
 
+Clock tree of release 2.0
+-------------------------
+
+The clock tree keeps section *Clock tree*'s root at the inner corner, its
+branch taps beside it, its memory taps and its balance of branches by delay
+cells, with these changes for the derivative's outline (``flow/u20/settings.tcl``;
+the reasons and trials are in the run record of release 2.0, section
+*Closure*):
+
+* Far groups. On the 20-unit outline the register block and the reset
+  stages, the sequencer and the reduction levels, the reduction's tail and
+  the object input, and the two fifth parameter SRAMs' capture registers lie
+  0.8 to 1.8 mm from the root. Each gets a tap of its own at its registers'
+  mean place, reached from the root by a trunk of 16x buffers at most 450 um
+  apart, and is a branch of its own. Where a group's registers sit behind a
+  clock gate, the gate is copied for the group with the same enable and test
+  inputs; the netlist holds five such copies.
+* Arm copies. Each cluster's four arm SRAMs' capture gates hang on a copy of
+  the cluster gate beside it on the cluster's tap, so that one gate's tree no
+  longer spans both the arm and the cluster's logic.
+* Early root. The spare and memory taps and the reduction's tail hang on an
+  early root beside the root, so that the root drives at most eight taps and
+  trunks. The fifth SRAMs have a memory tap of their own, reached by a trunk
+  from the root.
+* SRAM leads. The window stays 0.85 to 1.2 ns. An SRAM whose lead falls below
+  0.87 ns at the tree stage makes only the branch of its capture registers
+  later, not every branch.
+* Spare flops. The spare tap aims 0.05 ns before the other branches, and the
+  ECO stage trims early spare leaves behind their own gates. Each spare flop's
+  chain hop has a buffer of its own, and its output net, which holds only the
+  flop and its gate's enable, is kept off repair, so that no repair leaves a
+  spare flop in use.
+* Leaves and trims. The register trees aim at a leaf slew of 0.12 ns, within
+  the clock limit of 0.30 ns, and the ECO stage trims early leaves towards
+  its first round's median.
+
+Release 1.3's tree is unchanged: every change is a setting of the part, and
+release 1.3's layout keeps its checksums.
+
 Targets of release 2.0
 ----------------------
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Worst setup and hold slack of each port group, read from a sign-off run's timing tables.
+"""Worst setup and hold slack of each port group, and each clock's insertion delay, from a sign-off run's tables.
 
 Reads timing/MODE/CORNER/sta.tsv of a sign-off run folder: setup and recovery at the slow corner, hold at the fast
-corner. An input port is a path's startpoint, an output port its endpoint. Writes an RST table for the integration
-notes; a missing table, an unparsed slack line or a group without a path fails the report.
+corner, and the clock arrival at every register clock pin (the sink lines) in func at each corner. An input port is
+a path's startpoint, an output port its endpoint. Writes RST tables for the integration notes; a missing table, an
+unparsed line, a group without a path or a clock without a register fails the report.
 """
 
 import argparse
@@ -63,6 +64,20 @@ def matches(port, pattern):
     return fnmatch.fnmatchcase(port, pattern.replace("[", "[[]"))
 
 
+def read_sinks(table):
+    """Clock name to the list of clock arrivals at its register clock pins, from a sta.tsv's sink lines"""
+    sinks = {}
+    for number, line in enumerate(table.read_text().splitlines(), 1):
+        if not line.startswith("sink\t"):
+            continue
+        fields = line.split("\t")
+        try:
+            sinks.setdefault(fields[1], []).append(float(fields[3]))
+        except (IndexError, ValueError):
+            raise PortError(f"{table}:{number}: a sink line that doesn't parse") from None
+    return sinks
+
+
 def port_of(row, direction):
     """The port of a path, by its direction: an input starts the path, an output ends it."""
     _, _, _, endpoint, startpoint = row
@@ -120,6 +135,24 @@ def main():
             row = min(found, key=lambda item: item[2])
             lines += [f"   * - ``{reset}``", "     - asynchronous",
                       f"     - recovery {row[2]:.3f} (``{row[3]}``)", "     - ", "     - "]
+        lines += [
+            "",
+            f".. list-table:: Clock insertion delay of run {arguments.name}, from the clock pin to the register clock pins,"
+            " min / mean / max (ns), in func",
+            "   :header-rows: 1",
+            "",
+            "   * - Clock",
+        ]
+        corners = [corner_folder(arguments.run, "func", prefix) for prefix in ("slow", "typ", "fast")]
+        lines += [f"     - {folder.name}" for folder in corners]
+        arrivals = [read_sinks(folder / "sta.tsv") for folder in corners]
+        for clock in ("core_clk", "apb_clk"):
+            if any(not corner.get(clock) for corner in arrivals):
+                raise PortError(f"no register clock pin of {clock} in a sink table")
+            lines.append(f"   * - ``{clock}``, {len(arrivals[0][clock]):,} registers")
+            for corner in arrivals:
+                values = corner[clock]
+                lines.append(f"     - {min(values):.3f} / {sum(values) / len(values):.3f} / {max(values):.3f}")
         arguments.out.write_text("\n".join(lines) + "\n")
     except PortError as error:
         print(f"port_slacks: FAIL {error}", flush=True)

@@ -20,13 +20,16 @@ RECOVERY = ["slack\tmax\trecovery\t0\t3.468\tu_core_reset.catch_stage/RESET_B\tc
             "slack\tmax\trecovery\t0\t18.724\tu_apb_reset.catch_stage/RESET_B\tapb_rst_n"]
 
 
-def write_run(root, lines):
+SINKS = ["sink\tcore_clk\tu_a/CLK\t1.9", "sink\tcore_clk\tu_b/CLK\t2.1", "sink\tapb_clk\tu_c/CLK\t0.6"]
+
+
+def write_run(root, lines, sinks=SINKS):
     for mode in ("func", "shift"):
-        for corner in ("slow_1p08V_125C", "fast_1p32V_m40C"):
+        for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"):
             folder = root / "timing" / mode / corner
             folder.mkdir(parents=True)
             kind = lines if corner.startswith("slow") else [line.replace("max\t", "min\t").replace("setup", "hold") for line in lines]
-            (folder / "sta.tsv").write_text("sdc\tcreate_clock\n" + "\n".join(kind) + "\n")
+            (folder / "sta.tsv").write_text("sdc\tcreate_clock\n" + "\n".join(kind + sinks) + "\n")
 
 
 def run(root, out):
@@ -42,6 +45,13 @@ def test_table(tmp_path):
     assert "2.025 (``obj_data[3]``)" in text
     assert "3.023 (``scan_in[3]``)" in text and "14.051 (``scan_in[8]``)" in text
     assert "recovery 3.468" in text
+    assert "``core_clk``, 2 registers" in text and "1.900 / 2.000 / 2.100" in text
+
+
+def test_missing_clock_fails(tmp_path):
+    write_run(tmp_path / "run", list(PORT_LINES.values()) + RECOVERY, sinks=SINKS[:2])
+    result = run(tmp_path / "run", tmp_path / "ports.rst")
+    assert result.returncode == 1 and "apb_clk" in result.stdout
 
 
 def test_missing_group_fails(tmp_path):

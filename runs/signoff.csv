@@ -53,3 +53,21 @@ hodder_gtl_1_2_1,setup_slack_ns,0.632925
 hodder_gtl_1_2_1,synth_cells,27835
 hodder_gtl_1_2_1,timed_endpoints,33694
 hodder_gtl_1_2_1,wire_length_um,3.66149e+06
+hodder_gtl_u20,bench_cycles_per_event,32
+hodder_gtl_u20,bench_latency_cycles,47
+hodder_gtl_u20,bench_latency_malformed_cycles,68
+hodder_gtl_u20,bench_window_end_ns,187366
+hodder_gtl_u20,bench_window_start_ns,177609
+hodder_gtl_u20,cell_area_um2,842796
+hodder_gtl_u20,core_area_um2,5.05994e+06
+hodder_gtl_u20,die_area_um2,5.36174e+06
+hodder_gtl_u20,excepted_endpoints,4296
+hodder_gtl_u20,exceptions,20
+hodder_gtl_u20,hold_slack_ns,0.072612
+hodder_gtl_u20,max_delays_ns,66.25
+hodder_gtl_u20,period_ns,6.25
+hodder_gtl_u20,power_mw,164.396
+hodder_gtl_u20,setup_slack_ns,0.639846
+hodder_gtl_u20,synth_cells,31494
+hodder_gtl_u20,timed_endpoints,36214
+hodder_gtl_u20,wire_length_um,4.3453e+06

@@ -10,9 +10,9 @@ second one. Rows C1 to C10 come from a review of the first signed-off layout,
 run signoff-3, for hand-off. Rows R13 to R17 come from the review of the
 release 1.2 plan: R13 to R15 concern the spare cells and the metal-only ECO, R16
 and R17 the counter change of release 1.2.1. Rows R18 to R22 come from the
-review of the release 1.3 plan, the 160 MHz grade, and rows R23 to R25 from the
-review of the release 2.0 plan, the 20-unit derivative, whose closure is still
-open. Each row gives
+review of the release 1.3 plan, the 160 MHz grade, rows R23 to R25 from the
+review of the release 2.0 plan, the 20-unit derivative, and rows R26 to R30
+from the review of its first full pass for closure. Each row gives
 the failing case, its severity, the fix now in the specification, the RTL or
 the flow, and the test or run that covers it. No requirement was eased.
 
@@ -481,3 +481,64 @@ bench-2). The layout rows name the run that covers them.
        ``tb/regs_u20_tb.sv`` (``make sim-regs-u20`` and its proof, an extra
        bench of the derivative); CI runs the derivative's design, bench,
        coverage and mutants
+   * - R26
+     - A trunk to the corner branch's centroid lengthens the near registers:
+       the first pass's corner branch held the registers beside its tap and
+       the register block, reduction and output 1.2 to 1.4 mm away, and a tap
+       at the branch's mean place sends the clock out and back for the near
+       ones, as in run signoff-4.
+     - high
+     - The near registers stay on the corner tap; only the far groups get
+       taps of their own at their registers' mean place, along trunks of
+       their own; the cluster gates get copies beside them for the arms
+       (specification, section *Clock tree of release 2.0*).
+     - tree trials TT0 to TT11 in the run record of release 2.0, section
+       *Closure*, each with the tree stage's and the ECO stage's mean and
+       spread, TT11 with each branch's earliest and latest leaves, leads,
+       clock cells and hold in ``func`` and ``shift`` (``make tree-report``);
+       sign-off of the release run signoff-15: register skew and mean
+       insertion delay within 0.25 and 2.0 ns
+   * - R27
+     - The named layout fixes can't recover 1.95 mW: the clock network is
+       inside its share of the cap, and the busy flops grew by 1.153.
+     - high
+     - A budget in mW by group first, and the clusters' busy flops as a
+       planned step: a load report, and a narrowed enable where values are
+       loaded that nothing reads.
+     - the run record of release 2.0, section *Closure*: the budget table,
+       the load report (``make sim-loads``, ``tests/test_load_report.py``),
+       four attempts with their figures; the final 69.22 mW stays listed as
+       ``release-2.0:cell_power`` with its cause
+   * - R28
+     - Power judged at placement or at the tree stage can't settle the gap:
+       the placement estimate was 15.7 mW off the final figure.
+     - high
+     - Each attempt judged on a layout after the ECO stage, against the first
+       pass's figure there.
+     - the attempts table of the run record of release 2.0, each at full
+       load on a layout after the ECO stage (``make check-power
+       power-breakdown``)
+   * - R29
+     - Keeping repair off the spare flop's chain net leaves a violation on the
+       chain hop, since the hop's scan-data check holds in ``func`` too.
+     - high
+     - Each spare flop's chain hop gets a buffer of its own, which repair may
+       take, and the spare flop's output net, left with only its gate's
+       enable, is kept; the spare tap aims early and its early leaves are
+       trimmed.
+     - the run record of release 2.0, section *Spare flops*: the buffer on
+       ``spare_69``'s output was the clock-tree stage's setup repair of the
+       0.08 pF hop; the own spare check finds all 72 spare flops free in
+       tree trials TT10 and TT11 and in the release run; hold at fast in
+       ``func`` and ``shift`` at the tree stage and at sign-off
+   * - R30
+     - The release run can't prove release 1.3's checksums, and one base
+       record can't hold both parts.
+     - high
+     - The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record``,
+       then ``--release``, and ``make base-check THREADS=8`` over both parts;
+       each part has a base record of its own (``eco/base.txt``,
+       ``eco/base_u20.txt``), which the part selects.
+     - the run record of release 2.0, section *Release run of release 2.0*:
+       both parts' checksums against their records, and ``make
+       base-check-proof`` stopping on a wrong checksum

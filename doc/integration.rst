@@ -34,19 +34,11 @@ at 160 MHz and ``INFO`` reads the same in both grades (interface document,
 section *Counters and versions*).
 
 
-The 20-unit derivative of release 2.0 is not yet handed off. Its first full
-pass (run u20-signoff-1, layout of commit b075256) has a die of 2,270 x
-2,362 um round the same 1,040 x 1,040 um notch, whose inner corner lies at
-(1276, 1322) on the die, the same edges and tap rule (taps on the west leg's
-north edge at about x = 312.5 and 917.5 um, on the south edge at x = 572.5 and
-1697.4 um, and at the inner corner), and the same ports and budgets
-(specification, section *Floorplan of release 2.0*). Its clocks' mean
-arrivals at the registers in that pass were, at slow, typical and fast,
-2.114, 1.333 and 0.891 ns for ``core_clk`` and 0.678, 0.426 and 0.283 ns for
-``apb_clk`` (sign-off's figures). These, the core reset's share and the port
-timing are stated again for the derivative's signed-off layout, with its
-hand-off views, at its closure; until then no figure below is the
-derivative's.
+The 20-unit derivative of release 2.0 is a block of its own with the same
+ports, edges, supply rule, modes and budgets on a larger L, for the chip whose
+menus need 20 condition units. Its figures are in section `The 20-unit
+derivative`_ at the end; everything else here holds for it as written, and no
+figure outside that section is the derivative's.
 
 Outline and notch
 =================
@@ -999,3 +991,181 @@ base's layer by layer (``make eco-masks`` at commit 79c67d3). The patch of
 release 1.2.1 changed four masks, Via1, Metal2, Via2 and Metal3 (run
 signoff-10): the router's new Metal1 shapes, where its Via1 cuts land on cell
 pins, lie inside the pins' own Metal1, so the Metal1 mask stays as it was.
+
+
+The 20-unit derivative
+======================
+
+Release 2.0, sign-off level ``hodder_gtl_u20``, is the block at 20 units for
+the chip that needs them; release 1.3 stays the block of the 16-unit chip. Its
+ports, pin order, layers, modes, budgets, resets, scan and ECO rules are
+release 1.3's, as the sections above give them; this section gives what
+differs. Every figure comes from run signoff-15, the release run of release
+2.0 on a clean checkout of commit f96e7a9 (``make signoff THREADS=8
+SIGNOFF_ARGS=--record``, the derivative's part), unless the text names another
+run. The layout is the one of ``eco/base_u20.txt``.
+
+.. figure-from: signoff-15
+
+Outline, pins and taps
+----------------------
+
+The die is a polygon of six vertices, in micrometres from its southwest
+corner: (0, 0), (2270, 0), (2270, 1322), (1276, 1322), (1276, 2362) and
+(0, 2362). Its bounding box is 2,270 x 2,362 um (5,361,740 um2), 170 um wider
+and taller than release 1.3's. The notch is the rectangle from (1276, 1322) to
+(2270, 2362), and the same link receiver bank of 1,040 x 1,040 um in the core
+fills it. The core is an L of a 2,250 um square with the 1,040 um notch, from
+(10, 56) to (2260, 2306), with the same bands as release 1.3 (56 um on the
+edges with a supply bus, 10 um on the west and east edges). The L's rows hold
+3,978,689 um2, of which the cells and SRAMs fill 49.8%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 38
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place
+   * - ``obj_valid``, ``obj_first``, ``obj_event[15:0]``, ``obj_data[31:0]``
+       (50)
+     - notch's west edge, x = 1276
+     - Metal3
+     - y 1341.90 to 1424.22, from 20 um beyond the inner corner
+   * - ``core_clk``, ``obj_data[63:32]`` (33)
+     - notch's south edge, y = 1322
+     - Metal2
+     - x 1296.00 to 1357.44
+   * - Decisions (82)
+     - south edge, y = 0
+     - Metal2
+     - x 1141.44 to 1296.96, centred on the corner square's east side
+   * - APB, ``apb_clk`` and both resets (88)
+     - west edge, x = 0
+     - Metal3
+     - y 570.36 to 716.52
+   * - Test and scan (20)
+     - west edge, x = 0
+     - Metal3
+     - y 718.20 to 750.12
+
+The pin shapes, their order and pitch and their 0.5 um setback on the notch
+edges are release 1.3's (`Object pins and the receiver`_, `Pins by
+interface`_). Each supply has five TopMetal1 taps, two on the west leg's north
+edge at its quarter points, two on the south edge at its quarter points and one
+at the notch's inner corner: VDD at (298, 2350), (903, 2350), (558, 12),
+(1682, 12) and (1264, 1310), VSS 30 um east or 24 um inward of each
+((328, 2326), (933, 2326), (588, 36), (1712, 36) and (1240, 1286)). At 1.25
+times its full load the block drops at most 11.86 mV (0.99%) on VDD and
+9.69 mV (0.81%) on VSS (``make check-ir``), against 2%. The 15 SRAMs stand as
+the specification gives them (section *Floorplan of release 2.0*): each arm
+keeps release 1.3's stack, and the fifth parameter SRAM of each cluster stands
+in the corner square's south-west.
+
+Clocks
+------
+
+The clock tree is release 1.3's with the changes of the specification's
+section *Clock tree of release 2.0*: far register groups on taps of their own
+along trunks, copies of the cluster gates beside them for the arms, and an
+early root for the spare and memory taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Insertion delay from the clock pin to the register clock pins, min /
+       mean / max (ns), run signoff-15, without the OCV derates
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``core_clk``, 7,022 registers
+     - 1.924 / 1.985 / 2.114
+     - 1.196 / 1.254 / 1.394
+     - 0.787 / 0.838 / 0.985
+   * - ``apb_clk``, 143 registers
+     - 0.651 / 0.657 / 0.664
+     - 0.407 / 0.412 / 0.418
+     - 0.270 / 0.274 / 0.281
+
+The register skew of ``core_clk`` is 0.198 ns at the slow corner, and the port
+registers lie within 0.051 ns of their mean (sign-off's limit 0.5 ns). The
+port budgets count from the mean arrivals, 1.985 ns for ``core_clk`` and
+0.657 ns for ``apb_clk`` at the slow corner, 0.099 and 0.030 ns later than
+release 1.3's: the chip's clock tree must treat the derivative's clock pins as
+sinks with these delays. The SRAMs lead their capture registers by 0.922 to
+1.058 ns at the slow corner on the final layout (``make check-leads``), within
+0.85 to 1.2 ns.
+
+Port timing
+-----------
+
+The budgets are release 1.3's (`Port timing budgets`_). Worst slacks beyond
+them, setup at slow and hold at fast, in ns (``make port-slacks`` on the
+release run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 22 20 20
+
+   * - Ports
+     - Clock
+     - Setup in ``func``
+     - Setup in ``shift``
+     - Hold in ``func``
+   * - ``obj_*`` in
+     - ``core_clk``
+     - 1.766 (``obj_event[12]``)
+     - 35.516
+     - 0.085 (``obj_data[42]``)
+   * - ``dec_*`` out
+     - ``core_clk``
+     - 1.214 (``dec_word[25]``)
+     - 34.964
+     - 0.212 (``dec_word[0]``)
+   * - APB requests in
+     - ``apb_clk``
+     - 10.086 (``apb_paddr[9]``)
+     - 30.086
+     - 0.078 (``apb_paddr[10]``)
+   * - APB responses out
+     - ``apb_clk``
+     - 10.059 (``apb_prdata[17]``)
+     - 30.059
+     - 0.140 (``apb_prdata[10]``)
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 3.046 in, 2.957 out
+     - 28.358 in, 28.269 out
+     - 0.169 in, 0.223 out
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_clk``
+     - 14.031 in, 14.085 out
+     - 29.031 in, 29.085 out
+     - 0.130 in, 0.190 out
+
+The object inputs keep 0.085 ns of hold at fast, against release 1.3's 0.132
+ns: the chip's receiver must launch them no earlier than the reference edge
+less its own shortest path plus that margin.
+
+Resets
+------
+
+The bounds are release 1.3's: one core period, 6.25 ns, from ``core_rst_n``
+and one APB period, 20 ns, from ``apb_rst_n``. The block takes 2.65 ns of the
+core reset's bound at slow (recovery at the catch flop 3.602 ns), which leaves
+the chip's path to ``core_rst_n`` 3.60 ns, as release 1.3's 3.61 ns; it takes
+1.27 ns of the APB reset's, leaving 18.73 ns.
+
+Hand-off views and spare cells
+------------------------------
+
+``make handoff check-handoff PART=u20`` writes and checks release 1.3's seven
+views from the derivative's final layout into ``build/u20/handoff/``: GDS,
+LEF, netlist, SPEF, Liberty at slow, typical and fast, SDC for ``func`` and
+``shift``, and the spare-cell map. The derivative carries 72 spare modules,
+each as release 1.3's, so that every register lies within 200 um of one
+(farthest 173.0 um), and all of them are free on the final layout. Its
+metal-only ECOs start from ``eco/base_u20.txt``, as release 1.3's start from
+``eco/base.txt`` (`Metal-only ECOs`_).

@@ -22,7 +22,9 @@ parameter tables end at ``0xCFFC``, the ``REDUCE`` masks have 20 bits, and a
 32-instruction menu with no wait gives its decision 47 cycles after the last
 word. Over all bench runs at 20 units the worst latency of an event inside the
 contract was 49 cycles (run record of release 2.0, section *Verification at 20
-units*), within the bound of 52. The derivative's layout is not signed off yet.
+units*), within the bound of 52. The derivative is signed off as release 2.0
+(run signoff-15), and the integration notes, section *The 20-unit
+derivative*, give its outline, pins, clocks and port timing.
 
 
 Ports

@@ -2,14 +2,14 @@
 Releases
 ========
 
-Hodder-GTL has been released five times. Releases 1.0 to 1.2 each built a new
+Hodder-GTL has been released six times. Releases 1.0 to 1.2 each built a new
 layout from the RTL, at 133 MHz. Release 1.2.1 changed the function by a
 metal-only ECO on release 1.2's layout. Release 1.3 is the 160 MHz grade, a
-new layout on every layer with release 1.2.1's function in the RTL. The tree
-holds release 1.3 and the 20-unit derivative of release 2.0, whose first full
-pass has landed but which is not released; ``make signoff`` builds and signs
-off both parts, and release 1.3's layout built from this tree keeps its
-checksums (run u16-base-2, ``make base-check``).
+new layout on every layer with release 1.2.1's function in the RTL. Release
+2.0 is the 20-unit derivative at the 160 MHz grade, for the chip that needs 20
+condition units; release 1.3 stays the block of the 16-unit chip. The tree
+holds both: ``make signoff`` builds and signs off both parts, and ``make
+base-check`` checks each part's layout against its base record.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +19,14 @@ checksums (run u16-base-2, ``make base-check``).
      - What it changed
      - Runs
      - How it is built now
+   * - 2.0
+     - f96e7a9
+     - the 20-unit derivative: two clusters of ten units, 15 SRAMs, a 2,250 um
+       core square round the same notch, far register groups on clock taps of
+       their own, the spare flops' chain hops buffered
+     - signoff-15, signoff-15r (first pass u20-signoff-1)
+     - ``make signoff THREADS=8`` in this tree, the part ``u20``; ``make
+       base-check`` against ``eco/base_u20.txt``
    * - 1.3
      - abc0862
      - ``core_clk`` at 160 MHz (6.25 ns), release 1.2.1's function in the
@@ -54,15 +62,39 @@ checksums (run u16-base-2, ``make base-check``).
      - signoff-4, signoff-4r
      - ``make final THREADS=8`` at commit 7ae4124
 
-Release 2.0, the 20-unit derivative (``PART=u20``), is not released. Its
-first full pass (runs u20-signoff-1 and u20-signoff-2, layout of commit
-b075256) and what stays open before its release are in the run record of
-release 2.0 and the README.
+Release 2.0, the 20-unit derivative (``PART=u20``), was released from commit
+f96e7a9 in the release run signoff-15, which signed off both parts from a clean
+checkout; section *Release 2.0* below and the run record of release 2.0 give
+its closure and release run.
 
 A metal-only ECO of the 133 MHz parts (releases 1.2 and 1.2.1) is made on a
 branch from commit 79c67d3, whose make targets copy, patch and sign off that
 tree. A metal-only ECO of release 1.3 starts from ``eco/base.txt``, written
-from release 1.3's release run (integration notes, section Metal-only ECOs).
+from release 1.3's release run, and one of release 2.0 from
+``eco/base_u20.txt`` (integration notes, section Metal-only ECOs).
+
+Release 2.0
+===========
+
+Release 2.0 is the block at 20 units for the chip whose menus need them, on
+release 1.3's RTL with the unit count set by its design description, at the
+160 MHz grade, with release 1.3's ports and budgets on a 2,270 x 2,362 um die
+round the same notch. Its first full pass (run u20-signoff-1) reached GDS and
+sign-off and missed the register skew, the mean insertion delay, the power cap
+and one spare flop. Closure, on that pass's synthesis, floorplan and
+placement, changed only the derivative's settings and scripts that they
+switch: far register groups on clock taps of their own along trunks, copies of
+the cluster gates for the arms, an early root for the spare and memory taps,
+the SRAM lead floor on the capture branch alone, buffers of their own for the
+spare flops' chain hops, a register-tree leaf aim of 0.12 ns and trims towards
+the first median. Skew and mean insertion delay came to 0.198 and 1.985 ns,
+the placed cells to 46,308 and the hold cells to 1,135; power came to
+69.22 mW against the cap of 67.82 mW after four attempts, and stays listed
+with its cause. Release 1.3's layout kept its checksums through every change.
+The release run signoff-15 signed off both parts from a clean checkout of
+f96e7a9 with ``--record`` and ``--release``, and matched both base records. The
+run record of release 2.0 gives the tree trials, the power budget and
+attempts, the load report and the release run.
 
 Release 1.3
 ===========

@@ -21,8 +21,10 @@ signoff-11, which signs off both configurations with ``--record`` at commit
 79c67d3, left both sets of rows unchanged. Its rows for ``hodder_gtl_160``,
 the 160 MHz grade of release 1.3, come from run signoff-13 (``make signoff
 SIGNOFF_ARGS=--record`` at commit 4ec1a21, which runs ``signoff run
-signoff/hodder_gtl_160.toml --record``). Its
-record check holds later runs to those figures. Runs up to signoff-3r were
+signoff/hodder_gtl_160.toml --record``), and its rows for ``hodder_gtl_u20``,
+the 20-unit derivative of release 2.0, from run signoff-15 (``make signoff
+SIGNOFF_ARGS=--record`` at commit f96e7a9, which left the other rows unchanged).
+Its record check holds later runs to those figures. Runs up to signoff-3r were
 held to the figures of signoff-3. From run route-2 on, the overflow column
 gives the tracks over the share of each layer that global routing keeps back,
 and it says when every such gcell edge still had free tracks.
@@ -529,4 +531,54 @@ and it says when every such gcell edge still had free tracks.
      - not routed globally again
      - 0
      - 748,139
+     - release_2_0.rst
+   * - u20-tt5
+     - scripts between 7163472 and 115176c, with the settings of tree trial TT5 (far groups, arm copies, early root) given by a trial settings file, from u20-signoff-1's synthesis
+     - whole flow and ``signoff run signoff/hodder_gtl_u20.toml``: register skew 0.2092 ns and mean insertion delay 1.9971 ns, both within their goals; the goals check failed only on the pending rows it had outlived; 70.18 mW at full load
+     - +0.526
+     - 0
+     - +0.073 (fast)
+     - 644, all with free tracks
+     - 0
+     - 856,380
+     - release_2_0.rst
+   * - u20-tt10
+     - 115176c (tree trial TT10: TT5 with the chain-hop buffers, trims at the first median, the later trunk settings, the spare offset and gated trims), from u20-signoff-1's synthesis
+     - whole flow and sign-off: register skew 0.1852 ns, mean insertion delay 1.9581 ns; own checks all pass; 70.47 mW at full load
+     - +0.494
+     - 0
+     - +0.069 (fast)
+     - 1,922, all with free tracks
+     - 0
+     - 854,010
+     - release_2_0.rst
+   * - u20-signoff-3
+     - 4c4a1e5, ``PART=u20``, a clean clone built with ``THREADS=8`` from synthesis
+     - the release layout first built (tree trial TT11, leaf aim 0.12 ns): final DEF 5c60f085, GDS 723e5062, the checksums of ``eco/base_u20.txt`` and of TT11's build with ``THREADS=4``; sign-off: skew 0.1984 ns, mean insertion 1.9855 ns, 46,308 placed cells, every check passed but the goals check on the pending rows it had outlived; own checks pass, 69.22 mW at full load
+     - +0.640
+     - 0
+     - +0.073 (fast)
+     - 669, all with free tracks
+     - 0
+     - 842,796
+     - release_2_0.rst
+   * - signoff-15
+     - f96e7a9, both parts, clean checkout
+     - the release run of release 2.0: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` (4,338 s): release 1.3 SIGNOFF PASS (29 passed), its layout and figures those of signoff-13 and ``eco/base.txt``; the derivative SIGNOFF PASS (29 passed), its layout that of u20-signoff-3 and ``eco/base_u20.txt`` (register skew 0.1984 ns, mean insertion 1.9855 ns), its 18 rows of ``signoff.csv`` written; every own check, hand-off check, unit bench and proof of both parts passed; ``make base-check`` matched both records and ``make base-check-proof`` stopped on a wrong checksum
+     - +0.527 (1.3), +0.640 (2.0)
+     - 0
+     - +0.073 (fast, both)
+     - 2,705 (1.3), 669 (2.0), all with free tracks
+     - 0
+     - 748,139 (1.3), 842,796 (2.0)
+     - release_2_0.rst
+   * - signoff-15r
+     - f96e7a9, layouts of signoff-15
+     - ``signoff run ... --release`` for both parts: SIGNOFF PASS, 30 passed each, record included
+     - as signoff-15
+     - 0
+     - as signoff-15
+     - not routed again
+     - 0
+     - as signoff-15
      - release_2_0.rst

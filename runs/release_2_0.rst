@@ -1,6 +1,6 @@
-========================================================
-Release 2.0: the 20-unit derivative, first pass (record)
-========================================================
+=============================================
+Release 2.0: the 20-unit derivative (record)
+=============================================
 
 Release 2.0 is the 20-unit derivative of release 1.3 at the 160 MHz grade:
 two clusters of ten units, five parameter SRAMs per cluster, 15 SRAMs, 640
@@ -9,7 +9,8 @@ builds it beside release 1.3 with ``PART=u20`` (specification, section
 *Release 2.0: the 20-unit derivative*). This record gives the verification at
 20 units, the first 20-unit synthesis, the floorplan's derivation, the trial
 placement with its path classes and IR map, and the first full pass to GDS
-and sign-off. Closure and the hand-off views follow it. Setup figures are at
+and sign-off, then closure (section *Closure*) and the release run (section
+*Release run of release 2.0*). Setup figures are at
 the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncertainty, against
 the target of +0.31 ns; every layout run used ``THREADS=8``.
 
@@ -477,8 +478,8 @@ equivalence of the placed netlist and early sign-off, then the generated
 cases against their generators and 140 script tests. Both parts' placements
 fit well within the 20 minutes that CI aims at, so CI places both.
 
-What closure would do first
-===========================
+What closure would do first, as the first pass saw it
+=====================================================
 
 1. The corner branch's tree: give the register block and the reduction, the
    registers farthest from the inner corner, a tap of their own part-way along
@@ -495,10 +496,499 @@ What closure would do first
 5. The die-area goal from the measured areas above joins the derivative's
    limits; the outline's utilization is 50.1%.
 
+Closure
+=======
+
+Closure worked on the first pass's layout inputs (its synthesis, floorplan and
+placement, commit f264abd's), changed only the derivative's settings and
+scripts that its settings switch, and judged each change on a layout after the
+ECO stage. Every trial below ran the flow from the first pass's synthesis in a
+build folder of its own; the ones marked *signed off* were also run through
+``signoff run signoff/hodder_gtl_u20.toml``. Release 1.3's layout was rebuilt
+after each change to a shared script and kept its checksums (``make base-check
+THREADS=8`` at commits 115176c and 68fabab).
+
+How the figures are taken
+-------------------------
+
+* *Tree stage*: ``make tree-report TREE_STAGE=cts``, on the placement's
+  estimates: earliest, mean and latest clock arrival of ``core_clk``'s rising
+  edge at every register at the slow corner, and the spread.
+* *After the ECO stage*: the ECO stage's own register skew (on its extraction,
+  ``flow/eco.tcl``), and the mean from ``make tree-report TREE_STAGE=eco`` on
+  the same extraction.
+* *Sign-off*: sign-off's ``clock_skew_ns`` and
+  ``clock_arrival_core_clk_func_slow_1p08V_125C_ns``. Over the three layouts
+  that were signed off, sign-off's skew read 0.005 to 0.013 ns less than the
+  ECO stage's, and its mean 0.108 to 0.118 ns less than the tree report's.
+  The targets there are 0.25 and 2.0 ns, so the ECO stage aims at about 0.23
+  and the tree report at about 2.10 ns.
+
+Clock tree (R26)
+----------------
+
+The first pass's tree (trial TT0) put every branch's tap at the notch's inner
+corner. The tree builder balances each branch to its farthest registers and
+reaches them through many small cells: the register block's and the
+reduction's gates 1.2 to 1.4 mm away sat at 1.50 to 1.72 ns, and the object
+register file's gates beside the tap were sent out towards the middle of the
+branch and back (the first level of the corner branch's tree stood 440 um
+south of the tap). Each cluster gate was moved by the tree builder into the
+middle of its loads, which now reach from the arm's far SRAM to the fifth SRAM
+in the corner square's far corner: cluster 0's gate tree spanned 1.8 mm and
+was 11 to 13 levels deep, against 7 to 10 in release 1.3. Every branch then
+ended 0.23 ns later than release 1.3's, and the ECO stage's early-leaf trims,
+taken again towards a median that rose with them, delayed the early leaves up
+to it.
+
+The fix, in ``flow/cts.tcl`` and the derivative's settings:
+
+* *Far groups.* The register block with the reset stages (``regs``), the
+  sequencer with the reduction levels (``seq``), the reduction's tail with the
+  object input (``south``) and the two fifth SRAMs' capture registers
+  (``pair``) each get a tap of their own at their registers' mean place,
+  reached from the root by a trunk of 16x buffers at most 450 um apart, and
+  each is a branch of its own. The near registers stay on the corner tap.
+  Where a group's registers sit behind a clock gate on a tap, the gate is
+  copied for the group (five copies).
+* *Arm copies.* Each cluster's four arm SRAMs' capture gates get a copy of the
+  cluster gate beside it on the cluster's tap, so that the cluster gate's tree
+  no longer spans the arm and the cluster's logic at once.
+* *Early root.* The spare tap, the memory taps and the early ``south`` trunk
+  hang on an early root beside the root, which keeps the root within the
+  fanout limit of 8.
+* *SRAM leads.* The fifth SRAMs get a memory tap of their own by a trunk from
+  the root, and an SRAM lead under the floor makes only its capture
+  registers' branch later, not every branch.
+* *Spares.* The spare tap aims 0.05 ns before the other branches, and the ECO
+  stage trims early spare leaves behind their own gates.
+* *Trims.* The ECO stage trims towards the first round's median.
+* *Leaf slew.* The register trees aim at 0.12 ns at the leaves
+  (``tools/tools.mk``), within the 0.30 ns clock limit.
+
+Tree trials, each on the one before unless it says otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 16 16 26
+
+   * - Trial
+     - Change
+     - Tree stage: mean / spread (ns)
+     - After the ECO stage: mean / skew (ns)
+     - Outcome
+   * - TT0
+     - first pass (run u20-signoff-1)
+     - 2.091 / 0.167
+     - 2.232 / 0.268
+     - sign-off 2.114 / 0.2548, both missed
+   * - TT1
+     - leaf slew aims of 0.12, 0.15 and 0.18 ns on TT0's tree, tree stage only
+     - 2.196 / 0.179, 2.025 / 0.176, 1.983 / 0.199
+     - not run
+     - no single aim gave both; the tree builder's depth moves erratically
+       with the aim
+   * - TT2
+     - far groups west (register block, sequencer, reduction levels), south
+       and pair on taps of their own; lead floor by capture
+     - 1.997 / 0.159
+     - stopped: one clock pin at 0.320 ns after the largest driver
+     - cluster 1's gate went out to the arm and back; at a leaf aim of 0.15 ns
+       73 pins came out of routing over their limits and 4 stayed
+   * - TT3
+     - arm copies of the cluster gates beside them
+     - 1.992 / 0.146
+     - routed only: 2.092 / 0.350 on extraction
+     - the cluster branches fell from 1.97 / 1.84 to 1.73 / 1.71 ns at the
+       tree stage; the west group set the latency
+   * - TT4
+     - west split into ``regs`` and ``seq``, the reset stages with ``regs``
+     - 1.982 / 0.174
+     - stopped: the root drove 12 taps and trunks, over the fanout limit of 8
+     - 
+   * - TT5
+     - early root for the spare and memory taps
+     - 1.981 / 0.273
+     - 2.105 / 0.214
+     - *signed off*: 1.9971 / 0.2092, both met by a hair; 70.18 mW
+   * - TT6
+     - chain-hop buffers for the spare flops (section *Spare flops*)
+     - 1.981 / 0.273
+     - 2.096 / 0.278
+     - the spare tree's latest leaves set the skew
+   * - TT7
+     - trims towards the first round's median
+     - 1.981 / 0.273
+     - 2.079 / 0.252
+     - 116 trim cells, against 460 in TT5
+   * - TT8
+     - trunk cells at most 350 um apart
+     - 2.020 / 0.403
+     - 2.149 / 0.385
+     - the fifth SRAMs' trunk grew later, the lead floor delayed the pair's
+       registers to 2.41 ns; not taken
+   * - TT9
+     - on TT7: ``south`` from the early root, the fifth SRAMs' memory trunk
+       from the root
+     - 1.971 / 0.166
+     - 2.076 / 0.249
+     - 0.168 ns without the spare flops: the spare tree spread 0.25 ns
+   * - TT10
+     - spare tap 0.05 ns early, trims behind gates
+     - 1.969 / 0.236
+     - 2.066 / 0.198
+     - *signed off*: 1.9581 / 0.1852; 2,832 clock cells, 70.47 mW
+   * - TT11
+     - leaf slew aim 0.12 ns (the release's tree)
+     - 2.000 / 0.166
+     - 2.095 / 0.195
+     - run u20-signoff-3 and the release run, section *Release run of
+       release 2.0*; 2,187 clock cells, 69.22 mW
+
+TT11 at the tree stage (``make tree-report TREE_STAGE=cts``; the same in
+``func`` and ``shift``), earliest / mean / latest register arrival at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Arrival (ns)
+   * - corner (object register file and the rest near the corner)
+     - 1,639
+     - 1.985 / 2.010 / 2.050
+   * - cluster 0, with the arm copy of its gate
+     - 1,364
+     - 1.979 / 2.023 / 2.082
+   * - cluster 1, with the arm copy of its gate
+     - 1,364
+     - 1.996 / 2.027 / 2.053
+   * - far ``regs``
+     - 1,674
+     - 1.916 / 1.952 / 2.028
+   * - far ``seq``
+     - 478
+     - 1.952 / 1.998 / 2.012
+   * - far ``south``
+     - 303
+     - 1.973 / 1.988 / 2.001
+   * - far ``pair``
+     - 128
+     - 2.029 / 2.032 / 2.036
+   * - spare
+     - 72
+     - 1.919 / 1.984 / 2.047
+   * - all
+     - 7,022
+     - 1.916 / 2.000 / 2.082, spread 0.166
+
+Its clock cells there: 1,805 of the tree builder's, 40 trunk, tap and root
+cells, 26 delay cells ahead of taps and SRAMs, 10 trims and 5 gate copies.
+Worst hold at fast is +0.042 ns in both modes (routing and the ECO stage
+repair hold to +0.05 ns), worst setup at slow +0.693 ns in ``func``. Its SRAM
+leads at the tree stage are 0.943 to 1.007 ns, inside 0.85 to 1.2 ns.
+
+Spare flops (R29)
+-----------------
+
+The buffer that left ``spare_69_sdfrbpq_0`` in use came from the clock-tree
+stage's setup repair, not from hold repair: ``rebuffer31321`` took the spare
+flop's output net, which drives both its own gate's enable and the scan input
+of the next core flop on its chain (``u_cluster0.units[9].u_unit.mass_saturated_c8``),
+a 0.08 pF hop. With the enable behind the buffer, the spare check counts the
+flop as used. Keeping repair off the net alone would have left that hop to
+the spare flop's own output. Instead, each spare flop's chain hop gets a
+buffer of its own beside the flop before any repair (72 ``chain_hop_buffer``
+cells), and the spare flop's output net, which then holds only the flop and its
+gate's enable, is kept off every repair. Hold on the hops into and out of the
+spare flops is repaired on the chain-hop buffers' and the core flops' own nets.
+In TT11 hold at fast is +0.042 ns at the tree stage in ``func`` and ``shift``
+alike and +0.073 ns after the ECO stage, and the spare check finds every spare
+free:
+
+.. code-block:: text
+
+    check_spares: flops final: PASS 72 free (72 gate enable from the flop's output) and 0 used spare flops
+    check_spares: gates final: PASS 936 free and 0 used spare gates
+    check_spares: distance place: PASS 7093 registers ..., worst 173.0 um, bound 200 um
+
+The spare tree's own leaves spread 0.2 to 0.25 ns after routing in every trial
+(72 flops about 250 um apart over the whole core), which is why the spare tap
+aims early and its early leaves are trimmed (TT9, TT10).
+
+Power (R27, R28)
+----------------
+
+Budget from the first pass's breakdown by kind (``make power-breakdown`` on
+run u20-signoff-1's layout and activity), in mW at full load, against the
+cap's shares (release 1.3's 59.40 mW, of which 14.57 mW in the clock network,
+scaled by 1.142):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - First pass
+     - Share of the cap
+     - Items worked on
+   * - Clock network (tree cells, gates, trunk and trims, hold-free)
+     - 16.48
+     - 16.64
+     - leaf buffers within the 0.30 ns limit; fewer delay cells
+   * - Flops (7,093 registers, internal power mostly at their clock pins)
+     - 33.59
+     - 51.19 for everything but the clock network
+     - the clusters' busy flops: the load report and a narrowed enable
+   * - Repair buffers: slew, load and fanout, and setup rebuffering
+     - 10.40
+     - (in the 51.19)
+     - placement of the busy nets; the clock-tree stage's setup margin
+   * - Logic, single inverters, hold cells, ties, ports, spares
+     - 9.30
+     - (in the 51.19)
+     - hold cells through the tree (0.25 mW, so they weigh little)
+   * - Total
+     - 69.77
+     - 67.82
+     - 1.95 mW to find
+
+Hold cells weigh little: the first pass's 2,440 drew 0.25 mW. The busy flops
+do: the clusters' 2 x 1,428 flops are clocked at 0.94 edges a cycle and make
+most of the flops' 33.59 mW.
+
+Attempts, each judged on a layout after the ECO stage at full load
+(``make check-power power-breakdown``), against the first pass at that stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cells at full load (mW)
+     - Clock network (mW, cells)
+     - Outcome
+   * - first pass (TT0, run u20-signoff-1)
+     - 69.77
+     - 16.48, 2,903
+     - 
+   * - P1: the far-group clock tree (TT10)
+     - 70.47
+     - 17.16, 2,832
+     - more trunk and delay cells ahead of the early taps; hold cells fell
+       from 2,440 to 1,274 (0.25 to 0.11 mW)
+   * - P2: register-tree leaf aim 0.12 ns (TT11)
+     - **69.22**
+     - 16.14, 2,187
+     - taken: 468 fewer tree cells than TT10, no clock pin over the limit
+   * - P3: gates of their own for the units' threshold and compare registers
+     - 70.27 on TT10's flow
+     - 
+     - the new netlist's placement left cluster 0's arm SRAMs leading by
+       0.49 to 0.56 ns at the tree stage, and the lead floor made cluster 0
+       later by 0.3 to 0.4 ns: skew 0.58 ns on TT10's flow, 0.55 ns and two
+       clock pins over the limit on TT11's; not taken
+   * - P4: the clock-tree stage's setup margin 0.45 and 0.40 ns (0.6 ns) on TT11
+     - 69.46 and 69.17
+     - 16.23 and 16.08
+     - setup rebuffering fell by 0.35 to 0.64 mW, slew and load repair rose by
+       0.29 to 0.56 mW: within the run-to-run spread of the attempts; not taken
+
+The cap stays missed by 1.40 mW with P2's 69.22 mW: the clock network
+(16.14 mW) is within its share, and the other cells draw 53.08 mW against
+51.19 mW. Their excess is the clusters' busy flops, 1.153 times release 1.3's
+where the cap scales by the registers' 1.119, and the repair buffers that the
+larger die's wires take. The row ``release-2.0:cell_power`` stays with that
+figure.
+
+Load report
+-----------
+
+``make sim-loads PART=u20`` runs the full-load workload with a monitor bound
+into each cluster (``tb/load_monitor.sv``, the locked bench unchanged) and
+counts, for each register group behind a gate, the loads and the loads whose
+value a later stage reads before the group loads again; the rule for "read"
+stands beside each row of the generated table. Over the run's 1,819 cycles
+with the run bit set, cluster 0 (cluster 1 alike within 1%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Loads
+     - Reads
+     - Flops x unread loads
+   * - operand gate, C3 to C6 stage registers, parameter captures, channel
+       pair copies, unit flags and counts, cluster gate flags
+     - 1,023
+     - 1,536 to 15,370 a row
+     - every load
+     - 0
+   * - pair-mass stages C3 to C6 (read where a unit of the cluster checks a
+       mass)
+     - 149
+     - 1,536
+     - 1,191
+     - 51,405
+   * - lookup captures COSH and COS
+     - 32
+     - 1,536
+     - 1,191
+     - 11,040
+   * - channel mass copies (read where a unit of the channel checks a mass)
+     - 123
+     - 4,608
+     - 2,131
+     - 101,557
+   * - units' thresholds (read only at a fold)
+     - 40
+     - 15,370
+     - 3,840
+     - 46,120
+   * - units' mass compares (read only where the mass check takes them)
+     - 50
+     - 15,370
+     - 2,810
+     - 62,800
+   * - all groups
+     - 1,417
+     - 2,078,651 flop loads
+     - 1,805,729
+     - 272,922 (13%)
+
+Whether a unit checks a mass follows from its mode in its parameter word,
+which the SRAM gives in C6 and which reaches the unit at the edge on which the
+mass copies and the pair-mass stages load, so no enable can see it in time for
+those groups. The thresholds and compares are read under the unit's own C7
+inputs, so attempt P3 gave them a gate of their own, switched by the unit
+count (release 1.3's netlist was the same byte for byte). At 20 units it took
+their unread loads from 75% and 82% to 35% and 53% and every bench run, the
+gate checker (following the new gates) and its proof passed; it was not taken
+for the layout's reason above, and the RTL is release 1.3's.
+
+Cells and outline
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - TT11
+   * - Placed cells without fill and SRAMs (cap 48,358)
+     - 48,338
+     - 46,308
+   * - Tree builder's clock cells
+     - 2,281
+     - 1,805
+   * - Hold cells (release 1.3: 1,291)
+     - 2,440
+     - 1,135
+   * - Trim cells after routing
+     - 337
+     - 67
+   * - Repair buffers: slew, load and fanout / setup rebuffering
+     - 6,332 / 3,439
+     - 6,094 / 3,612
+   * - Die (goal at most 5,370,000 um2)
+     - 2,270 x 2,362 um, 5,361,740 um2
+     - the same outline
+
+Worst paths of the release layout
+---------------------------------
+
+From run signoff-15's sign-off timing (``make records``, ``timing.rst``), mode
+``func``:
+
+.. code-block:: text
+
+    Worst setup paths at slow_1p08V_125C                                                          slack
+    u_cluster0.u_pair_mass.angle_thrice_c6[4]  -> u_cluster0.channels[1].mass_copy_c7[39]/D       0.640
+    u_cluster0.u_pair_mass.angle_thrice_c6[4]  -> u_cluster0.channels[2].mass_copy_c7[39]/D       0.644
+    u_cluster0.u_pair_mass.angle_thrice_c6[4]  -> u_cluster0.channels[0].mass_copy_c7[39]/D       0.653
+    u_cluster1.objects_c3[16]                  -> u_cluster1.u_pair_mass.pt_low_c4[17]/D          0.662
+    u_cluster0.u_pair_mass.angle_twice_c6[7]   -> u_cluster0.channels[1].mass_copy_c7[36]/D       0.664
+
+    Worst hold paths at fast_1p32V_m40C
+    u_apb_reset.stage1                         -> u_apb_reset.stage2/D                            0.073
+    u_apb.u_acknowledge_sync.stage1            -> u_apb.u_acknowledge_sync.stage2/D               0.074
+    u_apb.u_link_sync.stage1                   -> u_apb.u_link_sync.stage2/D                      0.076
+    u_core_reset.catch_stage                   -> u_core_reset.stage1/D                           0.076
+    u_regs.u_request_sync.stage1               -> u_regs.u_request_sync.stage2/D                  0.076
+
+The setup class is the first pass's, the C6 pair-mass products into the
+channels' mass copies, now 0.10 ns better; the hold paths are the
+synchronizers' hops, repaired to the ECO stage's target of 0.05 ns beyond the
+uncertainty.
+
+
+Release run of release 2.0
+==========================
+
+Run signoff-15, from a clean clone of commit f96e7a9 with an empty build
+folder (a link to an empty folder), on this machine:
+
+1. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` (4,338 s): both parts from
+   synthesis, release 1.3's first, each with its whole sign-off and its own
+   checks.
+2. ``make base-check THREADS=8`` over both parts, and ``make base-check-proof
+   PART=u20``.
+3. ``signoff run ... --release`` for both parts on the same layouts (run
+   signoff-15r), beside the hand-off views of both parts (``make handoff
+   check-handoff``), the derivative's gate checker proof, unit benches and
+   their proofs, and its load report.
+
+Report lines:
+
+.. code-block:: text
+
+    SIGNOFF PASS hodder_gtl_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make: every own check passed
+    SIGNOFF PASS hodder_gtl_u20: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make: every own check passed
+    make: final DEF 0c4ac588e712b22079822866d887a145, GDS 49e97de0043cd14de4168fdc47f32c5f, built with THREADS=8
+    make: the layout matches the base in eco/base.txt
+    make: final DEF 5c60f0853a6eca24a4c1ca65722ce365, GDS 723e5062f0b92850215bc2e60961f829, built with THREADS=8
+    make: the layout matches the base in eco/base_u20.txt
+    make: the layout does not match the base in build/u20/final/base_proof.txt (final DEF 0c60f085..., ...)
+    make: the base check stops on a wrong checksum of part u20
+    make: every hand-off view passed its check                  (both parts)
+    make: gate checker proof passed, both wrong designs caught  (PART=u20)
+
+Release 1.3's part reproduced run signoff-13's layout and figures; ``--record``
+left its rows of ``runs/signoff.csv`` unchanged and wrote the derivative's 18
+rows. The derivative's part reproduced run u20-signoff-3's layout and figures:
+register skew 0.1984 ns and mean insertion delay 1.9855 ns, setup +0.640 ns,
+hold at fast +0.073 ns, 46,308 placed cells, die 5,361,740 um2. Its own
+checks: floorplan and utilization (49.8% of the L), gating 95.05%, scan
+shift, four-state reset on the RTL and the final netlist, spares (72 free,
+farthest register 173.0 um), SRAM leads 0.922 to 1.058 ns, power at full load
+69.22 mW of cells (idle 11.0%, partial 29.8%), IR 0.99% VDD and 0.81% VSS at
+1.25 times full load, and the gate checker on every bench run. The hand-off
+views of the derivative passed their checks, with Liberty arcs within 65.2,
+42.6 and 23.3 ps of sign-off at slow, typical and fast; its core reset takes
+2.648 ns of its 6.25 ns bound at slow.
+
+``--release`` on the same layouts (run signoff-15r, 695 s and 785 s side by
+side):
+
+.. code-block:: text
+
+    SIGNOFF PASS hodder_gtl_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hodder_gtl_u20: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The records of the run (``make records``, ``make tree-report TREE_STAGE=eco``
+and ``make power-breakdown`` with ``RUN_NAME=signoff-15``) gave the
+derivative's overview picture and IR map below, its tree after the ECO stage
+(2.031 / 2.095 / 2.226 ns, spread 0.195 ns on the stage's extraction, as tree
+trial TT11) and its power by kind (69.22 mW, 16.14 mW in the clock network).
+
 Pictures
 ========
 
-``runs/pictures/overview_u20-signoff-1.png``: the final layout of run
-u20-signoff-1, with the SRAMs, the spare modules, the cell density and the
-ports by interface. ``runs/pictures/ir_map_u20-trial-a.png``: the IR map of
-trial A's placement at 1.25 times its full load.
+``runs/pictures/overview_signoff-15_u20.png``: the derivative's release
+layout, run signoff-15, with the SRAMs, the 72 spare modules, the cell density
+and the ports by interface. ``runs/pictures/ir_map_signoff-15_u20.png``: its IR
+map at 1.25 times full load, 11.9 mV worst on VDD and 9.7 mV on VSS.
+``runs/pictures/overview_u20-signoff-1.png``: the final layout of the first
+pass, run u20-signoff-1. ``runs/pictures/ir_map_u20-trial-a.png``: the IR map
+of trial A's placement at 1.25 times its full load.

@@ -10,15 +10,18 @@ release 1.3; the 133 MHz grade (releases 1.0 to 1.2.1) is built from its own com
 
 Release 2.0 is a derivative for a chip whose menus need more conditions per event: 20 condition units in two
 clusters of ten, five parameter SRAMs per cluster, 15 SRAMs in all, at the same 160 MHz grade, on a larger L round
-the same 1,040 x 1,040 um notch. The same tree builds it with `PART=u20` (its design description
-`designs/hodder_gtl_u20.json` defines the unit count that the top's parameter default takes; sign-off level
-`hodder_gtl_u20`). Its configuration, verification at 20 units, caps, floorplan, trial placement and first full
-pass to GDS and sign-off have landed; its closure and hand-off views are open (section Closed and open).
+the same 1,040 x 1,040 um notch, with the same ports and budgets. The same tree builds it with `PART=u20` (its
+design description `designs/hodder_gtl_u20.json` defines the unit count that the top's parameter default takes;
+sign-off level `hodder_gtl_u20`). **Release 1.3 is the hand-off for the 16-unit chip and release 2.0 for the
+20-unit chip.** Release 2.0 is signed off with one own target missed and listed: its standard-cell power at full
+load (section Closed and open).
 
 ![Macros, spare-cell modules, cell density and pins of release 1.3, run signoff-13](runs/pictures/overview_signoff-13.png)
 
-The picture shows the SRAMs, the spare-cell modules, the cell density and the pins by interface of release 1.3's
-final layout (run signoff-13). The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
+![Macros, spare-cell modules, cell density and pins of release 2.0, run signoff-15](runs/pictures/overview_signoff-15_u20.png)
+
+The pictures show the SRAMs, the spare-cell modules, the cell density and the pins by interface of release 1.3's
+final layout (run signoff-13) and of release 2.0's (run signoff-15). The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for placing the block in the chip, metal-only ECOs included, are
 in [doc/integration.rst](doc/integration.rst), the review table is [doc/design_review.rst](doc/design_review.rst),
 and the releases with their records are in [doc/releases.rst](doc/releases.rst). Runs are in
@@ -75,62 +78,65 @@ Targets of release 1.3) and the missed targets of earlier releases.
 | Hand-off views | SOW | each built and checked, the core reset bound in the SDC | seven views; Liberty arcs within 41.3, 24.7 and 15.4 ps at slow, typical and fast; both reset bounds in the SDC | signoff-13, `make handoff check-handoff` | met |
 | Sign-off | SOW | SIGNOFF PASS | PASS with `--record` (29 passed) and with `--release` (30 passed) | signoff-13, signoff-13r | met |
 
-### Release 2.0, the 20-unit derivative: first full pass
+### Release 2.0, the 20-unit derivative
 
-Figures of run u20-signoff-1 unless a row says otherwise: `make final PART=u20 THREADS=8` at commit b075256, then
-`signoff run signoff/hodder_gtl_u20.toml` on that layout and the own checks (`make final-checks PART=u20`). Run
-u20-signoff-2 is the same layout signed off again with the configuration's final goals and extra benches (commit
-6346c41) and the pending rows of `signoff/pending`. The caps come from the first 20-unit synthesis (run u20-synth-1;
-specification, Targets of release 2.0). Records: [runs/release_2_0.rst](runs/release_2_0.rst).
+Every figure is the derivative's part of run signoff-15 unless a row says otherwise: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean checkout of f96e7a9 with an empty build folder, whose sign-off
+(`signoff/hodder_gtl_u20.toml`) and own checks give the figures; signoff-15r is `--release` on the same layout.
+Its final DEF and GDS are those of `eco/base_u20.txt`, first built by run u20-signoff-3. The caps come from the
+first 20-unit synthesis (run u20-synth-1; specification, Targets of release 2.0), and the first pass's figures
+(run u20-signoff-1) stand beside them. Records: [runs/release_2_0.rst](runs/release_2_0.rst).
 
-| Target | From | Limit | Release 2.0, first pass | Run, checked by | State |
-|---|---|---|---|---|---|
-| Setup margin in `func` at slow | 2.0 | at least +0.31 ns | +0.539 ns | u20-signoff-1, sign-off goal | met |
-| Hold margin at fast | 2.0 | 0.05 ns beyond the uncertainty | +0.073 ns | u20-signoff-1, sign-off goal | met |
-| `core_clk` register skew at slow | 2.0 | at most 0.25 ns | 0.2548 ns | u20-signoff-1, sign-off goal | **missed**, pending |
-| `core_clk` mean insertion delay at slow | 2.0 | at most 2.0 ns | 2.114 ns | u20-signoff-1, sign-off goal | **missed**, pending |
-| SRAM clock leads at slow | 2.0 | 0.85 to 1.2 ns | 0.967 to 1.060 ns | u20-signoff-1, own lead check | met |
-| Placed cells without fill and SRAMs | 2.0 | at most 48,358 (48,118 + 20 x 12 spare modules beyond 60) | 48,338 | u20-signoff-2, sign-off goal | met |
-| Standard-cell power at full load, 160 MHz | 2.0 | at most 67.82 mW | 69.77 mW | u20-signoff-1, own power check | **missed**, pending |
-| Idle and partial-load power | SOW | at most 15% and 55% (partial: one cluster of ten units, eight instructions) | 10.2% and 28.9% | u20-signoff-1, own power check | met |
-| Static IR drop at 1.25 times full load | SOW | at most 2% per rail | 0.99% VDD, 0.82% VSS | u20-signoff-1, own IR map | met |
-| Static IR drop at full load | limits | at most 1.6% | 0.798% | u20-signoff-1, sign-off ir | met |
-| Utilization of the L | SOW | 50%, within 5 points | 50.1% of 3,978,689 um2 | u20-signoff-1, own floorplan check | met |
-| Outline | SOW | L round the 1,040 um notch; the die-area goal joins the limits from this pass | die 2,270 x 2,362 um (5,361,740 um2), core 2,250 um square | u20-signoff-1, own floorplan check | no goal yet |
-| Edges, layers, taps, fifth SRAMs | SOW, 2.0 | pins on their edges, Metal1 to Metal5, five taps per rail, fifth SRAMs in the corner square's west side | all as required | u20-signoff-1, own floorplan check, sign-off routing and grid | met |
-| Clock gating | SOW | at least 92% in two levels | 95.00% of 7,093 flops (synthesis), 95.05% of 7,165 (final) | u20-synth-1, u20-signoff-1, own gating check | met |
-| Scan chains | SOW | eight core chains within one flop, one APB chain | 877 x 7, 876 and 135, each shifted clean | u20-signoff-1, own scan shift | met |
-| Reset | SOW | no control output unknown after reset | none, on the RTL and the final netlist, 20 units read | u20-signoff-1, own four-state simulation | met |
-| Spare cells | 2.0 | every register within 200 um of a module, none used | 72 modules, worst 173.0 um; one spare flop in use | u20-signoff-1, own spare check | **missed**, pending |
-| Throughput and latency | SOW | 32 cycles per event, at most 52 cycles | 32; 49 worst inside the contract | u20-signoff-1, sign-off bench and goals; the bench runs of the record | met |
-| Bench, coverage, mutants | limits | every run, 90% of lines and branches, the mutant bars | 12 runs and four extra benches; 100% and 100%; 86.7% and 90.0% by the design's own bench | u20-signoff-2, sign-off | met |
-| Equivalence, DRC, LVS, antennas, electrical, crossings | limits | clean | clean | u20-signoff-1, sign-off | met |
-| Sign-off | SOW | SIGNOFF PASS | FAIL in u20-signoff-1 (goals and record; no pending rows yet), OPEN in u20-signoff-2 | u20-signoff-1, u20-signoff-2 | **open** |
+| Target | From | Limit | Release 2.0 | First pass | Run, checked by | State |
+|---|---|---|---|---|---|---|
+| Setup at slow, 5% OCV, 0.2 ns uncertainty | SOW | WNS at least 0 in both modes | +0.640 ns `func` | +0.539 ns | signoff-15, sign-off slack | met |
+| Setup margin in `func` at slow | 2.0 | at least +0.31 ns | +0.640 ns | +0.539 ns | signoff-15, sign-off goal | met |
+| Hold margin at fast | 2.0 | 0.05 ns beyond the uncertainty | +0.073 ns | +0.073 ns | signoff-15, sign-off goal | met |
+| `core_clk` register skew at slow | 2.0 | at most 0.25 ns | 0.198 ns | 0.2548 ns | signoff-15, sign-off goal | met |
+| `core_clk` mean insertion delay at slow | 2.0 | at most 2.0 ns | 1.985 ns | 2.114 ns | signoff-15, sign-off goal | met |
+| SRAM clock leads at slow | 2.0 | 0.85 to 1.2 ns | 0.922 to 1.058 ns | 0.967 to 1.060 ns | signoff-15, own lead check | met |
+| I/O budgets | SOW | objects 2.7 ns in, decisions 3.8 ns out, APB 9 ns | met in every mode and corner; worst +1.214 ns at `dec_word[25]` | met | signoff-15, sign-off slack and constrained | met |
+| Throughput and latency | SOW | 32 cycles per event, at most 52 cycles | 32; 49 worst inside the contract | the same | signoff-15, sign-off bench and goals | met |
+| Placed cells without fill and SRAMs | 2.0 | at most 48,358 (48,118 + 20 x 12 spare modules beyond 60) | 46,308 | 48,338 | signoff-15, sign-off goal | met |
+| Outline | 2.0 | die at most 5,370,000 um2, L round the 1,040 um notch | 5,361,740 um2 (2,270 x 2,362 um) | the same | signoff-15, sign-off goal, own floorplan check | met |
+| Utilization of the L | SOW | 50%, within 5 points | 49.8% of 3,978,689 um2 | 50.1% | signoff-15, own floorplan check | met |
+| Edges, layers, taps, fifth SRAMs | SOW, 2.0 | pins on their edges, Metal1 to Metal5, five taps per rail, fifth SRAMs in the corner square's west side | all as required | the same | signoff-15, own floorplan check, sign-off routing and grid | met |
+| Standard-cell power at full load, 160 MHz | 2.0 | at most 67.82 mW | 69.22 mW | 69.77 mW | signoff-15, own power check | **missed**, pending |
+| Idle and partial-load power | SOW | at most 15% and 55% (partial: one cluster of ten units, eight instructions) | 11.0% and 29.8% | 10.2% and 28.9% | signoff-15, own power check | met |
+| Static IR drop at 1.25 times full load | SOW | at most 2% per rail | 0.99% VDD, 0.81% VSS | 0.99%, 0.82% | signoff-15, own IR map | met |
+| Static IR drop at full load | limits | at most 1.6% | 0.797% | 0.798% | signoff-15, sign-off ir | met |
+| Clock gating | SOW | at least 92% in two levels | 95.05% of 7,165 flops | 95.05% | signoff-15, own gating check | met |
+| Scan chains | SOW | eight core chains within one flop, one APB chain | 877 x 7, 876 and 135, each shifted clean | the same | signoff-15, own scan shift | met |
+| Reset | SOW | no control output unknown after reset | none, on the RTL and the final netlist, 20 units read | the same | signoff-15, own four-state simulation | met |
+| Spare cells | 2.0 | every register within 200 um of a module, none used | 72 modules, worst 173.0 um, none used | one spare flop in use | signoff-15, own spare check | met |
+| Clock gate checker | 1.3 | passes every bench run, fails on its proof | 12 of 12; proof caught both | the same | signoff-15, `make sim-gates`, `make sim-gates-proof PART=u20` | met |
+| Bench, coverage, mutants | limits | every run, 90% of lines and branches, the mutant bars | 12 runs and four extra benches; 100% and 100%; 86.7% and 90.0% | the same | signoff-15, sign-off | met |
+| Equivalence, DRC, LVS, antennas, electrical, crossings | limits | clean | clean | clean | signoff-15, sign-off | met |
+| Hand-off views | SOW | each built and checked | seven views and the spare map | none | signoff-15, `make handoff check-handoff PART=u20` | met |
+| Base record | 2.0 | the release layout's checksums, checked, and the check seen to fail | `eco/base_u20.txt` matched; stops on a wrong checksum | none | signoff-15, `make base-check`, `make base-check-proof PART=u20` | met |
+| Sign-off | SOW | SIGNOFF PASS | PASS with `--record` and with `--release` | FAIL, then OPEN | signoff-15, signoff-15r | met |
 
 ## Releases
 
 | Release | Commit | What it changed | Runs | Built now by |
 |---|---|---|---|---|
-| 2.0, first pass | b075256 (layout), 6346c41 (sign-off configuration) | the 20-unit derivative: its design description, floorplan and flow settings beside release 1.3's in one tree | u20-signoff-1, u20-signoff-2 | `make final PART=u20 THREADS=8` in this tree; not signed off |
+| 2.0 | f96e7a9 | the 20-unit derivative for the 20-unit chip: its design description, floorplan, clock tree and flow settings beside release 1.3's in one tree | signoff-15, signoff-15r (first pass u20-signoff-1) | `make signoff THREADS=8` in this tree; `make base-check` against [eco/base_u20.txt](eco/base_u20.txt) |
 | 1.3 | 4ec1a21 | `core_clk` at 160 MHz, release 1.2.1's function in the RTL and bench, shallower pair-mass, compare and register read paths with no stage added, a new layout on every layer | signoff-13, signoff-13r | `make signoff THREADS=8` in this tree; `make base-check` against [eco/base.txt](eco/base.txt) |
 | 1.2.1 | 79c67d3 | `EVENT_COUNT` wraps, `INFO` reads version `0x02`, by a metal-only ECO with 9 spare gates and a spare tie (the same layouts were built at d6330e6 in an earlier form) | signoff-11, signoff-11r | `make signoff THREADS=8` at 79c67d3, which patches release 1.2 with [eco/release_1_2_1](eco/README.rst) |
 | 1.2 | 0a46a35 | 60 spare-cell modules in the base layers, a spare-cell map, a check of the SRAM clock leads | signoff-9, signoff-9r | `make signoff THREADS=8` (or `make final`) at 79c67d3 |
 | 1.1 | 3572b2f | the flow: shared ties, fewer buffers, smaller register trees, repeated SRAM trees | signoff-7, signoff-8, signoff-8r | `make final THREADS=8` at 3572b2f |
 | 1.0 | 7ae4124 | the first signed-off layout | signoff-4, signoff-4r | `make final THREADS=8` at 7ae4124 |
 
-The tree holds release 1.3 and the 20-unit derivative. `make ci` and `make signoff` build and check both parts,
-release 1.3 first (`PART=u16`, the default, in `build/`) and then the derivative (`PART=u20`, in `build/u20/`);
-`PART=...` on the command line takes one. Since the release commit 4ec1a21 the tree gained the derivative: the top's
-parameter default takes a define, the flow's scripts read the derivative's settings from `flow/u20/`, and the tool
-layer passes the defines. None of it moves release 1.3's layout: built from this tree, it gives the final DEF and GDS
-checksums of `eco/base.txt` (`make base-check THREADS=8`, run u16-base-2 at commit 32c099b), so release 1.3 is built
-from this tree, and its sign-off on this tree (run signoff-14, `signoff run signoff/hodder_gtl_160.toml` on that
-layout) gave SIGNOFF PASS, 30 passed with the record check, and its own checks passed, all with signoff-13's figures. `.ci/run` passed at commits
-8428570 (497 s) and 6e5e7ce (500 s) from a clean clone with an empty HOME, both parts placed; later commits change
-documents only. The patches of release 1.2.1 stay in `eco/release_1_2_1` as its record; they apply to the tree of
-79c67d3, and no target of this tree reads them. A metal-only ECO of the 133 MHz parts is made on a branch from
-79c67d3. `eco/base.txt` holds release 1.3's final DEF and GDS checksums from its release run, the base that the next
-metal-only ECO patches. The narratives, the tables of releases 1.0 and 1.1, and the missed targets' attempts are in
+The tree holds release 1.3 and the 20-unit derivative. `make ci`, `make signoff` and `make base-check` build and
+check both parts, release 1.3 first (`PART=u16`, the default, in `build/`) and then the derivative (`PART=u20`, in
+`build/u20/`); `PART=...` on the command line takes one. Every change that the derivative needed is a setting of its
+part (`flow/u20/settings.tcl`, the part's lines of `tools/tools.mk`) or is switched by the unit count, and release
+1.3's layout built from this tree keeps the checksums of `eco/base.txt`: in the release run signoff-15 release 1.3's
+part gave SIGNOFF PASS with its release figures (those of signoff-13) and matched `eco/base.txt`. Each part's base
+record (`eco/base.txt`, `eco/base_u20.txt`) holds the final DEF and GDS checksums that its next metal-only ECO patches.
+The patches of release 1.2.1 stay in `eco/release_1_2_1` as its record; they apply to the tree of 79c67d3, and no
+target of this tree reads them. A metal-only ECO of the 133 MHz parts is made on a branch from 79c67d3. The
+narratives, the tables of releases 1.0 and 1.1, and the missed targets' attempts are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Building
@@ -144,10 +150,12 @@ equivalence), OpenROAD, Verilator, KLayout, Python 3 with pytest, the IHP SG13G2
 | `make ci` | the test command (`.ci/run`): the generated cases against their generators, then for each part sign-off's lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist and early sign-off, then the tests of the own scripts |
 | `make final`, `make final PART=u20` | release 1.3's flow into `build/`, or the derivative's into `build/u20/`, stage by stage |
 | `make signoff` | both parts' layouts, each one's whole sign-off (`signoff/hodder_gtl_160.toml`, `signoff/hodder_gtl_u20.toml`) and its own checks (floorplan, gating, scan, reset, spares, SRAM leads, power, IR, the gate checker on every bench run); `PART=u20` takes one part; `SIGNOFF_ARGS=--record` records the configuration's rows |
-| `make base-check` | the final DEF and GDS against `eco/base.txt` |
-| `make handoff check-handoff` | the hand-off views (GDS, LEF, netlist, SPEF, Liberty by corner, SDC by mode, spare-cell map) into `build/handoff`, each checked against the layout or the sign-off run |
+| `make base-check`, `make base-check-proof PART=u20` | each part's final DEF and GDS against its base record (`eco/base.txt`, `eco/base_u20.txt`); the check run against a wrong checksum, which must stop it |
+| `make handoff check-handoff` | the hand-off views (GDS, LEF, netlist, SPEF, Liberty by corner, SDC by mode, spare-cell map) into `build/handoff` (`build/u20/handoff` with `PART=u20`), each checked against the layout or the sign-off run |
 | `make sim-gates-proof`, `make sim-unit`, `make sim-pair-mass-proof`, `make sim-wrap` | the gate checker seen to fail, the unit benches, and the full-length wrap run |
 | `make sim-regs-u20 PART=u20`, `make sim-units-proof PART=u20` | the 20-unit register decode's unit bench, and a run of the other part's design that must fail for its unit count |
+| `make sim-loads PART=u20` | the clusters' register loads in the full-load workload against the loads that a later stage reads |
+| `make tree-report TREE_STAGE=cts`, `make records` | a stage's clock tree by branch in both modes; the overview picture, timing, cells by kind and port slacks of a finished run |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files, and a stage is
 redone only when the content of its inputs changes. The base's checksums hold for `THREADS=8`.
@@ -172,23 +180,19 @@ Open, in `signoff/pending` as the project's own rows, with their attempts in
 Release 1.2's and release 1.1's power targets, scaled to 160 MHz (61.0 and 59.9 mW), are met with 59.40 mW, so
 their rows are closed.
 
-Release 2.0, the 20-unit derivative, is **not signed off**. Closed: its configuration (one tree, two parts, its own
-description, build folder, sign-off configuration and flow settings), verification at 20 units on release 1.3's RTL
-(twelve runs, gate checker and proof, pair-mass and reset runs, latency 49 cycles, a 20-unit register decode bench,
-each own check seen to fail on the 16-unit design), the caps from its first synthesis, its floorplan (each cluster's
-fifth parameter SRAM in the corner square's west side, a 2,250 um core square, 50.1% of the L) and its trial placement
-(no class below +0.29 ns after the floorplan fix, no stage added). Its first full pass reached GDS, and sign-off
-passed 28 checks (run u20-signoff-1). Open, in `signoff/pending` under the derivative's keys, with their figures and
-causes in [runs/release_2_0.rst](runs/release_2_0.rst):
+Release 2.0, the 20-unit derivative, is **signed off**: on a clean checkout of f96e7a9 with an empty build folder,
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` built both parts and gave SIGNOFF PASS for each, the derivative's own
+checks, unit benches, load report, gate checker and its proof and its hand-off checks passed, `--release` gave SIGNOFF
+PASS for both parts, and `make base-check THREADS=8` matched both base records (runs signoff-15 and signoff-15r,
+[runs/release_2_0.rst](runs/release_2_0.rst)). Closure met the register skew and mean insertion delay (0.198 and
+1.985 ns against 0.25 and 2.0 ns) with far register groups on taps of their own, freed the spare flop (every spare
+is free), cut the placed cells from 48,338 to 46,308 and the hold cells from 2,440 to 1,135, and kept the outline.
+Open, in `signoff/pending` as the project's own row, with its four attempts in
+[runs/release_2_0.rst](runs/release_2_0.rst):
 
-* `hodder_gtl_u20:goals:clock_skew_ns`: 0.2548 ns against 0.25 ns.
-* `hodder_gtl_u20:goals:clock_arrival_core_clk_func_slow_1p08V_125C_ns`: 2.114 ns against 2.0 ns.
-* `hodder_gtl_u20:record`: no recorded row until the derivative's release run.
-* `release-2.0:cell_power`: 69.77 mW of cells at full load against the cap of 67.82 mW.
-* `release-2.0:spare_cells`: one spare flop left in use by the clock-tree stage's repair.
-
-Also open for the derivative: the die-area goal (it joins the limits from this pass's measured areas), closure, the
-hand-off views, and the integration notes' core reset share and clock arrivals for its layout.
+* `release-2.0:cell_power`: 69.22 mW of cells at full load against the cap of 67.82 mW (first pass 69.77 mW). The
+  clock network's 16.14 mW is within its share; the clusters' busy flops, 1.153 times release 1.3's where the cap
+  scales by 1.119, and the larger die's repair buffers make the rest.
 
 Known weaknesses, each described in [doc/releases.rst](doc/releases.rst), section Known weaknesses:
 
@@ -212,14 +216,22 @@ Known weaknesses, each described in [doc/releases.rst](doc/releases.rst), sectio
 * Sign-off reports utilization over the core's rectangle (39.3%); the project's own check measures it over the L.
 * The own floorplan check now counts rows a full site high; on release 1.3's final layout it reads 52.4% where run signoff-13's check read 52.5%.
 
-Known weaknesses of the derivative, from its first pass and its verification (run record of release 2.0):
+Known weaknesses of the derivative (run record of release 2.0):
 
+* The mean insertion delay is 1.985 ns against 2.0 ns, 0.015 ns of margin; in the tree trials the same settings moved
+  by up to 0.1 ns with small changes of the flow or the netlist, so any change to the derivative's layout must be
+  judged on its sign-off figure again.
+* The far groups are named by instance patterns in `flow/u20/settings.tcl`, so a renamed module leaves its registers
+  on the corner tap; the clock-tree stage stops on a group that matches nothing.
+* The units' threshold and compare registers load unread values in 75% and 82% of their loads at full load (the load
+  report); gates of their own cut that in the RTL (attempt P3) but their layout missed the skew, and were not taken.
+* The clock-tree stage's floor on the SRAM leads delays the capture branch of an SRAM that leads by less than 0.87 ns;
+  in the trials of P3 that delayed cluster 0 by 0.3 to 0.4 ns.
 * Sign-off applies mutants to the whole design only, so extra benches whose top is a block (the register and pair-mass unit benches, the 20-unit register decode bench) can never catch one; only a bench of the top counts.
 * Over all modules 26 of 30 mutants are caught by the design's own bench (86.7%, one above the 85% bar); the carry case that catches mutants 2 and 23 is an extra bench, which binds no release. Survivors 13, 25, 90 and 94 change no port.
 * The carry case exists at 20 units only, and `make cases` writes it with its own generator, not the model's case generator.
 * The four-state reset bench runs the core clock at 7.5 ns, not 6.25 ns.
 * The power check's `--reuse-activity` mode judges earlier runs and does not check their unit count again.
-* The power cap scales by register count, which undercounts the derivative's added registers, mostly busy cluster flops; the first pass misses it by 2.9%.
-* The fifth SRAMs stand about 1 mm from the units they feed, which the placer draws towards the corner; their read data crosses the corner square, and their units' classes met at placement with +1.18 ns (unit compare), but they have no register stage in reserve beyond the one the plan allows.
+* The fifth SRAMs stand about 1 mm from the units they feed; their read data crosses the corner square, with no register stage in reserve beyond the one the plan allows.
 * Only synthetic cases exercise a non-square outline in the floorplan check; the derivative's box is square.
-* The first pass took 2,440 hold cells, against release 1.3's 1,291.
+* The object inputs keep 0.085 ns of hold at fast, against release 1.3's 0.132 ns.

@@ -499,12 +499,15 @@ What closure would do first, as the first pass saw it
 Closure
 =======
 
-Closure worked on the first pass's layout inputs (its synthesis, floorplan and
-placement, commit f264abd's), changed only the derivative's settings and
-scripts that its settings switch, and judged each change on a layout after the
+Closure kept the first pass's synthesis, floorplan and placement scripts
+(commit f264abd's), changed only the derivative's settings and the scripts'
+steps that its settings switch, and judged each change on a layout after the
 ECO stage. Every trial below ran the flow from the first pass's synthesis in a
-build folder of its own; the ones marked *signed off* were also run through
-``signoff run signoff/hodder_gtl_u20.toml``. Release 1.3's layout was rebuilt
+build folder of its own, with ``THREADS=4`` up to routing and 4 or 8 after it;
+the ones marked *signed off* were also run through ``signoff run
+signoff/hodder_gtl_u20.toml``. The derivative's layout came out the same at
+both thread counts: TT11, built with ``THREADS=4``, and run u20-signoff-3,
+built from a clean clone with ``THREADS=8``, wrote the same final DEF and GDS. Release 1.3's layout was rebuilt
 after each change to a shared script and kept its checksums (``make base-check
 THREADS=8`` at commits 115176c and 68fabab).
 
@@ -518,11 +521,12 @@ How the figures are taken
   ``flow/eco.tcl``), and the mean from ``make tree-report TREE_STAGE=eco`` on
   the same extraction.
 * *Sign-off*: sign-off's ``clock_skew_ns`` and
-  ``clock_arrival_core_clk_func_slow_1p08V_125C_ns``. Over the three layouts
-  that were signed off, sign-off's skew read 0.005 to 0.013 ns less than the
-  ECO stage's, and its mean 0.108 to 0.118 ns less than the tree report's.
-  The targets there are 0.25 and 2.0 ns, so the ECO stage aims at about 0.23
-  and the tree report at about 2.10 ns.
+  ``clock_arrival_core_clk_func_slow_1p08V_125C_ns``. Over the four layouts
+  that were signed off (TT0, TT5, TT10 and TT11), sign-off's skew read from
+  0.013 ns less to 0.003 ns more than the ECO stage's, and its mean 0.108 to
+  0.118 ns less than the tree report's. The targets there are 0.25 and 2.0
+  ns, so the ECO stage aims at about 0.23 and the tree report at about
+  2.10 ns.
 
 Clock tree (R26)
 ----------------

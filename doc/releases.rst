@@ -28,11 +28,11 @@ base-check`` checks each part's layout against its base record.
      - ``make signoff THREADS=8`` in this tree, the part ``u20``; ``make
        base-check`` against ``eco/base_u20.txt``
    * - 1.3
-     - abc0862
+     - 4ec1a21
      - ``core_clk`` at 160 MHz (6.25 ns), release 1.2.1's function in the
        RTL, tree and bench; the pair-mass, unit compare and register read
        paths made shallower with no stage added; a new layout on every layer
-     - signoff-12, signoff-12r
+     - signoff-13, signoff-13r (first release run signoff-12 at abc0862)
      - ``make signoff THREADS=8`` in this tree; ``make base-check`` against
        ``eco/base.txt``
    * - 1.2.1

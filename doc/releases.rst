@@ -133,6 +133,15 @@ GDS's 49e97de0043cd14de4168fdc47f32c5f, as in the first release run
 under 3 ps beyond a tolerance that was then corrected. ``eco/base.txt`` holds
 these checksums.
 
+.. figure:: ../runs/pictures/overview_signoff-13.png
+   :width: 500px
+   :alt: Macros, spare-cell modules, cell density and pins of release 1.3
+
+   Release 1.3's final layout, run signoff-13: the SRAMs, the spare-cell
+   modules, the cell density and the pins by interface. The picture is written
+   by ``make records`` (``scripts/picture_overview.py``) from that run's final
+   DEF.
+
 Release 1.2.1
 =============
 
@@ -555,9 +564,14 @@ included.
 Known weaknesses
 ================
 
-These weaknesses of the current hand-off, release 1.3, are known. Each stands
-in the README in a line. Figures are from run signoff-13 unless a line names
-another run.
+These weaknesses of the two hand-offs are known: release 1.3 for the 16-unit
+chip and release 2.0 for the 20-unit chip. The README keeps a pointer here and
+repeats only those that an integrator acts on.
+
+Release 1.3
+-----------
+
+Figures are from run signoff-13 unless a line names another run.
 
 * By the design review, the locked STATUS probe cases cover 15 of the 16
   phases of the 6.25 ns to 20 ns ratio of the two clocks. A further case
@@ -631,3 +645,49 @@ another run.
 * Sign-off reports utilization over the rectangle of the core (39.3%); the
   project's own check measures it over the L (52.5%), which is the figure in
   the table.
+* The own floorplan check now counts rows a full site high; on release 1.3's
+  final layout it reads 52.4% where run signoff-13's check read 52.5%.
+
+Release 2.0
+-----------
+
+These are the derivative's, from the run record of release 2.0; figures are
+from run signoff-15 unless a line names another run.
+
+* The mean insertion delay is 1.985 ns against 2.0 ns, 0.015 ns of margin; in
+  the tree trials the same settings moved by up to 0.1 ns with small changes
+  of the flow or the netlist, so any change to the derivative's layout must be
+  judged on its sign-off figure again.
+* The far groups are named by instance patterns in
+  ``flow/u20/settings.tcl``, so a renamed module leaves its registers on the
+  corner tap; the clock-tree stage stops on a group that matches nothing.
+* The units' threshold and compare registers load unread values in 75% and
+  82% of their loads at full load (the load report); gates of their own cut
+  that in the RTL (attempt P3) but their layout missed the skew, and were not
+  taken.
+* The clock-tree stage's floor on the SRAM leads delays the capture branch of
+  an SRAM that leads by less than 0.87 ns; in the trials of P3 that delayed
+  cluster 0 by 0.3 to 0.4 ns.
+* Sign-off applies mutants to the whole design only, so extra benches whose
+  top is a block (the register and pair-mass unit benches, the 20-unit
+  register decode bench) can never catch one; only a bench of the top counts.
+* Over all modules 26 of 30 mutants are caught by the design's own bench
+  (86.7%, one above the 85% bar); the carry case that catches mutants 2 and
+  23 is an extra bench, which binds no release. Survivors 13, 25, 90 and 94
+  change no port.
+* The carry case exists at 20 units only, and ``make cases`` writes it with
+  its own generator, not the model's case generator.
+* The four-state reset bench runs the core clock at 7.5 ns, not 6.25 ns.
+* The power check's ``--reuse-activity`` mode judges earlier runs and does not
+  check their unit count again.
+* The fifth SRAMs stand about 1 mm from the units they feed; their read data
+  crosses the corner square, with no register stage in reserve beyond the one
+  the plan allows.
+* Only synthetic cases exercise a non-square outline in the floorplan check;
+  the derivative's box is square.
+* The object inputs keep 0.085 ns of hold at fast, against release 1.3's
+  0.132 ns.
+* Release 2.0's power and IR figures rest on the SRAMs' typical-corner
+  Liberty, as release 1.3's do, and are estimates.
+* The base's checksums in ``eco/base_u20.txt`` hold for a build with
+  ``THREADS=8``, as those of ``eco/base.txt`` do.

@@ -986,6 +986,38 @@ derivative's overview picture and IR map below, its tree after the ECO stage
 (2.031 / 2.095 / 2.226 ns, spread 0.195 ns on the stage's extraction, as tree
 trial TT11) and its power by kind (69.22 mW, 16.14 mW in the clock network).
 
+Full-length wrap run at 20 units
+================================
+
+The release run did not include the full-length run past the wrap of
+``EVENT_COUNT`` (``make sim-wrap``), which stands outside sign-off and outside
+``make signoff``. It was run after the release (run u20-wrap-1) in a clean
+worktree of commit 2723f26, whose RTL, bench, cases and design descriptions
+are those of f96e7a9 (``git diff f96e7a9 2723f26 -- rtl tb tests/cases model
+designs`` is empty), on the RTL and on the final netlist of run signoff-15
+(``build/u20/final/hodder_gtl.v`` of the layout whose final DEF is
+5c60f0853a6eca24a4c1ca65722ce365, the base of ``eco/base_u20.txt``):
+
+.. code-block:: text
+
+    make sim-wrap PART=u20
+    make sim-wrap PART=u20 NETLIST=<run signoff-15's final netlist>
+
+Both passed. Each read ``INFO`` with 20 units and version 2, polled
+``EVENT_COUNT`` 21 times through its wrap (``fffe``, ``ffff``, ``0000``,
+``0001``), and ended in core cycle 2,117,292 with 65,664 decisions after its
+first poll; the bench passed and its verdict script found the unit count it
+expects. The RTL run took 3 s and the netlist run 229 s.
+
+.. code-block:: text
+
+    bench: rate poll 16 reads EVENT_COUNT fffe, 4094 decisions since the last poll
+    bench: rate poll 17 reads EVENT_COUNT ffff, 1 decisions since the last poll
+    bench: rate poll 18 reads EVENT_COUNT 0000, 1 decisions since the last poll
+    bench: the full-length run ends in core cycle 2117292, 65664 decisions after its first poll
+    BENCH PASS
+    bench: NUM_UNITS 20 as expected
+
 Pictures
 ========
 

@@ -92,9 +92,11 @@ the placed cells to 46,308 and the hold cells to 1,135; power came to
 69.22 mW against the cap of 67.82 mW after four attempts, and stays listed
 with its cause. Release 1.3's layout kept its checksums through every change.
 The release run signoff-15 signed off both parts from a clean checkout of
-f96e7a9 with ``--record`` and ``--release``, and matched both base records. The
-run record of release 2.0 gives the tree trials, the power budget and
-attempts, the load report and the release run.
+f96e7a9 with ``--record`` and ``--release``, and matched both base records.
+The full-length wrap run, which stands outside sign-off, was run at 20 units
+after the release and passed on the RTL and on that run's final netlist (run
+u20-wrap-1). The run record of release 2.0 gives the tree trials, the power
+budget and attempts, the load report, the release run and the wrap run.
 
 Release 1.3
 ===========

@@ -167,8 +167,10 @@ asynchronously.
      - Chain outputs, numbered as ``scan_in``. They read 0 in the RTL and are
        connected when the chains are stitched in layout.
 
-Both clocks may have any phase relation. ``test_mode`` and ``scan_en`` must be
-held at 0 in functional use, and change only while both resets are asserted.
+Both clocks may have any phase relation. ``apb_clk`` may stop while no access is
+in flight and neither reset acts. The core runs on without it. ``test_mode`` and
+``scan_en`` must be held at 0 in functional use, and change only while both
+resets are asserted.
 
 
 Resets at the ports
@@ -205,7 +207,8 @@ A reset pulse of any width, even one shorter than a clock cycle, resets its
 domain for at least one cycle of its own clock. With ``test_mode`` = 1 the reset
 synchronizers are bypassed and both resets act directly. A core reset released
 with ``test_mode`` = 1 changes no register, so every register still holds its
-reset value after the release.
+reset value after the release. With ``test_mode`` = 1 and ``scan_en`` = 0 the APB
+port works as in functional use.
 
 
 Object input
@@ -281,7 +284,7 @@ An accepted event takes a bank at its opening word and keeps it until the
 operand select (stage C2) of its last instruction. An opening word on the pins
 in cycle p finds that bank free when p >= S + M + 2, where S and M belong to
 the event that holds the bank and are defined under `Start and decision
-timing`_. Banks are used alternately.
+timing`_. Banks are used alternately, starting with bank 0 after a core reset.
 
 Contract
 --------
@@ -342,16 +345,29 @@ it starts an access on the setup phase (``apb_psel`` = 1, ``apb_penable`` = 0)
 that its input register holds. An access phase whose setup phase it did not
 take, and which it has not answered, ends with ``apb_pslverr`` and has no
 effect. ``apb_pready`` is 1 for exactly one cycle per access and 0 between
-accesses. ``apb_pslverr`` and ``apb_prdata`` are valid in that cycle. Every
-access has at least one wait state, errors included.
+accesses, with one exception: after an access that the master drops at an APB
+reset, ``apb_pready`` can still be 1 for one cycle while ``apb_penable`` is 0,
+no later than the cycle that starts at the first ``apb_clk`` edge at which the
+bus shows ``apb_psel`` = 0. The AMBA APB protocol ignores ``apb_pready`` there,
+and it never falls in the access phase of a later access. ``apb_pslverr`` and
+``apb_prdata`` are valid in the cycle with ``apb_pready``. Every access has at
+least one wait state, errors included.
 
 Each access crosses to the core domain by a request and acknowledge handshake,
 so it takes several wait states. A register access takes about 8 ``apb_clk``
-cycles counted from its setup phase and a table access about 10. When no reset
-intervenes, every access completes within 16 cycles. Accesses are performed one
+cycles counted from its setup phase and a table access about 10. Every access
+completes within 16 cycles, counted from its setup phase to the cycle with
+``apb_pready``, both included, also next to a reset. Accesses are performed one
 at a time and in order. The master must keep an access on the bus until
 ``apb_pready``. An access abandoned before that, other than by an APB reset, has
 no defined outcome.
+
+A master that drops an access at an APB reset must show ``apb_psel`` = 0 at one
+``apb_clk`` rising edge at least before the setup phase of its next access. A
+master whose reset clears ``apb_psel`` at once always does. One that leaves the
+bus at a clock edge leaves one idle cycle. The slave answers an access only while
+its input register shows the access phase, so the answer of a dropped access
+then never reaches a later access, which ends as `Requests that meet`_ gives.
 
 Error responses
 ---------------
@@ -366,8 +382,9 @@ nothing, in each of these cases:
    * - Case
      - Notes
    * - Either domain is in reset
-     - See `Requests that meet`_ for accesses in flight and in the first cycles
-       after release.
+     - An access whose setup phase the reset refuses ends after exactly one
+       wait state. See `Requests that meet`_ for accesses in flight and in the
+       first cycles after release.
    * - Unmapped address
      - Every address outside the map below, including parameter words of a
        unit at or above ``NUM_UNITS``.
@@ -563,8 +580,8 @@ then be about 4,500 decisions instead of about 70,000.
 A core reset clears ``EVENT_COUNT`` and ``CTRL.run`` together. Read ``CTRL`` in
 the same poll as ``EVENT_COUNT``, after it. If ``run`` reads 0 although you left
 it set, or either read ends with ``apb_pslverr``, a core reset may have come
-since the last poll, so discard the difference and take this poll's count as
-the new base. Because ``CTRL`` is read second, a reset before the count read
+since the last poll, so discard the difference and take 0 as the new base, since
+the reset cleared the count. Because ``CTRL`` is read second, a reset before the count read
 always shows in that poll.
 
 Instruction table
@@ -701,7 +718,7 @@ Mode 0, single object (operand A):
      - Charge rule. 0 and 3 accept any charge, 1 needs ``charge`` = 0, 2 needs
        ``charge`` = 1.
    * - [31]
-     - Reserved.
+     - Reserved, ignored.
 
 Mode 1, pair in an angular window (operands A and B):
 
@@ -941,15 +958,16 @@ APB against resets
        master samples at a4, and it is answered once only. If the core had
        already taken the request, the core finishes it, so a write is
        performed whole, and before any access that follows the reset.
-       Otherwise it is never performed. The
+       Otherwise it is never performed. An access that the master drops is
+       answered in no later access phase (see `Protocol`_). The
        held address and data are not reset, so a write can never land on
        another address or with mixed data. Treat the addressed word as
        unknown and write it again.
    * - Access after ``apb_rst_n`` rises
      - An access whose setup phase is in cycle (a2, a3) or later is performed.
        It may see extra wait states while the handshake from before the reset
-       drains. One whose setup phase is earlier completes with
-       ``apb_pslverr``.
+       drains, within the bound of 16 cycles that `Protocol`_ gives. One whose
+       setup phase is earlier completes with ``apb_pslverr``.
    * - Access phase that the slave does not hold, such as one that the master
        keeps on the bus across an APB reset
      - Ends with ``apb_pslverr`` and no effect. The slave raises

@@ -413,7 +413,12 @@ therefore never shares an SRAM port with the table loader and never stalls.
 Each APB access crosses to the core domain by a four-phase level handshake.
 The APB side holds the address, write data and direction in registers that are
 not reset, raises ``req``, waits for ``ack`` through a two-flop synchronizer,
-takes the response, and drops ``req``. It raises ``req`` again only after it has
+takes the response, and drops ``req``. It answers the access only in a cycle in
+which its pin register shows the access phase. A master that drops the access at
+an APB reset shows ``apb_psel`` = 0 at an edge before its next setup phase
+(interface, section *Protocol*), so that next access reaches the pin register no
+sooner than the edge after the APB side's reset has cleared the held access, and
+the dropped access's answer can never end it. It raises ``req`` again only after it has
 seen ``ack`` low. Its ``ack`` synchronizer resets to 1, so after an APB reset it
 waits for a real ``ack`` low before it starts. The core side executes when the
 synchronized ``req`` is 1, ``ack`` is 0 and its ``armed`` flag is 1. From
@@ -443,9 +448,10 @@ still end with ``apb_pslverr``, because the APB side sees the link go down
 before it sees ``ack``.
 
 The APB reset is not passed into the core. The core half returns to idle
-through the handshake once ``req`` falls, and because the held address and data
-are neither reset nor reloaded until ``ack`` has been seen low, a write is
-either performed whole at its own address or not at all. The APB side also
+through the handshake once ``req`` falls. The core captures the held access in
+the cycle in which it takes ``req``, and the APB side loads a new access no
+sooner than the second ``apb_clk`` edge after ``req`` falls. That is why a write
+is either performed whole at its own address or not at all. The APB side also
 answers an access phase that it neither holds nor has answered, such as one
 that an APB reset cut off while the master kept it on the bus. That access ends
 with ``apb_pslverr`` within two cycles, and it is answered once only.
@@ -619,7 +625,8 @@ Clock-domain crossings
      - Two-flop synchronizer that resets to 1.
    * - Held address, data, direction
      - APB to core
-     - Held stable from before ``req`` rises until ``ack`` has been seen low.
+     - Held stable from before ``req`` rises until the second ``apb_clk`` edge
+       after ``req`` falls.
        Bounded by one core period.
    * - Read data
      - core to APB

@@ -85,6 +85,16 @@ top = "pair_mass_tb"
 files = ["tb/pair_mass_tb.sv"]
 plusargs = ["+ops=20000"]
 
+# Bench of the top against APB resets that drop an access: a read of INFO is dropped at a short APB reset at each
+# spacing from its setup phase, by masters that start again at the release, go on while the reset is low, or leave
+# the bus at a clock edge, and the reads of CONFIG that follow must end with apb_pslverr, apb_prdata 0 and one wait
+# state or be performed, as the interface's section Requests that meet gives; apb_pready outside an access phase is
+# allowed only for the dropped read, once and within the cycle that section Protocol gives
+[[extra_bench]]
+top = "apb_reset_tb"
+files = ["tb/models/sg13g2_slgcp_1.v", "tb/apb_reset_tb.sv"]
+plusargs = ["+last_spacing=10"]
+
 # Unit bench of the register block at 20 units, beside the one above, which stays at 16: INFO, the parameter words
 # of all 20 units against their cluster, SRAM and half, the refusal of every address of units 20 to 31, the cluster
 # split at unit 10, and the 20-bit REDUCE masks with their reserved bits

@@ -264,3 +264,30 @@ sim-regs-u20-proof: $(SIM_DIR)/files_regs_u20.f
 	@echo "make: register bench proof passed, the wrong reference was caught"
 
 .PHONY: sim-regs-u20 sim-regs-u20-proof
+
+# Bench of the top against APB resets that drop an access: make sim-apb-reset, or with NETLIST=FILE
+# A read is dropped at a short APB reset at each spacing from its setup phase, and the reads that follow it must end as
+# the interface gives. Sign-off runs the same bench as an extra bench of both parts.
+APB_RESET_TOP := apb_reset_tb
+APB_RESET_BENCH := tb/apb_reset_tb.sv
+APB_RESET_PLUSARGS := +last_spacing=10
+APB_RESET_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST))
+APB_RESET_NAME = $(APB_RESET_TOP)$(if $(APB_RESET_NETLIST),_$(basename $(notdir $(APB_RESET_NETLIST))))
+
+$(SIM_DIR)/files_apb_reset.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@if [ -n "$(APB_RESET_NETLIST)" ]; then \
+	    test -s "$(APB_RESET_NETLIST)" || { echo "make: netlist $(APB_RESET_NETLIST) not found"; exit 1; }; \
+	    printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(CELL_MODELS) $(MACRO_MODELS) $(abspath $(APB_RESET_NETLIST)) \
+	        $(APB_RESET_BENCH) > $@; \
+	else \
+	    printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) $(UNIT_MODEL_FILES) $(RTL_FILES) $(APB_RESET_BENCH) > $@; \
+	fi
+
+sim-apb-reset: $(SIM_DIR)/files_apb_reset.f
+	@echo "make: bench $(APB_RESET_TOP) of $(or $(APB_RESET_NETLIST),the RTL) under the simulator"
+	$(SIM_CMD) -f $< --top $(APB_RESET_TOP) --seed $(SEED) $(if $(APB_RESET_NETLIST),-nospecify) $(APB_RESET_PLUSARGS) \
+	    +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/$(APB_RESET_NAME).log
+	$(PYTHON) scripts/bench_verdict.py $(SIM_DIR)/$(APB_RESET_NAME).log
+
+.PHONY: sim-apb-reset

@@ -94,7 +94,16 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 # the database of the stage before it (empty for the floorplan, which reads NETLIST), and writes
 # STAGE.odb and STAGE.def into BUILD_DIR. A stage is redone when the content of its input, its scripts,
 # flow/setup.tcl, the constraints or the settings changes, not their dates.
+# LAYOUT=release, the default, ends the stages at eco: the release layout in $(BUILD)/final is the metal-only patch of
+# the part's base (eco.mk). LAYOUT=flow runs the final stage too, and builds the whole layout from this tree's RTL.
+LAYOUT ?= release
+ifeq ($(LAYOUT),flow)
 STAGES := floorplan place cts route eco final
+else ifeq ($(LAYOUT),release)
+STAGES := floorplan place cts route eco
+else
+$(error LAYOUT is release or flow, not $(LAYOUT))
+endif
 floorplan_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
 place_SCRIPTS := flow/place.tcl flow/spares.tcl $(PART_SPARE_PLAN) flow/scan_stitch.tcl
 cts_SCRIPTS := flow/cts.tcl
@@ -232,7 +241,7 @@ signoff:
 	@status=0; $(foreach part,$(SIGNOFF_PARTS),{ $(MAKE) --no-print-directory signoff-part PART=$(part) $(call part_build,$(part)) \
 	    || { status=1; echo "make: sign-off of part $(part) failed"; }; };) exit $$status
 
-signoff-part: $(FINAL_GDS) $(BUILD)/final/$(DESIGN_TOP).v
+signoff-part: $(FINAL_GDS) $(BUILD)/final/$(DESIGN_TOP).v $(NETLIST)
 	@echo "make: sign-off of $(BUILD)/final, part $(PART)"
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(THREADS) $(SIGNOFF_VARS) $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
@@ -240,8 +249,10 @@ signoff-part: $(FINAL_GDS) $(BUILD)/final/$(DESIGN_TOP).v
 # The project's own checks of a finished layout, the flow's final one unless FINAL_DIR names another
 # The layout's files are passed by name, so that no check's prerequisite names a target of the flow's stages.
 # Every check runs whatever the others' verdicts, and the target fails at the end, naming those that failed.
+# The spare check reads the places of the spares from the placement of the layout's base, and lets used spares pass on
+# a release layout, which a metal-only patch made.
 FINAL_DIR ?= $(BUILD)/final
-PLACED_DEF ?= $(BUILD)/place/place.def
+PLACED_DEF ?= $(BASE_PLACE)/place.def
 final-checks:
 	@echo "make: floorplan and scan targets of $(FINAL_DIR)/final.def"
 	@failed=""; \
@@ -250,7 +261,8 @@ final-checks:
 	$(MAKE) check-gating NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v || failed="$$failed gating"; \
 	$(MAKE) check-scan NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v DEF=$(FINAL_DIR)/final.def || failed="$$failed scan"; \
 	$(MAKE) check-reset NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v DEF=$(FINAL_DIR)/final.def || failed="$$failed reset"; \
-	$(MAKE) check-spares SPARE_PLACED_DEF=$(PLACED_DEF) SPARE_FINAL_DEF=$(FINAL_DIR)/final.def || failed="$$failed spares"; \
+	$(MAKE) check-spares SPARE_PLACED_DEF=$(PLACED_DEF) SPARE_FINAL_DEF=$(FINAL_DIR)/final.def \
+	    $(if $(filter release,$(LAYOUT)),SPARES_USED=1) || failed="$$failed spares"; \
 	$(MAKE) check-leads LEADS_DB=$(FINAL_DIR)/final.odb LEADS_DEF=$(FINAL_DIR)/final.def || failed="$$failed leads"; \
 	$(MAKE) check-power POWER_DEF=$(FINAL_DIR)/final.def || failed="$$failed power"; \
 	$(MAKE) check-ir POWER_DEF=$(FINAL_DIR)/final.def || failed="$$failed ir"; \
@@ -292,7 +304,7 @@ cases:
 
 # Remove this build's stages
 clean:
-	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,$(STAGES) equiv sim signoff handoff)
+	rm -rf $(SYNTH_DIR) $(addprefix $(BUILD)/,$(STAGES) final base base_source equiv sim signoff handoff)
 
 help:
 	@echo "make synth        synthesis into $(SYNTH_DIR)"
@@ -301,7 +313,9 @@ help:
 	@echo "make cts          clock tree into $(BUILD)/cts"
 	@echo "make route        routing into $(BUILD)/route"
 	@echo "make eco          ECO on the routed database into $(BUILD)/eco: transition, setup and the hold target"
-	@echo "make final        final layout, netlist and GDS into $(BUILD)/final"
+	@echo "make final        the release layout, netlist and GDS into $(BUILD)/final: the metal-only patch of the"
+	@echo "                  part's base, which a copy of the tree builds into $(BUILD)/base; LAYOUT=flow runs this tree's own final stage"
+	@echo "make base         the part's base, the final layout of release 1.3 or 2.0, into $(BUILD)/base"
 	@echo "make check-synth  constraint checks on the synthesized netlist"
 	@echo "make check-place  constraint and layout checks on the placed design"
 	@echo "make check-floorplan  floorplan and scan targets of the placed design"
@@ -309,7 +323,8 @@ help:
 	@echo "make ci-flow      synthesis through placement, with both checks"
 	@echo "make early        early sign-off of the placed design"
 	@echo "make signoff      whole sign-off of the final layout, with the own checks"
-	@echo "make base-check   each part's final DEF and GDS against the base of its next metal-only ECO ($(BASE_RECORD) for $(PART))"
+	@echo "make base-check   each part's base against its record ($(BASE_RECORD) for $(PART))"
+	@echo "make patch-masks  the masks in which the release layout's GDS differs from its base's"
 	@echo "make base-check-proof  the base check run against a wrong checksum, which must stop it"
 	@echo "make handoff      hand-off views into $(HANDOFF_DIR): GDS, LEF, netlist, SPEF, Liberty by corner and SDC by mode"
 	@echo "make check-handoff  each hand-off view checked against the layout or the sign-off run"

@@ -48,7 +48,7 @@ cell-breakdown:
 	$(PYTHON) scripts/cell_breakdown.py $(BUILD) --name $(RUN_NAME) --rst $(RECORDS_DIR)/cells.rst
 
 # Buffer trees of the timing-driven placement, each with the limit or path that needs it
-PLACEMENT_DB ?= $(BUILD)/place/place.odb
+PLACEMENT_DB ?= $(BASE_PLACE)/place.odb
 PATH_SLACK_NS ?= 0.5
 
 placement-buffers:

@@ -2,20 +2,58 @@
 ECOs
 ====
 
-This folder holds the record of the metal-only ECOs made so far and the base
-record of the next one.
+This folder holds the metal-only ECOs made so far and the base records of the
+parts' layouts.
 
-Release 1.3, the 160 MHz grade, is a new base on every layer with release
-1.2.1's function in its RTL, so the tree builds and signs off release 1.3
-alone. ``base.txt`` is the base of the next metal-only ECO. It was written from
-release 1.3's release runs (signoff-12 and signoff-13, at commits abc0862 and
-4ec1a21, which built the same final DEF and GDS) and holds their checksums and
-the thread count that built them (``THREADS=8``). ``make
-base-check`` compares the final DEF and GDS that make builds from the tree
-with ``base.txt`` and stops on a mismatch, or with "no base is recorded" while
-the record is missing, so that a patch lands on the released layout and on no
-other. How to add an ECO is in the integration notes, section Metal-only
-ECOs.
+Releases 1.3.1 and 2.0.1
+========================
+
+Releases 1.3.1 (16 units) and 2.0.1 (20 units) mend the APB slave: it answers
+the held access only while its pin register shows an access phase, so that the
+answer of an access that the master dropped at an APB reset never ends a later
+access (interface, section *Protocol*). The RTL of this tree holds the mend.
+Each release's layout is its base, the final layout of release 1.3 or 2.0, with
+its metal and via layers patched. ``apb_answer`` is the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it holds
+   * - ``apb_answer/rtl.patch``
+     - the change request in ``rtl/apb_slave.sv``, alone, as a patch from the
+       RTL of releases 1.3 and 2.0 to this tree's
+   * - ``apb_answer/patch.tcl``
+     - the metal-only patch of either base's final database: 14 pin moves of
+       the base's own cells and of a spare NOR2, NAND2 and AND2 of the spare
+       module beside the APB slave's gates (module 29 in release 1.3, 37 in
+       release 2.0), and the 10 changed nets routed on Metal2 and Metal3
+   * - ``base.txt``
+     - release 1.3's base record: commit 4ec1a21, built with 8 threads
+       (``THREADS=8``), and the MD5 checksums of its final DEF and GDS
+   * - ``base_u20.txt``
+     - release 2.0's base record, in the same form
+
+With ``LAYOUT=release``, the default, ``make final`` builds a part's release
+layout in three steps (``eco.mk``):
+
+1. ``make base`` copies the tree into ``build/base_source`` (``build/u20/...``
+   for ``PART=u20``), takes ``rtl.patch`` back there with ``patch -R`` and no
+   fuzz, and builds the whole flow of the copy with ``LAYOUT=flow`` into
+   ``build/base``. That is release 1.3's or 2.0's layout.
+2. ``make base-check`` compares the base's final DEF and GDS with the part's
+   record and stops on a mismatch, or with "no base is recorded" while the
+   record is missing. A record holds for the thread count in it, so the base
+   must be built with ``THREADS=8``.
+3. ``patch.tcl`` runs on the checked base's final database and writes the
+   release layout into ``build/final``; make writes its netlist and GDS as for
+   any final stage.
+
+``make signoff`` then signs off the release layout with its own checks, with
+``[frozen]`` from the base's final DEF. ``make patch-masks`` compares the
+release GDS with the base's, layer by layer. ``LAYOUT=flow`` builds this tree's
+own flow from its RTL through every stage instead; that layout is not a
+release.
 
 Release 1.2.1
 =============

@@ -11,6 +11,30 @@ synth = "$build/synth/hodder_gtl.v"
 def = "$build/final/final.def"
 gds = "$build/final/hodder_gtl.gds"
 
+# Release 2.0.1 is a metal-only patch of release 2.0's final layout, which make builds into $build/base
+[frozen]
+start = "$build/base/final/final.def"
+keep = ["base_layers", "pins", "ports", "outline"]
+layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
+reason = "release 2.0.1 reconnects pins of release 2.0's own and spare cells and routes the changed nets on Metal2 and Metal3, so the base layers and every layer from Via3 up stay as the base has them"
+
+# A metal-only change adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # Modes
 [[mode]]
 name = "func"

@@ -18,12 +18,13 @@ and signoff-4), and its rows for ``hodder_gtl_1_2_1`` from run signoff-10
 (release 1.2.1: ``make signoff SIGNOFF_ARGS=--record``, which runs ``signoff
 run signoff/hodder_gtl_1_2_1.toml --record`` on the patched layout). Run
 signoff-11, which signs off both configurations with ``--record`` at commit
-79c67d3, left both sets of rows unchanged. Its rows for ``hodder_gtl_160``,
-the 160 MHz grade of release 1.3, come from run signoff-13 (``make signoff
-SIGNOFF_ARGS=--record`` at commit 4ec1a21, which runs ``signoff run
-signoff/hodder_gtl_160.toml --record``), and its rows for ``hodder_gtl_u20``,
-the 20-unit derivative of release 2.0, from run signoff-15 (``make signoff
-SIGNOFF_ARGS=--record`` at commit f96e7a9, which left the other rows unchanged).
+79c67d3, left both sets of rows unchanged. Its rows for ``hodder_gtl_160``
+(release 1.3.1) and ``hodder_gtl_u20`` (release 2.0.1) come from run
+signoff-16 (``make signoff SIGNOFF_ARGS=--record`` for each part at commit
+de6bb73, which runs ``signoff run signoff/hodder_gtl_160.toml --record`` and
+its 20-unit twin on the patched layouts); before it they came from runs
+signoff-13 (release 1.3, commit 4ec1a21) and signoff-15 (release 2.0, commit
+f96e7a9).
 Its record check holds later runs to those figures. Runs up to signoff-3r were
 held to the figures of signoff-3. From run route-2 on, the overflow column
 gives the tracks over the share of each layer that global routing keeps back,
@@ -582,3 +583,93 @@ and it says when every such gcell edge still had free tracks.
      - 0
      - as signoff-15
      - release_2_0.rst
+   * - apb-bench-1
+     - 2fa694c (the APB slave of 5db934d)
+     - the APB reset bench on the slave before its mend, 16 units: BENCH FAIL, 5 errors at spacing 5 (the read after a dropped read ended OKAY with ``INFO``'s data and no wait state)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - release_1_3_1.rst
+   * - apb-bench-2, apb-bench-3
+     - 2fa694c
+     - the APB reset bench on the mended RTL at 16 units (and under Verilator) and at 20 units: passed, 60 cases each
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - release_1_3_1.rst
+   * - apb-layout-1
+     - 2fa694c, 16 units
+     - a new layout of the mended RTL by the whole flow: the ECO stage stopped on two clock pins over 0.30 ns and a register skew of 0.378 ns; not taken
+     - +0.468 (the ECO stage's)
+     - not read
+     - +0.070 (fast, the ECO stage's)
+     - not read
+     - 0
+     - not read
+     - release_1_3_1.rst
+   * - apb-layout-2
+     - 2fa694c, 20 units
+     - a new layout of the mended RTL by the whole flow, sign-off's timing checks alone: mean insertion 2.299 ns against 2.0 ns; not taken
+     - +0.687
+     - 0
+     - +0.067 (fast)
+     - not read
+     - not read
+     - not read
+     - release_1_3_1.rst
+   * - eco-signoff-1
+     - 3aad09e, 16 units
+     - sign-off of release 1.3.1, the metal-only patch of release 1.3: 30 passed, ``record`` failed on the mended RTL's synthesis cells (28,172 against 27,331); ``frozen``, ``equiv`` and ``rtl`` passed
+     - +0.527
+     - 0
+     - +0.073 (fast)
+     - 10 nets routed again by the patch
+     - 0
+     - 748,139
+     - release_1_3_1.rst
+   * - eco-signoff-2
+     - 3aad09e, 20 units
+     - sign-off of release 2.0.1: every check through ``mutants`` passed; stopped in ``drc`` for the release run
+     - not read
+     - not read
+     - not read
+     - 10 nets routed again by the patch
+     - not run
+     - not read
+     - release_1_3_1.rst
+   * - apb-net-1, apb-net-2
+     - 3aad09e
+     - the APB reset bench on the patched netlists of both parts: passed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - as the layouts
+     - release_1_3_1.rst
+   * - signoff-16
+     - de6bb73, both parts, clean checkout
+     - the release run of releases 1.3.1 and 2.0.1: ``make signoff PART=u16`` and ``PART=u20`` with ``THREADS=8 SIGNOFF_ARGS=--record`` side by side (70 and 80 minutes): each base built in the copy of the tree and matched ``eco/base.txt`` and ``eco/base_u20.txt``, patched, SIGNOFF PASS (29 passed each), every figure its base's, both configurations' rows of ``signoff.csv`` written; every own check, unit bench, proof, full-length run, APB reset bench on the patched netlists and hand-off check passed; ``make base-check-proof`` stopped on a wrong checksum
+     - +0.527 (1.3.1), +0.640 (2.0.1)
+     - 0
+     - +0.073 (fast, both)
+     - 10 nets routed again by each patch
+     - 0
+     - 748,139 (1.3.1), 842,796 (2.0.1)
+     - release_1_3_1.rst
+   * - signoff-16r
+     - de6bb73, layouts of signoff-16
+     - ``signoff run ... --release`` for both parts: SIGNOFF PASS, 30 passed each, record included
+     - as signoff-16
+     - 0
+     - as signoff-16
+     - not routed again
+     - 0
+     - as signoff-16
+     - release_1_3_1.rst

@@ -27,14 +27,14 @@ hodder_gtl_160,core_area_um2,4.32399e+06
 hodder_gtl_160,die_area_um2,4.6032e+06
 hodder_gtl_160,excepted_endpoints,3694
 hodder_gtl_160,exceptions,20
-hodder_gtl_160,hold_slack_ns,0.073344
+hodder_gtl_160,hold_slack_ns,0.073347
 hodder_gtl_160,max_delays_ns,66.25
 hodder_gtl_160,period_ns,6.25
 hodder_gtl_160,power_mw,138.894
 hodder_gtl_160,setup_slack_ns,0.52744
-hodder_gtl_160,synth_cells,27331
+hodder_gtl_160,synth_cells,28172
 hodder_gtl_160,timed_endpoints,31952
-hodder_gtl_160,wire_length_um,3.68067e+06
+hodder_gtl_160,wire_length_um,3.68087e+06
 hodder_gtl_1_2_1,bench_cycles_per_event,32
 hodder_gtl_1_2_1,bench_latency_cycles,46
 hodder_gtl_1_2_1,bench_latency_malformed_cycles,67
@@ -63,11 +63,11 @@ hodder_gtl_u20,core_area_um2,5.05994e+06
 hodder_gtl_u20,die_area_um2,5.36174e+06
 hodder_gtl_u20,excepted_endpoints,4296
 hodder_gtl_u20,exceptions,20
-hodder_gtl_u20,hold_slack_ns,0.072612
+hodder_gtl_u20,hold_slack_ns,0.07261
 hodder_gtl_u20,max_delays_ns,66.25
 hodder_gtl_u20,period_ns,6.25
 hodder_gtl_u20,power_mw,164.396
 hodder_gtl_u20,setup_slack_ns,0.639846
-hodder_gtl_u20,synth_cells,31494
+hodder_gtl_u20,synth_cells,31474
 hodder_gtl_u20,timed_endpoints,36214
-hodder_gtl_u20,wire_length_um,4.3453e+06
+hodder_gtl_u20,wire_length_um,4.34577e+06

@@ -1,8 +1,8 @@
 # Parts that the tree builds, each from its own design description, build folder, sign-off configuration and
 # settings of the flow
-#   PART=u16 (the default): release 1.3, 16 condition units, design.json, build/, signoff/hodder_gtl_160.toml;
-#     the flow's scripts hold its settings, and its layout keeps its checksums (make base-check)
-#   PART=u20: the 20-unit derivative of release 2.0, designs/hodder_gtl_u20.json (which defines the unit count
+#   PART=u16 (the default): release 1.3.1, 16 condition units, design.json, build/, signoff/hodder_gtl_160.toml;
+#     the flow's scripts hold its settings, and its base, release 1.3's layout, keeps its checksums (make base-check)
+#   PART=u20: the 20-unit derivative, release 2.0.1 on the base of release 2.0, designs/hodder_gtl_u20.json (which defines the unit count
 #     that the top's parameter default takes), build/u20/, signoff/hodder_gtl_u20.toml, and flow/u20/ for its
 #     floorplan, pins, grid, spare plan and settings
 PART ?= u16

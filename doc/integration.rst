@@ -433,6 +433,13 @@ specification (section *Resets*) gives these edges.
        ``core_rst_n`` rises always ends with ``apb_pslverr``. The interface
        document, section *Requests that meet*, gives every case.
 
+A master that drops an access at an APB reset must show ``apb_psel`` = 0 at an
+``apb_clk`` edge before the setup phase of its next access (interface, section
+*Protocol*). A master whose reset clears ``apb_psel`` at once always does. Then
+from releases 1.3.1 and 2.0.1 on the dropped access's answer never reaches the
+next access; in earlier releases it can, and the next access can end with no
+wait state, OKAY and the dropped access's data.
+
 At power-up, hold both resets low with both clocks running, then release them in
 either order.
 
@@ -954,42 +961,44 @@ steps. Releases 1.0 and 1.1 are built from their own commits, 7ae4124 and
 From release 1.3 the tree holds the 160 MHz grade, a new base on every layer
 with release 1.2.1's function. ``eco/release_1_2_1`` keeps release 1.2.1's
 patches, its patch script and release 1.2's base record as its record. They
-apply to the tree of commit 79c67d3, and no make target reads them. The base
-of the next metal-only ECO is recorded in ``eco/base.txt``, which is written
-from release 1.3's release run, with that run's final DEF and GDS checksums
-and the thread count that built them. ``make base-check`` compares the final
-DEF and GDS that make builds from the tree with that record. It stops on a
-mismatch, and while no record is written it stops with "no base is
-recorded", so a patch can land on release 1.3's released layout and on no
-other.
+apply to the tree of commit 79c67d3, and no make target reads them.
 
-To add an ECO on release 1.3:
+Releases 1.3.1 and 2.0.1 are metal-only ECOs of releases 1.3 and 2.0, and the
+tree builds them (``eco/README.rst``). The tree's RTL holds the mend;
+``eco/apb_answer/rtl.patch`` is that mend alone. ``make final`` copies the tree
+into the build folder, takes the patch back there and builds the copy's whole
+flow, which is release 1.3's or 2.0's layout; ``make base-check`` compares its
+final DEF and GDS with ``eco/base.txt`` or ``eco/base_u20.txt`` and stops on a
+mismatch, or with "no base is recorded" while the record is missing; then
+``eco/apb_answer/patch.tcl`` patches the checked base into the release layout.
+A record holds for the thread count in it, ``THREADS=8``.
 
-1. Build the base with the recorded thread count and run ``make
-   base-check``.
-2. Make the change in a scratch copy of the tree, and write each part as a
-   patch with paths from the project's root, so that ``patch -p1`` applies
-   it: the RTL change request alone, then the specification's figures in the
-   model, the generated cases (say which generator wrote them), the bench and
-   any unit bench.
-3. Put the patches and the patch script into a new folder under ``eco/``, and
-   add to ``eco.mk`` the targets that apply the patches to a copy of the tree,
-   run the patch script on the base's final database after ``make
-   base-check`` and sign off the patched layout, as ``eco.mk`` does for
-   release 1.2.1 at commit 79c67d3. Add that sign-off to ``make signoff``.
-4. Write a sign-off configuration of the new release from
-   ``signoff/hodder_gtl_160.toml``. Keep the limits, add ``[frozen]`` from the
-   base's final DEF, and set its own goals (cells added, removed, resized and
-   moved at most 0) and its ``[vars] build`` folder.
-5. Run ``make signoff``, which signs off the base and then the ECO.
+To add the next ECO on releases 1.3.1 and 2.0.1:
+
+1. Build both releases with ``make final THREADS=8`` and run ``make
+   base-check``. Write each release layout's checksums into a base record of
+   its own, as the two records are written.
+2. Mend the RTL, and write the mend alone as a patch with paths from the
+   project's root, as ``eco/apb_answer/rtl.patch`` is. The copy of the tree
+   that builds the bases must take both mends back, so that it builds the
+   RTL of releases 1.3 and 2.0; add the new patch to the ones that
+   ``eco.mk`` takes back, after ``rtl.patch``.
+3. Write the patch script in a new folder under ``eco/``, from the
+   released layout's names, and run it in ``eco.mk`` after
+   ``eco/apb_answer/patch.tcl``, on its database, with the new base check
+   between them.
+4. Keep ``[frozen]`` in both sign-off configurations, from the released
+   layout's final DEF, with the no-cell-change goals, and run ``make signoff
+   THREADS=8``.
 
 A patch routed on Metal2 and Metal3 changes at most the masks of Metal1 (where
 a new route reaches a pin), Via1, Metal2, Via2 and Metal3, against every mask
 for a new base. Sign-off's ``[frozen]`` check proves every other layer
 unchanged; ``scripts/gds_mask_diff.py`` compares the patched GDS with the
-base's layer by layer (``make eco-masks`` at commit 79c67d3). The patch of
-release 1.2.1 changed four masks, Via1, Metal2, Via2 and Metal3 (run
-signoff-10): the router's new Metal1 shapes, where its Via1 cuts land on cell
+base's layer by layer (``make patch-masks`` here, ``make eco-masks`` at commit
+79c67d3). The patches of releases 1.2.1 (run signoff-10), 1.3.1 and 2.0.1
+(run record of releases 1.3.1 and 2.0.1) each changed four masks, Via1,
+Metal2, Via2 and Metal3: the router's new Metal1 shapes, where its Via1 cuts land on cell
 pins, lie inside the pins' own Metal1, so the Metal1 mask stays as it was.
 
 
@@ -997,7 +1006,9 @@ The 20-unit derivative
 ======================
 
 Release 2.0, sign-off level ``hodder_gtl_u20``, is the block at 20 units for
-the chip that needs them; release 1.3 stays the block of the 16-unit chip. Its
+the chip that needs them; release 1.3 stays the block of the 16-unit chip.
+Releases 2.0.1 and 1.3.1 are their layouts with the APB mend of `Metal-only
+ECOs`_, and everything below holds for them. Its
 ports, pin order, layers, modes, budgets, resets, scan and ECO rules are
 release 1.3's, as the sections above give them; this section gives what
 differs. Every figure comes from run signoff-15, the release run of release

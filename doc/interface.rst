@@ -14,16 +14,19 @@ number of condition units. Each of the two clusters holds ``NUM_UNITS/2`` of
 them. Wherever a figure below depends on it, the figure for 16 units is given
 with the rule for the others.
 
-Release 1.3 is the block at 16 units. Release 2.0, the 20-unit derivative, is
-the same RTL with ``NUM_UNITS`` at 20, which its design description sets by a
+Release 1.3.1 is the block at 16 units, and release 2.0.1 the 20-unit
+derivative; this document describes them. Releases 1.3 and 2.0 are the same
+but for the APB answer of an access that the master drops at an APB reset
+(section `Protocol`_), which they can give to the next access. Release 2.0.1
+is the same RTL as release 1.3.1 with ``NUM_UNITS`` at 20, which its design description sets by a
 define that the parameter's default takes; its ports, registers and behaviour
 are those below with the 20-unit figures: ``INFO`` reads ``0x0000_0214``, the
 parameter tables end at ``0xCFFC``, the ``REDUCE`` masks have 20 bits, and a
 32-instruction menu with no wait gives its decision 47 cycles after the last
 word. Over all bench runs at 20 units the worst latency of an event inside the
 contract was 49 cycles (run record of release 2.0, section *Verification at 20
-units*), within the bound of 52. The derivative is signed off as release 2.0
-(run signoff-15), and the integration notes, section *The 20-unit
+units*), within the bound of 52. The derivative is signed off as release 2.0.1
+(run signoff-16), and the integration notes, section *The 20-unit
 derivative*, give its outline, pins, clocks and port timing.
 
 
@@ -558,7 +561,7 @@ both grades share.
      - Saturates at ``0xFFFF``.
      - Saturate at ``0xFFFF``.
    * - ``0x02``
-     - 1.2.1 (133 MHz) and 1.3 (160 MHz)
+     - 1.2.1 (133 MHz); 1.3, 1.3.1, 2.0 and 2.0.1 (160 MHz)
      - Wraps from ``0xFFFF`` to ``0x0000``.
      - Saturate at ``0xFFFF``.
 

@@ -2,14 +2,17 @@
 Releases
 ========
 
-Hodder-GTL has been released six times. Releases 1.0 to 1.2 each built a new
-layout from the RTL, at 133 MHz. Release 1.2.1 changed the function by a
+Hodder-GTL has been released eight times. Releases 1.0 to 1.2 each built a
+new layout from the RTL, at 133 MHz. Release 1.2.1 changed the function by a
 metal-only ECO on release 1.2's layout. Release 1.3 is the 160 MHz grade, a
 new layout on every layer with release 1.2.1's function in the RTL. Release
 2.0 is the 20-unit derivative at the 160 MHz grade, for the chip that needs 20
-condition units; release 1.3 stays the block of the 16-unit chip. The tree
-holds both: ``make signoff`` builds and signs off both parts, and ``make
-base-check`` checks each part's layout against its base record.
+condition units. Releases 1.3.1 and 2.0.1 mend the APB slave's answer to an
+access that the master drops at an APB reset by a metal-only ECO of releases
+1.3 and 2.0: release 1.3.1 is the block of the 16-unit chip and release 2.0.1
+that of the 20-unit chip. The tree holds both: ``make signoff`` builds each
+part's base, checks it against its base record, patches it and signs off the
+patched layout.
 
 .. list-table::
    :header-rows: 1
@@ -19,22 +22,39 @@ base-check`` checks each part's layout against its base record.
      - What it changed
      - Runs
      - How it is built now
+   * - 2.0.1
+     - de6bb73
+     - the APB slave answers the held access only while its pin register
+       shows an access phase, by a metal-only ECO of release 2.0 that uses 3
+       spare gates on Metal2 and Metal3
+     - signoff-16, signoff-16r
+     - ``make signoff THREADS=8`` in this tree, the part ``u20``, which builds
+       release 2.0, checks it against ``eco/base_u20.txt`` and patches it with
+       ``eco/apb_answer``
+   * - 1.3.1
+     - de6bb73
+     - the same mend by a metal-only ECO of release 1.3, with 3 spare gates
+     - signoff-16, signoff-16r
+     - ``make signoff THREADS=8`` in this tree, which builds release 1.3,
+       checks it against ``eco/base.txt`` and patches it
    * - 2.0
      - f96e7a9
      - the 20-unit derivative: two clusters of ten units, 15 SRAMs, a 2,250 um
        core square round the same notch, far register groups on clock taps of
        their own, the spare flops' chain hops buffered
-     - signoff-15, signoff-15r (first pass u20-signoff-1)
-     - ``make signoff THREADS=8`` in this tree, the part ``u20``; ``make
-       base-check`` against ``eco/base_u20.txt``
+     - signoff-15, signoff-15r (first pass u20-signoff-1); base of
+       signoff-16
+     - ``make base PART=u20 THREADS=8`` in this tree, and ``make base-check``
+       against ``eco/base_u20.txt``; signed off at commit f96e7a9
    * - 1.3
      - 4ec1a21
      - ``core_clk`` at 160 MHz (6.25 ns), release 1.2.1's function in the
        RTL, tree and bench; the pair-mass, unit compare and register read
        paths made shallower with no stage added; a new layout on every layer
-     - signoff-13, signoff-13r (first release run signoff-12 at abc0862)
-     - ``make signoff THREADS=8`` in this tree; ``make base-check`` against
-       ``eco/base.txt``
+     - signoff-13, signoff-13r (first release run signoff-12 at abc0862);
+       base of signoff-16
+     - ``make base THREADS=8`` in this tree, and ``make base-check`` against
+       ``eco/base.txt``; signed off at commit 4ec1a21
    * - 1.2.1
      - 79c67d3 (earlier form: d6330e6)
      - ``EVENT_COUNT`` wraps from ``0xFFFF`` to ``0x0000``, ``INFO`` reads
@@ -69,9 +89,38 @@ its closure and release run.
 
 A metal-only ECO of the 133 MHz parts (releases 1.2 and 1.2.1) is made on a
 branch from commit 79c67d3, whose make targets copy, patch and sign off that
-tree. A metal-only ECO of release 1.3 starts from ``eco/base.txt``, written
-from release 1.3's release run, and one of release 2.0 from
-``eco/base_u20.txt`` (integration notes, section Metal-only ECOs).
+tree. Releases 1.3.1 and 2.0.1 are metal-only ECOs of releases 1.3 and 2.0,
+whose layouts ``eco/base.txt`` and ``eco/base_u20.txt`` record; section
+*Releases 1.3.1 and 2.0.1* below gives them, and the integration notes,
+section Metal-only ECOs, the steps for the next one.
+
+Releases 1.3.1 and 2.0.1
+========================
+
+Releases 1.3 and 2.0, and every release before them, give the answer of an APB
+access that the master drops at an APB reset to the master's next access: a
+read that follows it can end with no wait state, OKAY and the dropped access's
+data, where the interface gives ``apb_pslverr`` (known weaknesses below).
+Releases 1.3.1 and 2.0.1 mend it. The APB slave answers the held access only
+while its pin register shows an access phase, and the interface (section
+*Protocol*) states the master's rule that makes this enough: after an access
+that it drops at an APB reset, the master shows ``apb_psel`` = 0 at an edge
+before its next setup phase. A new bench of the top, ``tb/apb_reset_tb.sv``,
+an extra bench of both sign-off configurations, failed on the slave before the
+mend and passes on the mended RTL and on both patched netlists.
+
+New layouts of the mended RTL were tried and not taken: at 16 units the ECO
+stage stopped on two clock pins over their limit and a register skew of
+0.378 ns, and at 20 units the mean insertion delay came to 2.299 ns against
+2.0 ns. Each release's layout is therefore its base with three spare gates of
+the module beside the APB slave wired in on Metal2 and Metal3: masks Metal2,
+Via1, Via2 and Metal3 change, and every figure of the layout is its base's.
+The release run signoff-16 built both bases from a clean checkout of de6bb73,
+matched both base records, patched them and signed them off: SIGNOFF PASS with
+``--record`` and with ``--release`` (signoff-16r) for both parts, every own
+check, proof, full-length run and hand-off check passed, and every figure
+equals its base's. The run record of releases 1.3.1 and 2.0.1 gives the fault, the bench, the
+trials, the patch and the release runs.
 
 Release 2.0
 ===========
@@ -566,14 +615,46 @@ included.
 Known weaknesses
 ================
 
-These weaknesses of the two hand-offs are known: release 1.3 for the 16-unit
-chip and release 2.0 for the 20-unit chip. The README keeps a pointer here and
-repeats only those that an integrator acts on.
+These weaknesses of the two hand-offs are known: release 1.3.1 for the 16-unit
+chip and release 2.0.1 for the 20-unit chip. Their layouts are those of
+releases 1.3 and 2.0 with a metal-only patch, so every weakness listed below
+for release 1.3 holds for release 1.3.1 and every one for release 2.0 holds
+for release 2.0.1, except the APB fault that they mend. The README keeps a
+pointer here and repeats only those that an integrator acts on.
+
+Releases 1.3.1 and 2.0.1
+------------------------
+
+* The mend rests on the master's rule of the interface, section *Protocol*:
+  after an access that it drops at an APB reset, the master shows
+  ``apb_psel`` = 0 at one ``apb_clk`` edge before its next setup phase. A
+  master that leaves the bus at a clock edge and starts its next setup phase at
+  that same edge breaks it, and its next access can still end with the dropped
+  access's answer. A master whose reset clears ``apb_psel`` at once keeps the
+  rule.
+* ``apb_pready`` can still be 1 for one cycle after a dropped access, with
+  ``apb_penable`` at 0, no later than the cycle that starts at the first edge
+  at which the bus shows ``apb_psel`` = 0. The AMBA APB protocol ignores it, and
+  the interface states it.
+* The bench that shows the mend, ``tb/apb_reset_tb.sv``, is an extra bench. It
+  runs in sign-off's bench, coverage and mutant checks, but binds no release,
+  and the locked bench of the top drops no access, so at a release nothing in
+  sign-off's own bars would catch the fault coming back. ``make
+  sim-apb-reset`` runs it on the RTL and on a netlist.
+* Each part uses three spare gates of one module (module 29 at 16 units, 37 at
+  20 units): that module has one NOR2, one NAND2 and no AND2 free for the next
+  ECO. The spare check allows used spares on these layouts.
 
 Release 1.3
 -----------
 
 Figures are from run signoff-13 unless a line names another run.
+
+* The APB slave gives the answer of an access that the master drops at an APB
+  reset to the master's next access, which can end with no wait state, OKAY
+  and the dropped access's data (run record of releases 1.3.1 and 2.0.1,
+  section *The fault*). Every release before 1.3.1 has this fault; releases
+  1.3.1 and 2.0.1 mend it.
 
 * By the design review, the locked STATUS probe cases cover 15 of the 16
   phases of the 6.25 ns to 20 ns ratio of the two clocks. A further case
@@ -656,6 +737,8 @@ Release 2.0
 These are the derivative's, from the run record of release 2.0; figures are
 from run signoff-15 unless a line names another run.
 
+* The APB fault of release 1.3 above: release 2.0 has it too, and release
+  2.0.1 mends it.
 * The mean insertion delay is 1.985 ns against 2.0 ns, 0.015 ns of margin; in
   the tree trials the same settings moved by up to 0.1 ns with small changes
   of the flow or the netlist, so any change to the derivative's layout must be

@@ -1896,6 +1896,16 @@ Release 1.2's two missed targets stay open beside these, in
 well-founded attempts miss stays open with its best figure and its cause.
 
 
+Releases 1.3.1 and 2.0.1
+========================
+
+Releases 1.3.1 and 2.0.1 are the layouts of releases 1.3 and 2.0 with the APB
+slave's mend (section `Configuration path`_) made by a metal-only patch. Their
+targets are those of their bases, release 1.3's above and release 2.0's below,
+and two more: the patch adds, removes, resizes and moves no cell and leaves
+every layer from Via3 up as the base has it, which sign-off's ``[frozen]``
+check and its goals hold; and the spare check lets the used spare gates pass.
+
 Release 2.0: the 20-unit derivative
 ===================================
 

@@ -1,4 +1,4 @@
-# Hodder-GTL sign-off configuration of the 160 MHz grade (release 1.3), flat block
+# Hodder-GTL sign-off configuration of the 160 MHz grade at 16 units (release 1.3.1, a metal-only patch of release 1.3), flat block
 
 include = "signoff/hodder_gtl_160.limits.toml"
 design = "design.json"

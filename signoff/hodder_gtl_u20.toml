@@ -1,4 +1,4 @@
-# Hodder-GTL sign-off configuration of the 20-unit derivative (release 2.0) at the 160 MHz grade, flat block
+# Hodder-GTL sign-off configuration of the 20-unit derivative at the 160 MHz grade (release 2.0.1, a metal-only patch of release 2.0), flat block
 
 include = "signoff/hodder_gtl_u20.limits.toml"
 design = "designs/hodder_gtl_u20.json"

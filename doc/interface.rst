@@ -368,9 +368,10 @@ no defined outcome.
 A master that drops an access at an APB reset must show ``apb_psel`` = 0 at one
 ``apb_clk`` rising edge at least before the setup phase of its next access. A
 master whose reset clears ``apb_psel`` at once always does. One that leaves the
-bus at a clock edge leaves one idle cycle. The slave answers an access only while
-its input register shows the access phase, so the answer of a dropped access
-then never reaches a later access, which ends as `Requests that meet`_ gives.
+bus at a clock edge leaves one idle cycle. The slave answers the access that it
+holds only in a cycle in which its input register shows an access phase, so the
+answer of a dropped access then never reaches a later access, which ends as
+`Requests that meet`_ gives.
 
 Error responses
 ---------------
